@@ -1,0 +1,174 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst    Tegu-BIN plan review findings and their fixes
+.. ---------------------------------------------------------------------------
+
+=========================
+Tegu-BIN design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and worked concrete cases through it. A second review of the fixed
+plan found the cases S-1 to S-6. The plan and the Tegu-BIN specification
+carry every fix. The findings are listed in the following table, with the
+testbench runs, Murphi models and flow runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - List bins hit once while their line is open (a large triangle) make
+       one write per append, so list mode runs at one update a cycle.
+     - serious
+     - None within a 128-bit port and 4 to 12 lines. List-mode throughput
+       is stated as min(2, appends per line write).
+     - workload (appends_per_write); reference model large-triangle case
+   * - DR-2
+     - Quads of 64 pixels on even tiles load the banks 2, 1, 1, 2 (1.5 a
+       cycle), and the walker spends a cycle on every empty window.
+     - serious
+     - Bank queues of 8, early row end, a defined sustained workload. The
+       read-write alternation is a requirement and stays.
+     - workload; reference model mesh case
+   * - DR-3
+     - At threshold 6 only the close line is written, and its response
+       releases the tail token before the earlier line is written.
+     - serious
+     - One open line per bin, queued when full, evicted, closed or at a
+       frame end. Lines leave in order with sequence numbers.
+     - model/list_protocol.m; thresholds
+   * - DR-4
+     - Bins Y and X close, X's record is held ahead of Y's, Y leaves the
+       pending table, and Y's next record passes the held one.
+     - serious
+     - A bin stays pending until its token and its held records have left.
+       Held records leave oldest first for each bin.
+     - model/list_protocol.m; crossings
+   * - DR-5
+     - A core reset drops AWVALID after the L2 took the W, and clears the
+       response count, so a stale response releases a new token.
+     - serious
+     - The port finishes its write and drains every response across a core
+       reset. The clear waits for the count to reach zero.
+     - reset_core
+   * - DR-6
+     - The SRAMs hold random data after reset, and a read-based clear sends
+       false tail tokens or stalls.
+     - serious
+     - Write-only clear of all eight SRAMs in 256 cycles, which reads and
+       sends nothing.
+     - reset_core; reset_all; gate-level simulation (later)
+   * - DR-7
+     - After a core reset in mid-frame the rest of the frame arrives without
+       a start, and a list restarts over one already handed over.
+     - serious
+     - Frame state in the block. Tokens and primitives outside their frame
+       are dropped, counted and flagged. A core reset closes the frame.
+     - tokens; reset_core
+   * - DR-8
+     - A pending bin hit every two cycles fills an 8-record hold queue in
+       16 cycles and stalls the front end.
+     - serious
+     - Pending table and hold buffer sized for a 32-cycle response latency
+       (now 96 records, S-4). Only the bank that needs room stalls.
+     - workload; crossings
+   * - DR-9
+     - Counters on reg_clk fed by two-cycle pulses count several updates in
+       one register cycle as one.
+     - minor
+     - Counters and sticky bits in the core domain, read as synchronous
+       values.
+     - registers
+   * - DR-10
+     - An SLVERR or DECERR response is ignored, and a damaged list is handed
+       over unflagged.
+     - minor
+     - WRITE_ERROR with the first failing address and irq. The tail token is
+       still sent.
+     - errors
+   * - DR-11
+     - The kit's SRAM model ORs writes and drives unknown data when ce_in is
+       low, and a stall after a read loses the result.
+     - minor
+     - Whole-word simulation models. A bank reads only when its result is
+       sure to have room.
+     - four-state Icarus run (later); backpressure
+   * - DR-12
+     - Flops behind a closed clock gate miss the synchronous reset.
+     - minor
+     - Every clock gate is enabled while its reset is asserted.
+     - four-state Icarus run (later); reset_all
+   * - DR-13
+     - The repair row left out about 4,200 hold buffers on the 848 SRAM
+       inputs.
+     - minor
+     - Estimate raised, room for about 1,060 buffers in each bank tile,
+       write-combining depth set from the first count.
+     - first synthesis cell count; first placement density map
+   * - DR-14
+     - The strip at x 58 to 80 um holds 14,500 cells at 67 to 74% while the
+       west region sits at 21%.
+     - minor
+     - Region boundary moved to x 36 um.
+     - first placement density map and layout picture
+   * - DR-15
+     - The grid's via stacks between M6 and M8 need M7 shapes, which land
+       on reserved M7 tracks.
+     - minor
+     - M7 shapes of the grid only on free tracks. The rule check covers
+       supply wires.
+     - manufacturability rule check (later)
+   * - DR-16
+     - Tail tokens and frame markers take direct-stream slots, and a frame
+       end sends up to 4,096 tokens with no update.
+     - minor
+     - Frame ends are kept out of the measured window, and crossings in it
+       are counted.
+     - workload
+   * - S-1
+     - A core reset alone strands an accepted AW whose W has not started.
+     - serious
+     - One write presented at a time, AW and W together, the next only
+       after both handshakes. The clear waits for every response.
+     - reset_core
+   * - S-2
+     - The next frame overwrites lists that the rasterizer is still reading.
+     - serious
+     - A frame start waits for ARMED, set by COMMIT. Software commits only a
+       released region, and two regions are used in turn.
+     - tokens; registers
+   * - S-3
+     - Asserting both resets clears the AXI4 port while the L2 may still
+       run.
+     - serious
+     - Separate port reset m_axi_aresetn, asserted only with the L2 side.
+       rst_n and reg_rst_n never clear the port.
+     - reset_all; reset_core
+   * - S-4
+     - The hold buffer was sized for one pending bin, while four can cross
+       together.
+     - serious
+     - Hold buffer of 96 records (four bins, two records a cycle, about 48
+       cycles to the release).
+     - crossings; workload
+   * - S-5
+     - A register-clock clear lasting two core cycles can erase a new
+       event.
+     - minor
+     - Commands cross as toggles acted on once. An event wins over a clear
+       in the same core cycle.
+     - registers; reset_reg
+   * - S-6
+     - A parity error and the disabled mode had no defined result.
+     - minor
+     - A bad parity or unused mode disables the bin (PARITY_ERROR,
+       PARITY_BIN, drops counted, no tail token).
+     - errors (ERROR_INJECT)
