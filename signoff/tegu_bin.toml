@@ -56,8 +56,9 @@ reason = "scan flops are swapped and chains stitched after placement"
 
 [[allow]]
 what   = "constant_output"
-names  = ["m_axi_awid*", "m_axi_awlen*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_wlast"]
-reason = "single ID, single-beat 16-byte INCR writes"
+names  = ["m_axi_awid*", "m_axi_awlen*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_wlast",
+          "s_axil_bresp*", "s_axil_rresp*"]
+reason = "single ID, single-beat 16-byte INCR writes; every register access answers OKAY"
 
 [[allow]]
 what   = "unread_input"
