@@ -5,6 +5,7 @@
 module prim_in (
   input  logic           clk,
   input  logic           reset,
+  input  logic           reset_request,
   input  logic           scan_en,
 
   // primitive link
@@ -160,6 +161,9 @@ module prim_in (
   assign token_in_flight_next = (token_in_flight & ~(consume & (head_kind[1] ^ head_kind[0]))) | pin_token;
   assign token_wait_next      = (token_wait & ~token_done) | (consume & (head_start | head_end));
 
+  // The raw reset request drops prim_ready one edge after rst_n is sampled
+  // low, before the retimed reset arrives, so no transfer is taken while the
+  // logic behind the link is in reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       prim_ready      <= 1'b0;
@@ -169,7 +173,7 @@ module prim_in (
       token_in_flight <= 1'b0;
       token_wait      <= 1'b0;
     end else begin
-      prim_ready      <= accept_enable & ~skid_full_next & ~token_in_flight_next & ~token_wait_next;
+      prim_ready      <= accept_enable & ~skid_full_next & ~token_in_flight_next & ~token_wait_next & ~reset_request;
       pin_taken       <= prim_ready;
       pin_held        <= pin_full & ~pin_consume & ~prim_ready;
       skid_full       <= skid_full_next;

@@ -249,6 +249,7 @@ module tegu_bin (
   prim_in u_prim_in (
     .clk              (clk),
     .reset            (reset),
+    .reset_request    (~(rst_n & m_axi_aresetn)),
     .scan_en          (scan_en),
     .prim_valid       (prim_valid),
     .prim_ready       (prim_ready),
@@ -505,6 +506,7 @@ module tegu_bin (
     .clk                  (clk),
     .reset                (reset),
     .port_reset           (port_reset),
+    .port_reset_request   (~m_axi_aresetn),
     .scan_en              (scan_en),
     .append_valid         (append_valid),
     .append_ready         (append_ready),
