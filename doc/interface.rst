@@ -176,8 +176,9 @@ frame end     accepted and dropped         closes the frame (section 5.4)
 reserved (3)  accepted and dropped         accepted and dropped
 ============= ============================ =====================================================
 
-A frame start on a closed frame is held at the link (``prim_ready`` low)
-until a configuration is armed (section 6.3). It then copies the committed
+A frame start on a closed frame is taken into the input register and held
+there, with ``prim_ready`` low, until a configuration is armed (section
+6.3). No later transfer is taken while it waits. It then copies the committed
 configuration into the frame shadow, clears ARMED, resets the four pool
 slices, opens the frame and sends a frame-start marker. Every later
 update of the frame uses the frame shadow.
@@ -443,8 +444,10 @@ At power-on all three must be asserted together.
 
 A core reset clears the pipelines, the write-combining buffer, the frame
 state, the committed configuration and ARMED, the status bits, ERROR_ADDR,
-PARITY_BIN and the counters. ``prim_ready`` and ``direct_valid`` are low
-from the second ``clk`` edge after ``rst_n`` is sampled low. A beat that
+PARITY_BIN and the counters. ``prim_ready`` is low from the first ``clk`` edge
+after ``rst_n`` is sampled low, ahead of the retimed reset, so the link
+takes no transfer while the logic behind it is in reset. ``direct_valid``
+is low from the second edge. A beat that
 was presented on the direct stream is withdrawn, and the rasterizer must
 discard its partial state for this block.
 
@@ -475,7 +478,8 @@ sampled low has taken effect.
 -------------------
 
 ``m_axi_aresetn`` must be asserted only when the L2 side of the AXI4
-interface is reset too. It clears the port, drops ``m_axi_awvalid`` and
+interface is reset too. ``m_axi_bready`` is low from the first ``clk`` edge
+after it is sampled low. It clears the port, drops ``m_axi_awvalid`` and
 ``m_axi_wvalid``, holds ``m_axi_bready`` low and forgets every outstanding
 write, and it also resets the core as ``rst_n`` does. Because ``rst_n``
 alone and ``reg_rst_n`` alone never clear the port, the L2 always receives

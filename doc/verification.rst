@@ -1,0 +1,266 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst    Tegu-BIN testbench, test plan and results
+.. ---------------------------------------------------------------------------
+
+=========================
+Tegu-BIN verification
+=========================
+
+1 Testbench
+===========
+
+The testbench ``tegu_bin_tb`` checks ``tegu_bin`` at its ports against the
+Tegu-BIN interface document. It was written from that document alone, and
+it never looks inside the design. It runs in Verilator (``--binary
+--timing``) with ``clk`` at 1.25 ns and ``reg_clk`` at 2.5 ns, every rising
+edge of ``reg_clk`` on a rising edge of ``clk``. Each run is selected by
+``+test=NAME`` and seeded by ``+seed=N``, and ``+verbose`` prints the steps
+of a run. A run ends with ``BENCH PASS`` only when no check failed, and
+every failed check prints a ``BENCH FAIL`` line with the cycle and the
+reason.
+
+The parts of the testbench are listed in the following table.
+
+======================= =====================================================
+File                    Contents
+======================= =====================================================
+``tegu_bin_tb_pkg.sv``  coverage formula, primitive builders, link model
+                        with the expected entries of every bin, memory
+                        contents, model counters and sticky bits
+``tegu_bin_tb_tests.sv`` the twelve test sequences and the register model
+``prim_driver.sv``      primitive link driver and link rules
+``raster_model.sv``     rasterizer: direct stream, list reads, frame checks
+``axi_memory.sv``       protocol-checking AXI4 write slave with memory
+``reg_master.sv``       AXI4-Lite master and slave rules
+``tegu_bin_tb.sv``      clocks, reset schedule, design, watchdog
+======================= =====================================================
+
+The test sequences are static methods of a class, because Verilator copies
+a module task into every caller and the bench then compiles for minutes.
+
+2 Models
+========
+
+2.1 Expected result
+-------------------
+
+Every transfer taken on the primitive link goes through a model of the
+frame rules (section 3.3 of the interface). A primitive inside a frame is
+tested against every tile of its box with the coverage formula of section
+3.2 in 64-bit integers, and each covered tile appends the entry
+``{tag, id}`` to the expected sequence of its bin. A start outside a frame
+opens a frame with the committed configuration. Every other transfer is
+dropped and counted. The model keeps PRIMITIVES, TILE_UPDATES,
+DROPPED_TOKENS and DISABLED_DROPS, and the sticky bits that the link can
+set. Primitive IDs are unique within a run, so a stale list entry never
+matches an expected one.
+
+An ERROR_INJECT write marks the next tile update of its bank in the model.
+Later updates of that bin are dropped, and the bin gets no tail token if
+its list had not closed.
+
+2.2 Memory
+----------
+
+``axi_memory`` stands for the L2. It accepts writes with random or fixed
+AWREADY and WREADY, optional long stalls, and answers each write after a
+fixed latency or a random delay, in order. It checks the following rules
+on every cycle:
+
+* AWLEN 0, AWSIZE 16 bytes, INCR, AWID 0, WLAST 1 and a 16-byte address
+* valid held and payload steady until the handshake
+* AW and W of a write presented in the same cycle, and the next write
+  only after both handshakes (an orphan AW or W fails at once)
+* no strobe that splits a 32-bit entry, and a link written only with the
+  15th entry of its chunk
+* at most 48 writes outstanding, and ``m_axi_bready`` high outside
+  ``m_axi_aresetn``
+* every write inside the list or pool region of a live frame
+* no new write between a core reset and the next frame start
+
+A write changes the memory half a cycle after its response is accepted,
+so a list read at the arrival of a tail token finds the write only if its
+response came first. The memory is cleared of outstanding writes only by
+``m_axi_aresetn``. A core reset alone marks the writes already issued, and
+the bench then expects ``prim_ready`` low until their responses are in.
+
+2.3 Rasterizer
+--------------
+
+``raster_model`` takes the direct stream with full, random or long
+backpressure and checks each record. A frame-start marker must match the
+frame that the link opened, and the frame-end marker must come after the
+frame end was taken. A primitive record of a bin needs the bin's tail
+token first when the threshold is above 0. A tail token makes the model
+read the list from the memory at once, from ``LIST_BASE + 64 b`` through
+each link to the tail, and a second time after a random delay. Any change
+between the two reads fails.
+
+At the frame-end marker every bin is checked. The list entries followed by
+the direct records must equal the expected sequence. The list must hold
+``min(updates, T)`` entries, or a multiple of 15 below that when the bank
+needed more pool chunks than its slice holds. The tail must lie after the
+last entry, at offset 60 for a list that closed on the 15th entry of a
+chunk, and at the start of a new chunk for an open list that filled one.
+Each bank must have linked pool chunks 0, 1, 2 and so on, each once, and
+all of its slice if a list of the bank closed by exhaustion.
+
+A region is released to software when its frame is checked and every
+second read is done. The test sequences commit a list and pool region only
+after its release, as section 6.3 of the interface asks.
+
+2.4 Registers
+-------------
+
+``reg_master`` runs one AXI4-Lite transaction at a time, with AW and W
+delayed apart in either order and random BREADY and RREADY in the register
+run. It fails on a response that is not OKAY, on a response with nothing
+outstanding, on BVALID, RVALID or RDATA that change before the handshake,
+and on a ready output during a register reset or in the two ``reg_clk``
+cycles after it. The test sequences keep the staged registers and
+IRQ_ENABLE, and compare STATUS, ERROR_ADDR, PARITY_BIN, every counter and
+``irq`` with the model at quiet points.
+
+2.5 Resets and watchdog
+-----------------------
+
+The three resets follow a schedule in clock cycles, so a sequence can
+start a register write and reset in any cycle of it, and present a
+transfer in the first cycle after a reset ends. Transfers taken while
+``rst_n`` is sampled low are lost with the reset. A watchdog fails the run
+after 20,000 cycles with no transfer on any port, and prints the state of
+the link, the frames and the memory.
+
+3 Runs
+======
+
+The runs are listed in the following table with what each one covers.
+Findings are those of the Tegu-BIN design review.
+
+============== ============================================================ ==============
+Run            Checks                                                       Covers
+============== ============================================================ ==============
+workload       6,000 triangles in 2 x 2-tile squares, threshold 64, 32-cycle DR-1, DR-2,
+               responses, no backpressure; all checks of one frame and the  DR-8, DR-16
+               window figures of section 4
+crossings      all four banks and two banks crossing on one primitive, two  DR-4, DR-8
+               bins closing in the opposite order of their held records,
+               one bin hit on every bank slot while its tail is pending,
+               32-cycle responses
+thresholds     thresholds 1, 2, 5 and 6 with bins of 0 to 13 updates, read  DR-3
+               at the tail token; threshold 0 with no write and no token
+chunks         chains of 14 to 61 entries, lists closing on the 15th entry  section 5.2
+               of a chunk, exhaustion of bank 0, SLICE_CHUNKS 0, list and
+               pool addresses wrapping past 2^32
+tokens         transfers outside a frame, a start and reserved kind inside  DR-7,
+               one, a start held with nothing armed, staged writes after a  section 6.3
+               commit, a commit swept across the cycle of a frame start, a
+               core reset in mid-frame followed by the rest of the frame
+backpressure   random and long stalls on the direct stream, AWREADY and     DR-11
+               WREADY, responses held for 1,000 cycles, random gaps on the
+               link
+errors         SLVERR and DECERR (WRITE_ERROR, first ERROR_ADDR, ``irq``,   DR-10,
+               tail tokens still sent); parity faults found by the next     section 5.5
+               update and by the frame-end walk, and an injection waiting
+               across a walk
+registers      reset values, field masks, byte strobes, read-only,          DR-9,
+               write-only and unmapped offsets, STATUS W1C and ``irq``,     section 6
+               counters against the model, status clear and counter clear
+               swept against an event, core-domain reads in a core reset
+reset_core     4-cycle core reset at four points of an AXI4 write, with AW  DR-5, DR-6
+               or W held back and responses outstanding past the clear; a
+               transfer in the first cycle after the reset; nothing sent
+               before the next frame start
+reset_reg      4-cycle register reset in traffic and in each cycle of a     section 7.3
+               COMMIT, STATUS, COUNTER_CLEAR and THRESHOLD write; an access
+               in the first cycle after it
+reset_all      both resets together from a random state in each cycle of a  section 7
+               COMMIT or STATUS write; all three resets, and
+               ``m_axi_aresetn`` with ``rst_n``, with writes outstanding;
+               a full frame after each
+random         eight frames of random thresholds, pool sizes, triangles,    section 6.3
+               coefficients and rectangles, list reads delayed up to 3,000
+               cycles, so that the next frame waits for the release
+============== ============================================================ ==============
+
+A sweep against an unknown latency (the commit race and the two clear
+races) must show both outcomes, and the outcome may change only once as
+the offset grows.
+
+4 Workload measurement
+======================
+
+The steady window runs from the acceptance of primitive 1,000 to that of
+primitive 5,000. At each end the bench reads TILE_UPDATES, LIST_APPENDS
+and LINE_WRITES over AXI4-Lite, in the same order and from an idle
+register port. The reads at both ends have the same latency, so the window
+length is taken between the AR handshakes of the two TILE_UPDATES reads.
+Crossings inside the window are counted from the model, which records the
+primitive that brings each bin to the threshold.
+
+The workload figures are given in the following table.
+
+========================== ========== ===============================
+Figure                     Value      Note
+========================== ========== ===============================
+``updates_per_kcycle``     1904       goal 1990 or more
+``appends_per_write``      2.49
+``crossings_in_window``    120
+``cycles``                 10,457     whole run
+========================== ========== ===============================
+
+5 Results
+=========
+
+The runs of ``signoff run --only design,bench`` gave the results in the
+following table. All twelve runs take 5.2 s of simulation together.
+
+============== ==== ======== ===========================================
+Run            Seed Cycles   Result
+============== ==== ======== ===========================================
+workload       1    10,457   pass
+crossings      2    5,583    pass
+thresholds     3    5,719    pass
+chunks         4    7,257    pass
+tokens         5    30,203   fail: held frame start taken (open)
+backpressure   6    29,141   pass
+errors         7    6,033    pass
+registers      8    8,943    pass
+reset_core     9    18,015   pass
+reset_reg      10   10,369   pass
+reset_all      11   22,047   pass
+random         12   16,637   pass
+============== ==== ======== ===========================================
+
+The tokens run fails because a frame start presented while nothing is
+armed is taken by a handshake two cycles later. The frame then waits for
+the commit and is correct, but the interface asks that the start be held
+at the link with ``prim_ready`` low. The run stays listed as pending until
+the design or the interface changes. Seeds 2 to 4 of every run gave the
+same results.
+
+The main checks were seen to fail on a behavioural stand-in of the block
+with one planted fault at a time (token before the response, direct record
+before the token, wrong tail, missing link, lost tile, ready during the
+clear, start taken unarmed, new write after a reset, missing W, pool slice
+overrun, chunk of the wrong bank, a counter that misses updates). The
+stand-in is kept outside the repository.
+
+6 Limits
+========
+
+The bench cannot see the core cycle in which a status clear or a counter
+clear takes effect, so it checks that the outcome changes once across the
+sweep, that an event before the write is cleared and that an event after
+its response is kept. Whether the event or the clear wins in the same
+cycle is not told apart at the ports.
+
+The interface does not say whether a tile update dropped for a disabled
+bin counts in TILE_UPDATES, so both readings pass. It also leaves open
+whether a write held across a core reset counts in LINE_WRITES, so one
+write of difference passes after a core reset. A COMMIT cut by a reset of
+both domains may still arm once the resets end, and the bench then
+expects that configuration, whole, in the next frame.
+
+Error injection is tested only on list bins, because the interface does
+not say whether a direct bin's word is written.
