@@ -11,9 +11,11 @@ Tegu-BIN design review
 
 The plan was reviewed before any design work by reviewers who had no part
 in it and worked concrete cases through it. A second review of the fixed
-plan found the cases S-1 to S-6. The plan and the Tegu-BIN specification
-carry every fix. The findings are listed in the following table, with the
-testbench runs, Murphi models and flow runs that cover them.
+plan found the cases S-1 to S-6. The Tegu-BIN specification carries every
+fix in the form that the RTL has. The findings are listed in the following
+table, with the testbench runs, Murphi models and flow runs that cover
+them. Every testbench run named in the table passes, and runs marked later
+do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,21 +31,33 @@ testbench runs, Murphi models and flow runs that cover them.
        one write per append, so list mode runs at one update a cycle.
      - serious
      - None within a 128-bit port and 4 to 12 lines. List-mode throughput
-       is stated as min(2, appends per line write).
-     - workload (appends_per_write); reference model large-triangle case
+       is stated as min(2, appends per line write). The list writer evicts
+       early and keeps a free line for each lane, so misses reach one
+       write a cycle.
+     - workload (2.49 appends a write). The large-triangle case has no
+       testbench run yet and is covered only by the reference model's
+       prediction of 1,003 updates per 1,000 cycles, which the model makes
+       for the planned list writer.
    * - DR-2
      - Quads of 64 pixels on even tiles load the banks 2, 1, 1, 2 (1.5 a
        cycle), and the walker spends a cycle on every empty window.
      - serious
      - Bank queues of 8, early row end, a defined sustained workload. The
        read-write alternation is a requirement and stays.
-     - workload; reference model mesh case
+     - workload, with 1,904 updates per 1,000 cycles against the goal of
+       1,990. This is a listed miss. The reference model predicted 1,910
+       to 1,938, and the cause is uneven bank load over short stretches
+       while the walker waits for a full bank queue. The unbalanced-mesh
+       case has no testbench run yet and is covered only by the reference
+       model's prediction of 1,500, which the model makes for the planned
+       list writer and mode unit.
    * - DR-3
      - At threshold 6 only the close line is written, and its response
        releases the tail token before the earlier line is written.
      - serious
-     - One open line per bin, queued when full, evicted, closed or at a
-       frame end. Lines leave in order with sequence numbers.
+     - One open line per bin, queued when full, closed, evicted early or at
+       a frame end. Lines leave in sequence order, and a bin's close line
+       holds its highest number.
      - model/list_protocol.m; thresholds
    * - DR-4
      - Bins Y and X close, X's record is held ahead of Y's, Y leaves the
@@ -78,7 +92,8 @@ testbench runs, Murphi models and flow runs that cover them.
        16 cycles and stalls the front end.
      - serious
      - Pending table and hold buffer sized for a 32-cycle response latency
-       (now 96 records, S-4). Only the bank that needs room stalls.
+       (now 96 records, S-4). Only the lane whose record cannot be placed
+       stalls, through the record FIFOs of its two banks.
      - workload; crossings
    * - DR-9
      - Counters on reg_clk fed by two-cycle pulses count several updates in
@@ -98,8 +113,8 @@ testbench runs, Murphi models and flow runs that cover them.
      - The kit's SRAM model ORs writes and drives unknown data when ce_in is
        low, and a stall after a read loses the result.
      - minor
-     - Whole-word simulation models. A bank reads only when its result is
-       sure to have room.
+     - Whole-word simulation models. A bank reads only when its own append
+       and record FIFOs have room for the result.
      - four-state Icarus run (later); backpressure
    * - DR-12
      - Flops behind a closed clock gate miss the synchronous reset.
@@ -110,15 +125,17 @@ testbench runs, Murphi models and flow runs that cover them.
      - The repair row left out about 4,200 hold buffers on the 848 SRAM
        inputs.
      - minor
-     - Estimate raised, room for about 1,060 buffers in each bank tile,
-       write-combining depth set from the first count.
-     - first synthesis cell count; first placement density map
+     - Estimate raised and room for about 1,060 buffers in each bank tile.
+       The write-combining depth stays at 8 lines after the first count,
+       because early eviction keeps only 6 lines open.
+     - first synthesis cell count (about 68,000 before buffering); first
+       placement density map (later)
    * - DR-14
      - The strip at x 58 to 80 um holds 14,500 cells at 67 to 74% while the
        west region sits at 21%.
      - minor
      - Region boundary moved to x 36 um.
-     - first placement density map and layout picture
+     - first placement density map and layout picture (later)
    * - DR-15
      - The grid's via stacks between M6 and M8 need M7 shapes, which land
        on reserved M7 tracks.
@@ -136,13 +153,17 @@ testbench runs, Murphi models and flow runs that cover them.
    * - S-1
      - A core reset alone strands an accepted AW whose W has not started.
      - serious
-     - One write presented at a time, AW and W together, the next only
-       after both handshakes. The clear waits for every response.
+     - One write presented at a time, AW and W loaded together, the next
+       only after both handshakes. The port is reset only by
+       m_axi_aresetn, so it finishes its write across a core reset and
+       drops the responses that arrive during the clear. The clear waits
+       until no write is outstanding.
      - reset_core
    * - S-2
      - The next frame overwrites lists that the rasterizer is still reading.
      - serious
-     - A frame start waits for ARMED, set by COMMIT. Software commits only a
+     - A frame start that finds ARMED clear is held in the input register
+       with prim_ready low until COMMIT sets ARMED. Software commits only a
        released region, and two regions are used in turn.
      - tokens; registers
    * - S-3
@@ -150,25 +171,28 @@ testbench runs, Murphi models and flow runs that cover them.
        run.
      - serious
      - Separate port reset m_axi_aresetn, asserted only with the L2 side.
-       rst_n and reg_rst_n never clear the port.
+       rst_n and reg_rst_n never clear the port. m_axi_bready falls one
+       edge after m_axi_aresetn is sampled low.
      - reset_all; reset_core
    * - S-4
      - The hold buffer was sized for one pending bin, while four can cross
        together.
      - serious
-     - Hold buffer of 96 records (four bins, two records a cycle, about 48
-       cycles to the release).
+     - Hold buffer of 96 records, as two FIFOs of 48, one for each lane
+       (four bins, one record a cycle on each lane, about 48 cycles to the
+       release).
      - crossings; workload
    * - S-5
      - A register-clock clear lasting two core cycles can erase a new
        event.
      - minor
-     - Commands cross as toggles acted on once. An event wins over a clear
-       in the same core cycle.
+     - Commands cross as toggles that the core domain acts on once. An
+       event wins over a clear in the same core cycle.
      - registers; reset_reg
    * - S-6
      - A parity error and the disabled mode had no defined result.
      - minor
      - A bad parity or unused mode disables the bin (PARITY_ERROR,
-       PARITY_BIN, drops counted, no tail token).
+       PARITY_BIN, drops counted, no tail token). The frame-end walk
+       reports such a bin and clears it.
      - errors (ERROR_INJECT)

@@ -78,11 +78,11 @@ s_axil_rdata   out   32    reg_clk   south  register read data
 s_axil_rresp   out   2     reg_clk   south  register read response
 irq            out   1     reg_clk   south  interrupt, active high, level
 scan_en        in    1     both      south  scan shift enable
-scan_in        in    16    both      south  scan chain inputs
-scan_out       out   16    both      south  scan chain outputs
+scan_in        in    20    both      south  scan chain inputs
+scan_out       out   20    both      south  scan chain outputs
 ============== ===== ===== ========= ====== ==========================================
 
-Scan chains 0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``.
+Scan chains 0 to 18 are clocked by ``clk`` and chain 19 by ``reg_clk``.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is not read. The chains
 are stitched after placement, and ``scan_en`` must be 0 in functional mode.
 

@@ -12,32 +12,36 @@ Tegu-BIN specification
 Tegu-BIN (``tegu_bin``) is the primitive binner of one geometry pipe, and
 the GPU has two of them. It is one flat hardened block on ASAP7 with a core
 clock (``clk``) of 800 MHz and a register clock (``reg_clk``) of 400 MHz.
-The plan is about 50,000 placed standard cells and eight SRAM macros. The
-ports, registers and ordering rules are given in the Tegu-BIN interface,
-and this document does not repeat them.
+The plan was about 50,000 placed standard cells and eight SRAM macros, and
+the first synthesis gives about 68,000 cells before placement (section 2).
+The ports, registers and ordering rules are given in the Tegu-BIN
+interface, and this document does not repeat them.
 
 1.1 Data flow
 -------------
 
 Triangle setup sends one 288-bit primitive per cycle on the primitive link.
 ``prim_in`` registers the link and decodes frame tokens. ``edge_setup``
-computes the three edge values at the corner of the tile box and the
-offsets to the other tiles of a window in three pipeline stages.
-``cov_walk`` walks the box in windows of 2 x 2 tiles, one window per cycle,
-with 12 edge evaluators. Covered tiles pass through ``tile_xbar``, a 4 x 4
-crossbar by tile parity with an 8-entry queue for each bank, to the four
-``bin_bank`` instances.
+drops a primitive whose tile box is empty, and computes the three edge
+values at the corner of the box and the offsets to the other tiles of a
+window in three pipeline stages. It stores lane values as E - 1, so that a
+tile passes an edge when the sign bit is clear. ``cov_walk`` walks the box
+in windows of 2 x 2 tiles, one window per cycle, with 12 edge evaluators.
+Covered tiles pass through ``tile_xbar``, a 4 x 4 crossbar by tile parity
+with an 8-entry shift queue for each bank, to the four ``bin_bank``
+instances. A tile update reaches the head of its bank queue 7 cycles after
+the link transfer at the earliest.
 
 A bank holds 1,024 of the 4,096 bins. It reads the bin's count and mode,
 increments the count against the threshold and decides the mode. A list
 append goes to ``list_writer``, which combines entries into 128-bit lines
-and writes them over AXI4. A direct record goes to ``mode_unit``, which
-holds the records of a bin whose list has just closed until its tail token
-has left, and packs records two to a beat on the direct stream.
-``frame_ctrl`` handles frame tokens, the reset clear of the bin memories and
-the walk at a frame end. ``reg_file`` is the AXI4-Lite slave on
-``reg_clk``, and ``core_status`` keeps the committed configuration, the
-status bits and the counters on ``clk``.
+and writes them over AXI4. A direct record, or the placeholder of a closing
+list, goes to ``mode_unit``, which holds the records of a bin whose list
+has just closed until its tail token has left, and packs records two to a
+beat on the direct stream. ``frame_ctrl`` handles frame tokens, the reset
+clear of the bin memories and the walk at a frame end. ``reg_file`` is the
+AXI4-Lite slave on ``reg_clk``, and ``core_status`` keeps the committed
+configuration, the status bits and the counters on ``clk``.
 
 Bins are numbered {ty[5:0], tx[5:0]}. The bank is {ty[0], tx[0]} and the
 bin within the bank is {ty[5:1], tx[5:1]}. A 64-bit SRAM word holds four
@@ -48,44 +52,49 @@ updates the same word on successive updates of a bank.
 2 Units
 =======
 
-The units are listed in data-flow order in the following table with their
-estimated size. The estimate is corrected from the first synthesis count in
-the last row. The write-combining depth is then set within 4 to 12 lines,
-about 500 cells a line, to come nearest the planned size.
+The units are listed in data-flow order in the following table. The
+estimate is the plan's, with the mode unit raised for its hold buffer of
+96 records. The synthesis figures are yosys estimates from the first
+synthesis, before buffering and hold repair.
 
-========================== ================================================ ========== ========
-Unit                       Function                                         Cells      Flops
-========================== ================================================ ========== ========
-``prim_in``                pin registers, skid buffer, token decode         1,500      600
-``edge_setup``             edge values at the box corner, six 18 x 6        6,000      900
-                           multipliers, lane offsets, three stages
-``cov_walk``               one 2 x 2 window a cycle, 12 edge evaluators     7,000      700
-                           (42-bit adds), early row end
-``tile_xbar``              4 x 4 crossbar, 8-entry queue for each bank      5,000      1,500
-``bin_bank`` (4)           bank pipeline, forward, count, mode, tail,       4 x 3,500  4 x 650
-                           chunk allocation
-``list_writer``            write-combining buffer (8 lines), write queue,   8,000      2,200
-                           AXI4 write port
-``mode_unit``              pending table (8 bins), hold buffer              9,000      4,500
-                           (96 records), direct-stream packing
-``frame_ctrl``             frame state, reset clear, frame-end walk         1,000      100
-``reg_file``               AXI4-Lite slave, staged registers, interrupt     2,500      450
-``core_status``            committed configuration, frame shadow, status,   1,000      250
-                           counters
-Repair and clock buffers   about 4,200 hold buffers on the SRAM inputs,     9,000
-                           setup, port and clock buffers
-Total (estimate)                                                            about      about
-                                                                            64,000     13,800
-First synthesis count      scan netlist before placement                    to be      to be
-                                                                            measured   measured
-========================== ================================================ ========== ========
+================ ============================================ ========= ======== ========= ========
+Unit             Function                                     Estimate           Synthesis
+---------------- -------------------------------------------- ------------------ ------------------
+\                \                                            Cells     Flops    Cells     Flops
+================ ============================================ ========= ======== ========= ========
+front end        ``prim_in``, ``edge_setup``, ``cov_walk``,   19,500    3,700    22,900    4,247
+                 ``tile_xbar``: pin registers, token decode,
+                 edge values with six 18 x 6 multipliers, one
+                 window a cycle with 12 edge evaluators,
+                 crossbar and bank queues
+``bin_bank`` x 4 bank pipeline, forward, count, mode, tail,   4 x 3,500 4 x 650  4 x 3,480 4 x 693
+                 chunk allocation
+``list_writer``  write-combining buffer (8 lines), two lanes, 8,000     2,200    10,090    3,353
+                 AXI4 write port with a 48-address error FIFO
+``mode_unit``    pending table (8 bins), sequence FIFOs, hold 9,000     4,500    14,170    4,681
+                 buffer (2 x 48 records), output queue
+``frame_ctrl``   frame sequencer, reset clear                 1,000     100      212       56
+``reg_file``     AXI4-Lite slave, staged registers, interrupt 2,500     450      1,500     262
+``core_status``  committed configuration, frame shadow,       1,000     250      1,460     598
+                 status, counters
+buffers          about 4,200 hold buffers on the SRAM inputs, 9,000              not yet
+                 setup, port and clock buffers                                   inserted
+whole design                                                  about     about    68,528    15,867
+                                                              64,000    13,800
+================ ============================================ ========= ======== ========= ========
 
-The mode unit is larger than in the plan's estimate of 4,500 cells and
-2,000 flops, because the hold buffer grew from 32 to 96 records (section
-6.2). A held record keeps its 32-bit
-payload and the index of its pending bin, about 36 bits. The hold-buffer
-estimate rests on flops, and it is the first place to look if the first
-count is high.
+The whole design has 68,528 generic cells, 15,867 flops and 279 clock
+gates. The first flow synthesis gives 67,974 cells, 15,873 flops and
+9,822 um2. The design is therefore about 68,000 cells before placement,
+against the planned 50,000, and the repair buffers are still to come. The
+excess comes mainly from the hold buffer of 96 records (3,360 of the mode
+unit's flops), the FIFO of 48 write addresses that the AXI4 port keeps for
+ERROR_ADDR, and the product trees of the edge setup. A held record keeps
+its 32-bit payload and the 3-bit index of its pending entry.
+
+The write-combining depth stays at 8 lines. The list writer evicts early
+and keeps at most 6 of its 8 lines open (section 5.1), and at 4 lines the
+same rule would leave two open lines for four banks.
 
 Each SRAM input needs about five hold buffers at the fast corner, because
 the macro's hold requirement exceeds the clock skew budget. That gives
@@ -120,11 +129,11 @@ entry. It is read only when the count is above zero.
 ----------
 
 SRAM edges alternate between read and write, so a bank takes one update
-every two cycles. Banks 0 and 1 read on even cycles and banks 2 and 3 on
-odd cycles, counted from the end of the reset clear, so that the list
-writer and the mode unit receive at most two results a cycle. The cycles
-of update n are given in the following table, with edges counted from its
-read.
+every two cycles. Banks 0 and 1 read on one cycle and banks 2 and 3 on the
+next, counted from the core reset. The two banks that share a lane of the
+list writer and of the mode unit (0 and 2, 1 and 3) therefore deliver on
+opposite cycles. The cycles of update n are given in the following table,
+with edges counted from its read.
 
 ====== ===================== ==============================================================
 Edge   SRAM                  Update n
@@ -132,7 +141,8 @@ Edge   SRAM                  Update n
 e0     read word of n        address from the head of the bank queue
 e0-e1                        forward, field select, parity check, increment, threshold
                              compare, mode decision, new tail, merge
-e1     write word of n-1     result of n registered, events and outputs issued
+e1     write word of n-1     count and tail words of n registered, append or record
+                             pushed into the bank's output FIFO
 e2     read word of n+1
 e3     write word of n       result of n stored
 ====== ===================== ==============================================================
@@ -141,17 +151,26 @@ Update n+1 reads its word at e2, before n writes it at e3. When n+1
 addresses the same word as n, it takes the registered result of n in place
 of the SRAM output. That is the only forward. It compares word addresses,
 not bins, because the merge writes all four fields. Update n+2 reads at e4,
-after n has been written at e3, so it needs no forward.
+after n has been written at e3, so it needs no forward. There is no
+register after the SRAM output.
+
+The count-zero and threshold tests run on all four fields of both sources
+before the field select, which keeps the 13-bit compare off the select
+path. The new parity is taken from the old parity bit and the position of
+the lowest zero bit of the count, so no XOR tree follows the adder. The
+tail increment is 4 bits wide, because the tail of an open list never
+passes offset 56 of its chunk. The slice's chunk pointer moves one cycle
+after an allocation, which is still ahead of the bank's next loop.
 
 The SRAM output is valid only in the cycle after the read, and the kit's
 model drives it unknown when ``ce_in`` is low. A bank therefore issues a
-read only when the list writer's input, the pending table, the hold buffer
-and the direct output queue are sure to have room for its result, counting
-the results already in flight. A stall holds the bank queue, never an
-update between its read and its result. An update lands at most five
-cycles after it reaches the head of its bank queue: one cycle waiting for
-a read edge, three to its write, and one spare for a register after the
-SRAM output if timing needs it.
+read only when its own append FIFO and record FIFO, of 2 entries each,
+hold at most one entry each. The bank reads every second cycle, so the
+result of its previous read is already in them. Stalls further on reach
+the bank only through these FIFOs, and a stall holds the bank queue, never
+an update between its read and its result. An update lands at most five
+cycles after it reaches the head of its bank queue: up to two cycles
+waiting for a read edge and three to its write.
 
 4 Lists and modes
 =================
@@ -161,9 +180,10 @@ SRAM output if timing needs it.
 
 A tile update first checks the bin's parity and mode. A bad parity or the
 unused mode code disables the bin, as in the Tegu-BIN interface, section
-5.5. A disabled bin drops the update. With a threshold of 0, or in direct
-mode, the update becomes a direct record. Otherwise it is appended to the
-list.
+5.5. A disabled bin drops the update. The update that disables a bin still
+writes its tail word, which is harmless because that tail is never read
+again. With a threshold of 0, or in direct mode, the update becomes a
+direct record. Otherwise it is appended to the list.
 
 An append writes the entry {tag, id} at the bin's tail, or at
 LIST_BASE + 64 b when the count is 0, and increments the count. When the
@@ -176,9 +196,12 @@ closes the list instead and sets POOL_EXHAUSTED. Each bank has its own
 chunk counter, so no allocation crosses banks, and the counters are
 cleared by every frame start.
 
-A close sends the append to the list writer with a close flag and opens an
-entry in the mode unit's pending table for the bin. CROSSINGS counts the
-close in the cycle that the bank applies it.
+A close is pushed in one cycle into both output FIFOs of the bank: into
+the append FIFO as an append with a close flag, and into the record FIFO
+as a close placeholder that carries the bin's new tail address. The
+placeholder opens the bin's pending entry when it reaches the mode unit
+(section 6.1). CROSSINGS counts the close as the bank registers its
+result.
 
 4.2 Counters
 ------------
@@ -198,42 +221,69 @@ records as they leave on the direct stream.
 5.1 Write-combining buffer
 --------------------------
 
-The buffer holds 8 open lines of 128 bits, each with its bin, its line
-address and its byte strobes. It looks up two appends a cycle against the
-8 tags. A bin has at most one open line, because its entries go to
-consecutive addresses. A miss opens a new line in a free slot, or queues
-the oldest open line (the one opened first) and takes its slot. A line is
-queued for writing when one of the following happens:
+The list writer takes appends on two lanes, lane 0 from banks 0 and 2 and
+lane 1 from banks 1 and 3. Each lane has a register that takes one append
+a cycle, from its two banks in turn when both have one. The buffer holds
+8 lines of 128 bits. A line is free, open or queued, and keeps its bin,
+line address, byte strobes and write sequence number. An age matrix orders
+the open lines. The append of each lane is looked up against the bins of
+the open lines. A bin has at most one open line, because its entries go to
+consecutive addresses. A miss takes a free line, and when no line is free
+the append waits in its lane register. A line is queued for writing when
+one of the following happens:
 
 * its last word is written (four entries, or three entries and the link),
-* it is the oldest line and a slot is needed,
 * its bin closes (the close line),
-* the frame ends.
+* it is the oldest open line and fewer than 2 lines would be free or
+  queued after the allocations of this cycle,
+* it is the oldest open line during the frame-end flush.
 
-Every earlier line of a closing bin was therefore queued before its close
-line. A line that leaves before it is full is written with only the bytes
-it holds, and a later append to the same address opens the line again.
+A line that is written in a cycle is not evicted in that cycle. At most 6
+of the 8 lines therefore stay open, and a line is free for each lane, so
+that misses run at one line write a cycle when nothing combines
+(DR-1 of the Tegu-BIN design review). Evicting only when a miss finds no
+free line gave about 0.7 writes a cycle. A line that leaves before it is
+full is written with only the bytes it holds, and a later append to the
+same address opens the line again.
 
-5.2 Write queue and AXI4 port
------------------------------
+Lines get an 8-bit write sequence number when they are queued, in each
+cycle first the line of lane 0, then that of lane 1, then the evicted
+line. The earlier lines of a bin were queued in earlier cycles, so its
+close line always holds its highest number. The list writer sends the
+close line's number straight to the mode unit, on one output for each
+bank.
 
-Queued lines leave in queue order and are numbered with an 8-bit write
-sequence number. The write queue holds at least 4 lines, and the list
-writer takes an append only when the queue has room for the lines that
-the append will queue.
+5.2 AXI4 port
+-------------
 
-The port presents one write at a time. AW and W of a write are presented
-in the same cycle and each is held until it is accepted, and the next
-write is presented only after both handshakes. At most 48 writes are
-outstanding, which covers one write a cycle at a 32-cycle response
+There is no separate write queue. A queued line keeps its storage until
+the port takes it, and the port takes the line whose sequence number
+equals its send counter, so lines leave in sequence order.
+
+The port presents one write at a time. AW and W of a write are loaded in
+the same cycle and each is held until it is accepted, and the next write
+is loaded only after both handshakes. At most 48 writes are loaded and not
+yet answered, which covers one write a cycle at a 32-cycle response
 latency with margin. Because AW and W always travel together, the L2 never
-holds an AW without its W, or a W without its AW. A core reset alone lets
-the port finish the write it presents and accept every outstanding
-response, so one W follows each AW across the reset, and no response is
-left over to release a later tail token. The port's response counter
-compares sequence numbers modulo 256. The distance between any waiting
-sequence number and the counter is below 64, so the comparison is never
-ambiguous.
+holds an AW without its W, or a W without its AW. ``m_axi_awready`` and
+``m_axi_wready`` pass two or three gates to their flops, because a
+valid/ready master must drop valid at the handshake edge.
+``m_axi_bvalid`` and ``m_axi_bresp`` are registered directly.
+
+Responses are counted in order, and each is passed to the mode unit with
+its own 8-bit sequence number, so the fence test is an exact match. No
+more than 56 numbers are waiting at a time (48 writes outstanding and 8
+lines), so a number is never reused while it waits.
+
+A FIFO of 48 x 28 bits keeps address bits 31:4 of every outstanding write
+for ERROR_ADDR. Bits 39:32 come from the frame's ADDR_HI, which cannot
+change while a write of the frame is outstanding. The channel flops, the
+address FIFO and the outstanding count are reset only by the port reset. A
+core reset alone therefore lets the port finish the write it presents and
+accept every outstanding response, and responses are accepted and dropped
+while CLEARING is set. One W follows each AW across the reset, and no
+response is left over to release a later tail token. ``m_axi_bready``
+falls one edge after ``m_axi_aresetn`` is sampled low.
 
 6 Mode unit
 ===========
@@ -250,57 +300,95 @@ The mode unit keeps the following rules for every bin.
   older held record of the same bin.
 * Records of other bins may pass.
 
-A close enters the pending table with the sequence number of its close
-line. A direct record of a pending bin goes to the hold buffer, and any
-other direct record goes to the output queue. The tail token is released
-in the cycle after the response count has passed the sequence number.
-Held records of a bin then leave oldest first, after the token. The bin
-leaves the pending table only when its token and all its held records
-have left, so a later record of the bin cannot overtake a held one.
+Records arrive on two lanes, as in the list writer. A close placeholder
+takes a free entry of the pending table, which keeps the bin and its tail
+address, and waits in its lane register while the table is full. The
+close line's sequence number comes straight from the list writer. For
+each bank the mode unit keeps a FIFO of 4 arrived sequence numbers and a
+FIFO of 8 table entries waiting for one, and it pairs the two heads, so
+the numbers and entries of a bank pair in close order. A number can
+therefore arrive before its placeholder, for instance while the
+placeholder waits behind direct records of its bank, and it then waits in
+the FIFO. At most 3 numbers of a bank can wait (the bank's record FIFO of
+2 and the lane register), so 4 entries are enough. A write response marks
+the waiting number or the paired entry whose number equals its own, and
+the tail token leaves at the earliest in the cycle after the response.
+
+A direct record of a pending bin goes to the hold FIFO of its lane, and
+any other direct record passes to the output. Held records leave from the
+head of the FIFO once the tail token of their bin has left. The bin leaves
+the pending table only when its token and all its held records have left,
+so a later record of the bin cannot overtake a held one. Records of
+different pending bins on one lane leave in arrival order, so a released
+bin can wait behind a bin that is still fenced, for up to the
+write-response latency. The ordering rules still hold, and the wait cannot
+deadlock, because the fences depend only on write responses.
 
 6.2 Sizes
 ---------
 
-The pending table holds 8 bins and the hold buffer 96 records. The hold
-buffer is sized for four bins that cross together, one in each bank. Each
-of them can receive one record every two cycles, which is two records a
-cycle in all. From a close to the release of its tail token takes about
-48 cycles at a 32-cycle write-response latency: about 12 cycles through the
-bank output, the line buffer, the write queue and the port, 32 cycles to
-the response, and about 4 cycles to see the response and send the token.
-Two records a cycle over 48 cycles is 96 records. The pending table allows
-twice as many bins as can cross together, because a released bin stays in
-the table while its held records drain. Only a bank whose result could
-need a full table or buffer stalls.
+The pending table holds 8 bins and the hold buffer 96 records, as two
+FIFOs of 48, one for each lane. The hold buffer is sized for four bins
+that cross together, one in each bank. Each of them can receive one record
+every two cycles, which is one record a cycle on each lane. From a close
+to the release of its tail token takes about 48 cycles at a 32-cycle
+write-response latency: about 12 cycles through the bank output, the line
+buffer and the port, 32 cycles to the response, and about 4 cycles to see
+the response and send the token. One record a cycle over 48 cycles is 48
+records a lane. The pending table allows twice as many bins as can cross
+together, because a released bin stays in the table while its held
+records drain. A placeholder that finds the table full, or a held record
+that finds its FIFO full, waits in its lane register and stalls both banks
+of the lane through their record FIFOs.
 
 6.3 Direct stream
 -----------------
 
-The output queue holds 16 records. Each beat takes the two oldest records,
-the older in slot 0. Tail tokens and held records enter the queue at up to
-two a cycle, after the bank results of the same cycle, whose room was
-reserved when the banks read. Frame markers
-enter the queue as described in section 7.
+In each cycle the mode unit builds at most one beat from the first two of
+the following candidates, taken in priority order, the first in slot 0:
+
+* one tail token,
+* the head records of the two hold FIFOs, lane 0 first,
+* the records that pass on the two lanes, lane 0 first,
+* a frame marker.
+
+Beats enter an output queue of 3 beats, and the output register loads from
+its head, so that ``direct_ready`` reaches only the output register's
+clock gate and the queue pointers. No beat is built while the queue is
+full, and the lanes then hold their records.
 
 7 Frame control
 ===============
 
-``prim_in`` accepts a transfer only while ``frame_ctrl`` enables it, which
-is after the reset clear and while no token is being handled. A frame start
-on a closed frame waits at the link until ARMED is set. It then copies the
-committed configuration into the frame shadow, clears ARMED, clears the
-four chunk counters, opens the frame and sends the frame-start marker.
-Tokens that the Tegu-BIN interface, section 3.3, drops are dropped by
+``frame_ctrl`` is a sequencer of 12 states. After a core reset it clears
+the bin memories, waits until the port has no write outstanding, and then
+enables the link. ``prim_in`` takes a transfer only while ``frame_ctrl``
+enables it, and the enable drops from a frame token until the token is
+done. Tokens that the Tegu-BIN interface, section 3.3, drops are dropped by
 ``prim_in`` and counted.
 
-A frame end waits until every tile of the frame has left the front end and
-the bank queues and has been applied. The list writer then queues every
-open line, and the frame waits for every write response. The banks walk
-their 256 words in step, reading and clearing one word every two cycles.
-Each list bin with a count above zero gets a tail token, and each bin found
-with a bad parity or the unused mode is disabled without a token. The walk
-pauses while the output queue is full, because the direct stream carries
-two tokens a cycle. The frame-end marker follows the last token, and the
+A frame start on a closed frame with ARMED clear is taken into the input
+register of ``prim_in`` and held there, with ``prim_ready`` low, until
+ARMED is set. The start then copies the committed configuration into the
+frame shadow and clears ARMED. At the next edge ``frame_ctrl`` pulses the
+frame start of the banks, which resets their chunk counters, opens the
+frame and offers the frame-start marker. The token is done when the marker
+enters the output queue.
+
+A frame end waits until the front end and the banks are idle, so every
+tile of the frame has been applied. The list writer then flushes every
+open line, oldest first, and the frame waits until every line is written
+and every write response is back. The banks then walk their 256 words.
+Each word is read again for every bin that needs a tail token or has a bad
+parity or the unused mode, one bin a read, and it is cleared after its
+last read. A word with nothing to report takes 2 cycles and each token or
+error adds 2 more, so a bank walks in 512 cycles plus 2 for every token
+and error. The banks start together and drift apart with their token
+counts. Walk tokens pass the mode unit as ordinary records, and a bank's
+walk waits through its room check when its record FIFO is full. When the
+banks are idle and the mode unit holds no pending bin, held record or lane
+record, the frame-end marker is offered. FRAME_DONE is set and the token
+is done when the marker beat is accepted on the direct stream, and the
 frame closes.
 
 After a core reset, the eight SRAMs are cleared together by a write-only
@@ -361,7 +449,9 @@ see the reset. ``m_axi_aresetn`` resets the port and the core.
 After a core reset, ``frame_ctrl`` writes zeros into address 0 to 255 of
 all eight SRAMs, one address a cycle. CLEARING is set until the walk is
 done and the port has no write outstanding. The port keeps running through
-the core reset as described in section 5.2.
+the core reset as described in section 5.2. ``prim_ready`` falls one edge
+after ``rst_n`` or ``m_axi_aresetn`` is sampled low, because its flop takes
+the raw reset inputs ahead of the retimed reset.
 
 8.4 Modes
 ---------
@@ -377,8 +467,13 @@ shift  both 100 MHz                     scan shift, ``scan_en`` 1
 ====== ================================ =========================================
 
 Every flop is a scan flop, and every clock gate is an ICG cell whose test
-enable is ``scan_en``. There are 16 chains of at most 1,000 flops: chains 0
-to 14 on ``clk`` and chain 15 on ``reg_clk``. No chain mixes clocks.
+enable is ``scan_en``. There are 20 chains of at most 1,000 flops: chains 0
+to 18 on ``clk`` and chain 19 on ``reg_clk``. No chain mixes clocks, and no
+chain ends on the first flop of a reset retimer.
+
+The plan had 16 chains, 15 of them on ``clk``. The first synthesis has about
+15,600 flops on ``clk``, so 15 chains would hold 1,041 flops each. Four
+chains were added to keep every chain under 1,000 flops (about 820 each).
 
 9 Floorplan
 ===========
@@ -405,12 +500,11 @@ At 52% the block needs (7,600 + 8,427) / 0.52, about 30,800 um2. At about
 less a margin of 1 um on every side, 191 x 159 um (30,370 um2), which puts
 the plan's estimate at about 53%. The macros cover 28% of the core.
 
-The corrected estimate of section 2 (64,000 cells, 13,800 flops) is about
-9,000 um2 of standard cells, which is about 57% in this outline. The
-outline is confirmed from the first synthesis count. If the count is high,
-the write-combining depth is lowered first (about 500 cells a line), and
-the outline grows only if that is not enough. The outline is fixed at RTL
-freeze.
+The first flow synthesis gives 9,822 um2 of standard cells before
+buffering and hold repair, which is (9,822 + 8,427) / 30,370, about 60%,
+in this outline. The write-combining depth is not lowered (section 2), so
+a higher density can only be met by a larger outline. The outline is
+fixed at RTL freeze.
 
 9.2 Bank tiles
 --------------
@@ -540,7 +634,8 @@ Total, of 1,250                                                     660
 =================================================================== =====
 
 The SRAM figure rests on a typical-only model, so the loop budget is an
-estimate. The budgets of the other long paths are given in the following
+estimate. The first synthesis puts the loop at about 800 ps, above its
+budget but within the period of 1,250 ps. The budgets of the other long paths are given in the following
 table.
 
 ========================================================= ===========
@@ -583,7 +678,8 @@ The measured figures are entered in the following table when they exist.
 ========================================= ============ ==================
 Figure                                    Budget       Measured
 ========================================= ============ ==================
-bank loop at the slow corner              660 ps       to be measured
+bank loop at the slow corner              660 ps       about 800 ps
+                                                       (synthesis)
 insertion delay, ``clk``                  350 ps       to be measured
 insertion delay, ``reg_clk``              350 ps       to be measured
 mean insertion difference                 20 ps        to be measured
@@ -650,31 +746,39 @@ the window runs from primitive 8 to primitive 40.
 13.4 Predicted and measured figures
 -----------------------------------
 
-The reference model's predictions for the planned sizes are given in the
-following table (``python3 model/reference.py workload --seed N`` and the
-``mesh`` and ``large`` commands).
+The reference model's predictions (``python3 model/reference.py workload
+--seed N`` and the ``mesh`` and ``large`` commands) and the testbench's
+workload figures are given in the following table. The model keeps the
+planned list writer and mode unit, with a write queue of 4 lines, eviction
+on demand and an output queue of 16 records. The testbench has no run of
+the unbalanced mesh or the large triangle yet, so those two cases rest on
+the model alone.
 
-========================== ================ ============== ============ ==============
-Case                       updates_per      appends_per    crossings    Testbench
-                           kcycle           write          in window
-========================== ================ ============== ============ ==============
-workload, seed 1           1,932            2.50           110          to be measured
-workload, seeds 1 to 10    1,910 to 1,938   2.49 to 2.50   109 to 115
-unbalanced mesh            1,500            -              0            to be measured
-large triangle             1,003            1.00           0            to be measured
-========================== ================ ============== ============ ==============
+============================ ================ ============== ============
+Case                         updates_per      appends_per    crossings
+                             kcycle           write          in window
+============================ ================ ============== ============
+workload, seed 1             1,932            2.50           110
+workload, seeds 1 to 10      1,910 to 1,938   2.49 to 2.50   109 to 115
+workload, testbench, seed 1  1,904            2.49           120
+unbalanced mesh              1,500            -              0
+large triangle               1,003            1.00           0
+============================ ================ ============== ============
 
-The model predicts that the sustained workload stays about 3% below the
+The testbench measures 1,904 updates per 1,000 cycles, below the goal of
+1,990 and just below the model's range, which is a listed miss (DR-2 of
+the Tegu-BIN design review). The model predicts that the sustained workload stays about 3% below the
 goal of 1,990. The loss is in the banks, which lie idle for about 4% of
 their read slots in the window. A triangle covers each tile of its square
 with a probability of about 0.73, so the four banks receive unequal
 numbers of updates over short stretches. The walker stalls a whole window
 while any of its queues is full, and a bank whose queue has run empty in
 the meantime loses its slots. With bank queues of 8 entries this alone
-costs about 3%. Bank queues of 16 entries raise the prediction by about
-30, and of 32 entries with a pending table of 16 bins and a write queue of
-8 lines to about 1,980. The write-combining depth does not matter here
-(2.3 appends a write at 4 lines, 2.5 at 8 or 12).
+costs about 3%. Bank queues of 16 entries raise the model's prediction by
+about 30, and of 32 entries with a pending table of 16 bins and the
+model's write queue at 8 lines to about 1,980. The write-combining depth
+does not matter here in the model (2.3 appends a write at 4 lines, 2.5 at
+8 or 12).
 
 14 Verification
 ===============
@@ -688,11 +792,13 @@ counters and the status bits. Its cycle part predicts the figures of
 section 13. ``python3 model/reference.py selftest`` checks it against
 hand-computed cases and exits with 1 on a wrong answer.
 
-Two Murphi models are checked before the bank and mode RTL, and ``make
-model`` runs them. ``model/list_protocol.m`` covers the close,
-write-response and tail-token messages for two bins in two banks.
-``model/bank_pipeline.m`` covers the bank pipeline cycle by cycle with its
-one forward. What they leave out is stated in each model.
+Two Murphi models are checked, and ``make model`` runs them.
+``model/list_protocol.m`` covers the close path as built: the placeholder
+on the record path, the sequence number straight from the list writer,
+the pairing FIFOs, the exact-match fence, the early eviction and the hold
+FIFOs, for three bins in two banks. ``model/bank_pipeline.m`` covers the
+bank pipeline cycle by cycle with its one forward. What they leave out is
+stated in each model.
 
 The self-checking testbench is written from this specification apart from
 the RTL. It models the AXI4 memory and the rasterizer. The rasterizer
@@ -738,14 +844,19 @@ consistent with the Tegu-BIN interface.
   whatever its outcome. A bit set while no frame is open waits for the
   next frame.
 * When two banks find bad bins in the same cycle, the lower bank is taken
-  as first for PARITY_BIN. The frame-end walk goes word by word with the
-  banks in step and the four fields of a word in order.
-* The walker spends one cycle on each window it evaluates, and one cycle
-  on a primitive whose box is empty.
+  as first for PARITY_BIN. The frame-end walk of each bank goes word by
+  word and the four fields of a word in order, and the banks drift apart
+  with their token counts.
+* The walker spends one cycle on each window it evaluates. ``edge_setup``
+  drops a primitive whose box is empty, and the walker never sees it.
 * The oldest line of the write-combining buffer is the one opened first.
-* Banks 0 and 1 read on even cycles and banks 2 and 3 on odd cycles.
+* Banks 0 and 1 read on one cycle and banks 2 and 3 on the next, counted
+  from the core reset.
 * A tail token leaves at the earliest in the cycle after the write
   response of its close line.
-* The frame-end walk takes one word every two cycles in each bank, and
-  pauses while the output queue is full.
-* The write queue holds at least 4 lines and the output queue 16 records.
+* The frame-end walk takes 2 cycles for each word and 2 more for each
+  token or parity error, and waits while the bank's record FIFO is full.
+* Queued lines stay in the write-combining buffer, and there is no
+  separate write queue. The output queue holds 3 beats.
+* A frame start that finds ARMED clear is held in the input register of
+  ``prim_in`` with ``prim_ready`` low.

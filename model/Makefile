@@ -67,9 +67,20 @@ fault-$(1): | tools $(BUILD)
 	@echo "model: fault $(1) found, $(4)"
 endef
 
-$(eval $(call fault,late_pending_entry,list_protocol,s/PENDING_AT_ISSUE : true/PENDING_AT_ISSUE : false/,sequence number for a bin with no pending entry))
-$(eval $(call fault,tail_without_response,list_protocol,s/responses > pending\[s\]\.sequence/true/,tail token before its list is in memory))
+$(eval $(call fault,sequence_without_fifo,list_protocol,s/SEQUENCE_FIFO    : true/SEQUENCE_FIFO    : false/,sequence number for a bin with no pending entry))
+$(eval $(call fault,shared_sequence_fifo,list_protocol,s/FIFO_PER_BANK    : true/FIFO_PER_BANK    : false/,sequence number paired with the wrong bin))
+$(eval $(call fault,tail_without_response,list_protocol,s/pending\[s\]\.numbered & pending\[s\]\.written & !pending/pending[s].numbered \& !pending/,tail token before its list is in memory))
+$(eval $(call fault,response_not_noted,list_protocol,s/          numbers\[k\]\.item\[j\]\.written := true;/          numbers[k].item[j].written := false;/,deadlock))
+$(eval $(call fault,held_record_passes,list_protocol,s/    elsif s < PENDING_BINS then/    elsif false then/,direct record before its tail token))
 $(eval $(call fault,full_line_kept,list_protocol,s/elsif lineFull(r\.entry$(comma) r\.link) then/elsif false then/,resident line is never full))
-$(eval $(call fault,no_frame_end_flush,list_protocol,s/  ending & lineCount > 0 & writeCount < WRITE_QUEUE &/  false \&/,deadlock))
+$(eval $(call fault,refill_from_line_start,list_protocol,s/      lines\[i\]\.first := r\.entry;/      lines[i].first := r.entry - r.entry % CHUNK_ENTRIES % 2;/,list entry written out of order or twice))
+$(eval $(call fault,no_frame_end_flush,list_protocol,s/(ending & forall k : BankId do requests\[k\]\.count = 0 endforall)/false/,deadlock))
+$(eval $(call fault,walk_without_tokens,list_protocol,s/    if !direct\[b\] & count\[b\] > 0 then/    if false then/,tail token lost))
+$(eval $(call fault,number_after_placeholder,list_protocol,s/    requests\[k\]\.count > 0 &/    requests[k].count > 0 \& (requests[k].item[0].kind = APPEND | paths[k].count = 0) \&/,before its placeholder. not hit))
 $(eval $(call fault,forward_by_bin,bank_pipeline,s/FORWARD_BY_WORD : true/FORWARD_BY_WORD : false/,update lost or applied twice))
 $(eval $(call fault,read_when_busy,bank_pipeline,s/READ_WHEN_FREE  : true/READ_WHEN_FREE  : false/,result register overwritten while its message waits))
+$(eval $(call fault,four_cycle_bound,bank_pipeline,s/LANDING_CYCLES  : 5;/LANDING_CYCLES  : 4;/,more than five cycles))
+$(eval $(call fault,close_one_late,bank_pipeline,s/        elsif loaded\.count = THRESHOLD then/        elsif loaded.count = THRESHOLD + 1 then/,message kind does not match the count))
+$(eval $(call fault,sram_output_dropped,bank_pipeline,s/        dout      := sram\[wordOf(queue\[0\])\];/        undefine dout;/,SRAM output used while unknown))
+$(eval $(call fault,update_not_counted,bank_pipeline,s/      issued\[push\] := issued\[push\] + 1;/      issued[push] := issued[push];/,every update lands and leaves once))
+$(eval $(call fault,never_read,bank_pipeline,s/      canRead := queueCount > 0 & room &/      canRead := false \&/,bank drains))

@@ -18,8 +18,7 @@ const
   PRIMITIVE_LIMIT  : 6;
   CHUNK_ENTRIES    : 3;
   SLICE_CHUNKS     : 1;
-  WCB_LINES        : 2;
-  WRITE_QUEUE      : 2;
+  WCB_LINES        : 4;
   OUTSTANDING      : 2;
   REQUEST_QUEUE    : 1;
   PATH_QUEUE       : 1;
@@ -27,9 +26,16 @@ const
   HOLD_RECORDS     : 2;
   SEQUENCE_LIMIT   : 15;
 
-  -- The bank writes the pending-table entry in the cycle it issues the close.
-  -- With false the placeholder makes the entry when it reaches the mode unit.
-  PENDING_AT_ISSUE : true;
+  -- A number waits only while its placeholder is on the one-slot path, so
+  -- one FIFO entry a bank would do. The second lets the shared-FIFO fault
+  -- hold a number of each bank.
+  SEQUENCE_DEPTH   : 2;
+
+  -- With false the close line's sequence number must find its pending entry
+  -- on arrival, as in the first plan, and with one shared FIFO the numbers of
+  -- both banks queue together.
+  SEQUENCE_FIFO    : true;
+  FIFO_PER_BANK    : true;
 
 type
   BankId      : 0 .. BANK_COUNT - 1;
@@ -42,6 +48,8 @@ type
   LinkCount   : 0 .. THRESHOLD;
   Sequence    : 0 .. SEQUENCE_LIMIT;
   SliceCount  : 0 .. SLICE_CHUNKS;
+  SlotId      : 0 .. PENDING_BINS - 1;
+  SlotChoice  : 0 .. PENDING_BINS;
 
   RequestKind : enum { APPEND, CLOSE };
   Request : record
@@ -56,12 +64,6 @@ type
   end;
 
   Line : record
-    bin   : BinId;
-    first : EntryIndex;
-    last  : EntryIndex;
-    link  : boolean;
-  end;
-  Write : record
     bin      : BinId;
     first    : EntryIndex;
     last     : EntryIndex;
@@ -80,21 +82,36 @@ type
     count : 0 .. PATH_QUEUE;
   end;
 
-  SequenceMessage : record
+  -- The bin of a number is kept only to check the pairing.
+  Number : record
     bin      : BinId;
     sequence : Sequence;
+    written  : boolean;
+  end;
+  NumberQueue : record
+    item  : array [0 .. SEQUENCE_DEPTH - 1] of Number;
+    count : 0 .. SEQUENCE_DEPTH;
+  end;
+  SlotQueue : record
+    item  : array [0 .. PENDING_BINS - 1] of SlotId;
+    count : 0 .. PENDING_BINS;
   end;
 
   Pending : record
     valid    : boolean;
     bin      : BinId;
-    known    : boolean;
+    numbered : boolean;
     sequence : Sequence;
+    written  : boolean;
     tailSent : boolean;
   end;
   Held : record
     bin   : BinId;
     index : DirectIndex;
+  end;
+  HoldQueue : record
+    item  : array [0 .. HOLD_RECORDS - 1] of Held;
+    count : 0 .. HOLD_RECORDS;
   end;
 
 var
@@ -109,19 +126,17 @@ var
   requests     : array [BankId] of RequestQueue;
   paths        : array [BankId] of PathQueue;
 
-  -- list writer
+  -- list writer, open lines oldest first and queued lines in sequence order
   writerClosed : array [BinId] of boolean;
   appended     : array [BinId] of EntryCount;
   lines        : array [0 .. WCB_LINES - 1] of Line;
   lineCount    : 0 .. WCB_LINES;
-  writes       : array [0 .. WRITE_QUEUE - 1] of Write;
-  writeCount   : 0 .. WRITE_QUEUE;
+  writes       : array [0 .. WCB_LINES - 1] of Line;
+  writeCount   : 0 .. WCB_LINES;
   nextSequence : Sequence;
-  sequences    : array [0 .. BIN_COUNT - 1] of SequenceMessage;
-  sequenceCount: 0 .. BIN_COUNT;
 
   -- AXI4 slave and memory
-  inFlight     : array [0 .. OUTSTANDING - 1] of Write;
+  inFlight     : array [0 .. OUTSTANDING - 1] of Line;
   inFlightCount: 0 .. OUTSTANDING;
   issuedWrites : Sequence;
   responses    : Sequence;
@@ -129,9 +144,10 @@ var
   memLinks     : array [BinId] of LinkCount;
 
   -- mode unit
-  pending      : array [0 .. PENDING_BINS - 1] of Pending;
-  hold         : array [0 .. HOLD_RECORDS - 1] of Held;
-  holdCount    : 0 .. HOLD_RECORDS;
+  numbers      : array [BankId] of NumberQueue;
+  slots        : array [BankId] of SlotQueue;
+  pending      : array [SlotId] of Pending;
+  hold         : array [BankId] of HoldQueue;
 
   -- direct stream as seen by the rasterizer
   tailOut      : array [BinId] of boolean;
@@ -149,6 +165,14 @@ var
 function bankOf(b : BinId) : BankId;
 begin
   return b % BANK_COUNT;
+end;
+
+function fifoOf(k : BankId) : BankId;
+begin
+  if FIFO_PER_BANK then
+    return k;
+  endif;
+  return 0;
 end;
 
 function lineOf(e : EntryIndex) : 0 .. 2 * THRESHOLD;
@@ -174,9 +198,9 @@ begin
   return WCB_LINES;
 end;
 
-function pendingSlot(b : BinId) : 0 .. PENDING_BINS;
+function pendingSlot(b : BinId) : SlotChoice;
 begin
-  for i : 0 .. PENDING_BINS - 1 do
+  for i : SlotId do
     if pending[i].valid then
       if pending[i].bin = b then
         return i;
@@ -186,9 +210,9 @@ begin
   return PENDING_BINS;
 end;
 
-function freePendingSlot() : 0 .. PENDING_BINS;
+function freePendingSlot() : SlotChoice;
 begin
-  for i : 0 .. PENDING_BINS - 1 do
+  for i : SlotId do
     if !pending[i].valid then
       return i;
     endif;
@@ -198,11 +222,13 @@ end;
 
 function heldCount(b : BinId) : 0 .. HOLD_RECORDS;
 var n : 0 .. HOLD_RECORDS;
+    k : BankId;
 begin
   n := 0;
+  k := bankOf(b);
   for i : 0 .. HOLD_RECORDS - 1 do
-    if i < holdCount then
-      if hold[i].bin = b then
+    if i < hold[k].count then
+      if hold[k].item[i].bin = b then
         n := n + 1;
       endif;
     endif;
@@ -210,34 +236,17 @@ begin
   return n;
 end;
 
-procedure clearPending(i : 0 .. PENDING_BINS - 1);
+procedure clearPending(i : SlotId);
 begin
   undefine pending[i];
   pending[i].valid := false;
 end;
 
--- writes that the list writer must queue to take request r
-function writesNeeded(r : Request) : 0 .. 2;
-var n : 0 .. 2;
-begin
-  n := 0;
-  if residentLine(r.bin) = WCB_LINES & lineCount = WCB_LINES then
-    n := n + 1;
-  endif;
-  if r.kind = CLOSE | lineFull(r.entry, r.link) then
-    n := n + 1;
-  endif;
-  return n;
-end;
-
+-- The line keeps its storage until the port takes it.
 procedure queueLine(i : 0 .. WCB_LINES - 1);
 begin
-  assert writeCount < WRITE_QUEUE "write queue overflow";
   assert nextSequence < SEQUENCE_LIMIT "sequence range too small";
-  writes[writeCount].bin      := lines[i].bin;
-  writes[writeCount].first    := lines[i].first;
-  writes[writeCount].last     := lines[i].last;
-  writes[writeCount].link     := lines[i].link;
+  writes[writeCount] := lines[i];
   writes[writeCount].sequence := nextSequence;
   writeCount   := writeCount + 1;
   nextSequence := nextSequence + 1;
@@ -307,39 +316,70 @@ begin
   undefine requests[k].item[requests[k].count];
 end;
 
+procedure pushNumber(k : BankId; b : BinId; s : Sequence);
+begin
+  assert numbers[k].count < SEQUENCE_DEPTH "sequence number FIFO overflow";
+  numbers[k].item[numbers[k].count].bin      := b;
+  numbers[k].item[numbers[k].count].sequence := s;
+  numbers[k].item[numbers[k].count].written  := false;
+  numbers[k].count := numbers[k].count + 1;
+end;
+
+procedure popNumber(k : BankId);
+begin
+  for j : 0 .. SEQUENCE_DEPTH - 1 do
+    if j + 1 < numbers[k].count then
+      numbers[k].item[j] := numbers[k].item[j + 1];
+    endif;
+  endfor;
+  numbers[k].count := numbers[k].count - 1;
+  undefine numbers[k].item[numbers[k].count];
+end;
+
+procedure popSlot(k : BankId);
+begin
+  for j : 0 .. PENDING_BINS - 1 do
+    if j + 1 < slots[k].count then
+      slots[k].item[j] := slots[k].item[j + 1];
+    endif;
+  endfor;
+  slots[k].count := slots[k].count - 1;
+  undefine slots[k].item[slots[k].count];
+end;
+
+-- The heads of a bank's entry and number FIFOs pair in close order, in the
+-- step that makes both present.
+procedure pairHeads(k : BankId);
+var s : SlotId;
+    m : Number;
+begin
+  if slots[k].count > 0 & numbers[fifoOf(k)].count > 0 then
+    s := slots[k].item[0];
+    m := numbers[fifoOf(k)].item[0];
+    if m.bin != pending[s].bin then
+      error "sequence number paired with the wrong bin";
+    endif;
+    pending[s].numbered := true;
+    pending[s].sequence := m.sequence;
+    pending[s].written  := m.written;
+    popSlot(k);
+    popNumber(fifoOf(k));
+  endif;
+end;
+
 -- ===========================================================================
 -- Source and banks
 -- ===========================================================================
 
--- a closing update needs a request slot and a table slot, or a path slot
-function bankCanTake(b : BinId) : boolean;
-var k : BankId;
-begin
-  k := bankOf(b);
-  if direct[b] then
-    return paths[k].count < PATH_QUEUE;
-  endif;
-  if requests[k].count = REQUEST_QUEUE then
-    return false;
-  endif;
-  if count[b] + 1 = THRESHOLD | (count[b] % CHUNK_ENTRIES = CHUNK_ENTRIES - 1 & sliceLeft[k] = 0) then
-    if PENDING_AT_ISSUE then
-      return freePendingSlot() < PENDING_BINS;
-    else
-      return paths[k].count < PATH_QUEUE;
-    endif;
-  endif;
-  return true;
-end;
-
+-- A bank checks room only in its own request and record queues.
 ruleset b : BinId do
   rule "bank applies update"
-    !ending & issued[b] < PRIMITIVE_LIMIT & bankCanTake(b)
+    !ending & issued[b] < PRIMITIVE_LIMIT &
+    requests[bankOf(b)].count < REQUEST_QUEUE & paths[bankOf(b)].count < PATH_QUEUE
   ==>
   var k : BankId;
       e : EntryIndex;
       chunkEnd : boolean;
-      s : 0 .. PENDING_BINS;
   begin
     k := bankOf(b);
     issued[b] := issued[b] + 1;
@@ -358,18 +398,11 @@ ruleset b : BinId do
     count[b] := count[b] + 1;
     entriesSent[b] := entriesSent[b] + 1;
 
+    -- a close goes to the list writer and its placeholder down the path
     if e + 1 = THRESHOLD | (chunkEnd & sliceLeft[k] = 0) then
       pushRequest(k, CLOSE, b, e, false);
+      pushPath(k, PLACEHOLDER, b, 0);
       direct[b] := true;
-      if PENDING_AT_ISSUE then
-        s := freePendingSlot();
-        pending[s].valid    := true;
-        pending[s].bin      := b;
-        pending[s].known    := false;
-        pending[s].tailSent := false;
-      else
-        pushPath(k, PLACEHOLDER, b, 0);
-      endif;
     elsif chunkEnd then
       sliceLeft[k] := sliceLeft[k] - 1;
       linksSent[b] := linksSent[b] + 1;
@@ -387,10 +420,11 @@ endruleset;
 ruleset k : BankId do
   rule "list writer takes request"
     requests[k].count > 0 &
-    writeCount + writesNeeded(requests[k].item[0]) <= WRITE_QUEUE
+    (residentLine(requests[k].item[0].bin) < WCB_LINES | lineCount + writeCount < WCB_LINES)
   ==>
   var r : Request;
       i : 0 .. WCB_LINES;
+      s : SlotChoice;
   begin
     r := requests[k].item[0];
     popRequest(k);
@@ -404,7 +438,7 @@ ruleset k : BankId do
     endif;
     appended[r.bin] := appended[r.bin] + 1;
 
-    -- merge into the bin's line or take a new one
+    -- merge into the bin's line or take a free one
     i := residentLine(r.bin);
     if i < WCB_LINES then
       if lineOf(r.entry) != lineOf(lines[i].first) | r.entry != lines[i].last + 1 then
@@ -413,9 +447,6 @@ ruleset k : BankId do
       lines[i].last := r.entry;
       lines[i].link := r.link;
     else
-      if lineCount = WCB_LINES then
-        queueLine(0);
-      endif;
       i := lineCount;
       lines[i].bin   := r.bin;
       lines[i].first := r.entry;
@@ -424,11 +455,22 @@ ruleset k : BankId do
       lineCount := lineCount + 1;
     endif;
 
-    -- queue full and closing lines
+    -- the close line's number goes straight to the mode unit
     if r.kind = CLOSE then
-      sequences[sequenceCount].bin      := r.bin;
-      sequences[sequenceCount].sequence := nextSequence;
-      sequenceCount := sequenceCount + 1;
+      if SEQUENCE_FIFO then
+        pushNumber(fifoOf(k), r.bin, nextSequence);
+        for j : BankId do
+          pairHeads(j);
+        endfor;
+      else
+        s := pendingSlot(r.bin);
+        if s = PENDING_BINS then
+          error "sequence number for a bin with no pending entry";
+        endif;
+        pending[s].numbered := true;
+        pending[s].sequence := nextSequence;
+        pending[s].written  := false;
+      endif;
       writerClosed[r.bin] := true;
       queueLine(i);
     elsif lineFull(r.entry, r.link) then
@@ -437,9 +479,12 @@ ruleset k : BankId do
   end;
 endruleset;
 
-rule "list writer flushes at frame end"
-  ending & lineCount > 0 & writeCount < WRITE_QUEUE &
-  forall k : BankId do requests[k].count = 0 endforall
+-- The oldest open line is queued early, so that at most WCB_LINES - 2 lines
+-- stay open, and every open line is queued at the frame end.
+rule "list writer queues oldest line"
+  lineCount > 0 &
+  (lineCount > WCB_LINES - 2 |
+   (ending & forall k : BankId do requests[k].count = 0 endforall))
 ==>
 begin
   queueLine(0);
@@ -454,13 +499,13 @@ rule "write issued"
 ==>
 begin
   if writes[0].sequence != issuedWrites then
-    error "write leaves out of queue order";
+    error "write leaves out of sequence order";
   endif;
   inFlight[inFlightCount] := writes[0];
   inFlightCount := inFlightCount + 1;
   issuedWrites := issuedWrites + 1;
 
-  for j : 0 .. WRITE_QUEUE - 1 do
+  for j : 0 .. WCB_LINES - 1 do
     if j + 1 < writeCount then
       writes[j] := writes[j + 1];
     endif;
@@ -470,11 +515,12 @@ begin
 end;
 
 -- Memory takes the line when its response returns, so a tail token released
--- early finds the entries missing.
+-- early finds the entries missing. The response carries its sequence number,
+-- and the mode unit marks the waiting number or pending entry that equals it.
 rule "write response"
   inFlightCount > 0
 ==>
-var w : Write;
+var w : Line;
 begin
   w := inFlight[0];
   if responses >= issuedWrites then
@@ -490,6 +536,23 @@ begin
   if w.link then
     memLinks[w.bin] := memLinks[w.bin] + 1;
   endif;
+
+  for k : BankId do
+    for j : 0 .. SEQUENCE_DEPTH - 1 do
+      if j < numbers[k].count then
+        if numbers[k].item[j].sequence = w.sequence then
+          numbers[k].item[j].written := true;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for s : SlotId do
+    if pending[s].valid then
+      if pending[s].numbered & pending[s].sequence = w.sequence then
+        pending[s].written := true;
+      endif;
+    endif;
+  endfor;
   responses := responses + 1;
 
   for j : 0 .. OUTSTANDING - 1 do
@@ -505,33 +568,7 @@ end;
 -- Mode unit
 -- ===========================================================================
 
-rule "mode unit takes sequence number"
-  sequenceCount > 0
-==>
-var m : SequenceMessage;
-    s : 0 .. PENDING_BINS;
-begin
-  m := sequences[0];
-  s := pendingSlot(m.bin);
-  if s = PENDING_BINS then
-    error "sequence number for a bin with no pending entry";
-  endif;
-  if pending[s].known then
-    error "second sequence number for a pending bin";
-  endif;
-  pending[s].known    := true;
-  pending[s].sequence := m.sequence;
-
-  for j : 0 .. BIN_COUNT - 1 do
-    if j + 1 < sequenceCount then
-      sequences[j] := sequences[j + 1];
-    endif;
-  endfor;
-  sequenceCount := sequenceCount - 1;
-  undefine sequences[sequenceCount];
-end;
-
--- only the bank whose record cannot be placed waits
+-- A placeholder waits for a free entry, and a held record for hold room.
 function pathCanMove(k : BankId) : boolean;
 var p : PathItem;
 begin
@@ -540,7 +577,7 @@ begin
     return pendingSlot(p.bin) < PENDING_BINS | freePendingSlot() < PENDING_BINS;
   endif;
   if pendingSlot(p.bin) < PENDING_BINS then
-    return holdCount < HOLD_RECORDS;
+    return hold[k].count < HOLD_RECORDS;
   endif;
   return true;
 end;
@@ -550,7 +587,7 @@ ruleset k : BankId do
     paths[k].count > 0 & pathCanMove(k)
   ==>
   var p : PathItem;
-      s : 0 .. PENDING_BINS;
+      s : SlotChoice;
   begin
     p := paths[k].item[0];
     popPath(k);
@@ -563,51 +600,47 @@ ruleset k : BankId do
       s := freePendingSlot();
       pending[s].valid    := true;
       pending[s].bin      := p.bin;
-      pending[s].known    := false;
+      pending[s].numbered := false;
+      pending[s].written  := false;
       pending[s].tailSent := false;
+      slots[k].item[slots[k].count] := s;
+      slots[k].count := slots[k].count + 1;
+      pairHeads(k);
     elsif s < PENDING_BINS then
-      hold[holdCount].bin   := p.bin;
-      hold[holdCount].index := p.index;
-      holdCount := holdCount + 1;
+      hold[k].item[hold[k].count].bin   := p.bin;
+      hold[k].item[hold[k].count].index := p.index;
+      hold[k].count := hold[k].count + 1;
     else
       sendDirect(p.bin, p.index);
     endif;
   end;
+
+  -- Held records leave from the head only, so a released bin can wait
+  -- behind a bin that is still fenced.
+  rule "held record leaves"
+    hold[k].count > 0 &
+    pendingSlot(hold[k].item[0].bin) < PENDING_BINS &
+    pending[pendingSlot(hold[k].item[0].bin)].tailSent
+  ==>
+  begin
+    sendDirect(hold[k].item[0].bin, hold[k].item[0].index);
+    for j : 0 .. HOLD_RECORDS - 1 do
+      if j + 1 < hold[k].count then
+        hold[k].item[j] := hold[k].item[j + 1];
+      endif;
+    endfor;
+    hold[k].count := hold[k].count - 1;
+    undefine hold[k].item[hold[k].count];
+  end;
 endruleset;
 
-ruleset s : 0 .. PENDING_BINS - 1 do
+ruleset s : SlotId do
   rule "tail token leaves"
-    pending[s].valid & pending[s].known & !pending[s].tailSent &
-    responses > pending[s].sequence
+    pending[s].valid & pending[s].numbered & pending[s].written & !pending[s].tailSent
   ==>
   begin
     sendTail(pending[s].bin);
     pending[s].tailSent := true;
-  end;
-
-  rule "held record leaves"
-    pending[s].valid & pending[s].tailSent & heldCount(pending[s].bin) > 0
-  ==>
-  var i : 0 .. HOLD_RECORDS;
-  begin
-    -- oldest record of this bin
-    i := HOLD_RECORDS;
-    for j : 0 .. HOLD_RECORDS - 1 do
-      if i = HOLD_RECORDS & j < holdCount then
-        if hold[j].bin = pending[s].bin then
-          i := j;
-        endif;
-      endif;
-    endfor;
-    sendDirect(hold[i].bin, hold[i].index);
-
-    for j : 0 .. HOLD_RECORDS - 1 do
-      if j >= i & j + 1 < holdCount then
-        hold[j] := hold[j + 1];
-      endif;
-    endfor;
-    holdCount := holdCount - 1;
-    undefine hold[holdCount];
   end;
 
   rule "pending entry retires"
@@ -650,10 +683,12 @@ ruleset b : BinId do
 endruleset;
 
 rule "frame-end marker"
-  drained() & !done & holdCount = 0 & sequenceCount = 0 &
+  drained() & !done &
   forall b : BinId do walked[b] endforall &
-  forall k : BankId do paths[k].count = 0 endforall &
-  forall s : 0 .. PENDING_BINS - 1 do !pending[s].valid endforall
+  forall k : BankId do
+    paths[k].count = 0 & hold[k].count = 0 & numbers[k].count = 0 & slots[k].count = 0
+  endforall &
+  forall s : SlotId do !pending[s].valid endforall
 ==>
 begin
   for b : BinId do
@@ -690,23 +725,25 @@ begin
     requests[k].count := 0;
     undefine paths[k];
     paths[k].count := 0;
+    undefine numbers[k];
+    numbers[k].count := 0;
+    undefine slots[k];
+    slots[k].count := 0;
+    undefine hold[k];
+    hold[k].count := 0;
   endfor;
   undefine lines;
   lineCount := 0;
   undefine writes;
   writeCount := 0;
   nextSequence := 0;
-  undefine sequences;
-  sequenceCount := 0;
   undefine inFlight;
   inFlightCount := 0;
   issuedWrites := 0;
   responses := 0;
-  for s : 0 .. PENDING_BINS - 1 do
+  for s : SlotId do
     clearPending(s);
   endfor;
-  undefine hold;
-  holdCount := 0;
   ending := false;
   done := false;
 end;
@@ -728,15 +765,26 @@ invariant "no resident line of a closed bin"
     i < lineCount -> !writerClosed[lines[i].bin]
   endforall;
 
+invariant "line storage holds open and queued lines"
+  lineCount + writeCount <= WCB_LINES;
+
 invariant "a pending bin is a closed bin"
-  forall s : 0 .. PENDING_BINS - 1 do
+  forall s : SlotId do
     pending[s].valid -> direct[pending[s].bin]
   endforall;
 
 invariant "held records belong to pending bins"
-  forall i : 0 .. HOLD_RECORDS - 1 do
-    i < holdCount -> pendingSlot(hold[i].bin) < PENDING_BINS
+  forall k : BankId do
+    forall i : 0 .. HOLD_RECORDS - 1 do
+      i < hold[k].count -> pendingSlot(hold[k].item[i].bin) < PENDING_BINS
+    endforall
   endforall;
+
+-- The scenario of the first plan's counterexample must stay reachable.
+cover "sequence number before its placeholder"
+  exists k : BankId do
+    numbers[k].count > 0 & slots[k].count = 0
+  endexists;
 
 -- Every rule moves some count forward, so the graph has no cycle, and a
 -- stuck state other than the closed frame is a deadlock.

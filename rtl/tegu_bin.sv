@@ -62,8 +62,8 @@ module tegu_bin (
 
   // scan
   input  logic           scan_en,
-  input  logic [15:0]    scan_in,
-  output logic [15:0]    scan_out
+  input  logic [19:0]    scan_in,
+  output logic [19:0]    scan_out
 );
 
   // ---------------------------------------------------------------------------

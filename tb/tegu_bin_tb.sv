@@ -101,7 +101,7 @@ module tegu_bin_tb;
   logic [31:0]  s_axil_rdata;
   logic [1:0]   s_axil_rresp;
   logic         irq;
-  logic [15:0]  scan_out;
+  logic [19:0]  scan_out;
 
   tegu_bin dut (
     .clk            (clk),
@@ -152,7 +152,7 @@ module tegu_bin_tb;
     .s_axil_rresp   (s_axil_rresp),
     .irq            (irq),
     .scan_en        (1'b0),
-    .scan_in        (16'h0000),
+    .scan_in        (20'h00000),
     .scan_out       (scan_out)
   );
 
