@@ -1,0 +1,111 @@
+# ---------------------------------------------------------------------------
+# Makefile    Tegu-BIN build, flow and checks
+# ---------------------------------------------------------------------------
+
+SHELL     := /bin/bash
+DESIGN    := tegu_bin
+THREADS   ?= 8
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+YOSYS     ?= yosys
+OPENROAD  ?= openroad -exit -no_init
+LOGS      := $(BUILD_DIR)/logs
+STAMPS    := $(BUILD_DIR)/stamps
+
+export BUILD_DIR THREADS
+export TMPDIR := /tmp
+
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault clean
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# $(call stamp,NAME,FILES) names a file that is rewritten only when the content of FILES, or the list itself,
+# changes, so a stage reruns on an edit and not on a touched date.
+stamp = $(shell mkdir -p $(STAMPS) && \
+  hash=$$( (echo '$(2)'; cat $(2)) 2>&1 | sha256sum | cut -d' ' -f1) && \
+  if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo $$hash > $(STAMPS)/$(1); fi && \
+  echo $(STAMPS)/$(1))
+
+SETTINGS := flow/tegu_bin/setup.tcl flow/lib/flow.tcl
+FUNC_SDC := constraints/tegu_bin.func.sdc
+SHIFT_SDC := constraints/tegu_bin.shift.sdc
+
+# ---------------------------------------------------------------------------
+# Flow stages
+# ---------------------------------------------------------------------------
+
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn:       $(BUILD_DIR)/3_pdn.odb
+place:     $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/place.png
+
+$(BUILD_DIR)/1_synth.v: $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/tegu_bin/setup.tcl)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
+	@mkdir -p $(LOGS)
+	SYNTH_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	@cat $(BUILD_DIR)/synth.size.rpt
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call stamp,floorplan,flow/tegu_bin/floorplan.tcl \
+    flow/tegu_bin/scan.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/tegu_bin/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
+	@grep -E "^(core|bank|floorplan) " $(LOGS)/2_floorplan.log
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(call stamp,pdn,flow/tegu_bin/pdn.tcl $(SETTINGS))
+	$(OPENROAD) flow/tegu_bin/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -30 $(LOGS)/3_pdn.log; exit 1; }
+
+$(BUILD_DIR)/4_gpl.odb: $(BUILD_DIR)/3_pdn.odb $(call stamp,gpl,flow/tegu_bin/place.tcl flow/tegu_bin/scan.tcl \
+    flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
+	PLACE_STEP=global $(OPENROAD) flow/tegu_bin/place.tcl > $(LOGS)/4_gpl.log 2>&1 || { tail -30 $(LOGS)/4_gpl.log; exit 1; }
+	@grep -E "^gpl |^scan chain|constrained|legal|connected" $(LOGS)/4_gpl.log
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_gpl.odb $(call stamp,place,flow/tegu_bin/place.tcl flow/tegu_bin/rules.tcl \
+    $(SETTINGS) $(FUNC_SDC))
+	PLACE_STEP=detail $(OPENROAD) flow/tegu_bin/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -30 $(LOGS)/5_place.log; exit 1; }
+	@grep -E "^(repair_design|place) " $(LOGS)/5_place.log
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.odb flow/lib/save_image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ timeout 600 xvfb-run -a openroad -gui flow/lib/save_image.tcl > $(LOGS)/place_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/place_image.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Global placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply.
+ci-flow: $(BUILD_DIR)/4_gpl.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/4_gpl.odb
+
+CHECK_DB ?= $(BUILD_DIR)/5_place.odb
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E "^(pass|FAIL|      |check_floorplan|Error)"; \
+	  exit $${PIPESTATUS[0]}
+
+# Each damage script spoils a copy of the database; the target passes only if the check then fails.
+FAULTS := $(wildcard tests/faults/*.tcl)
+check-floorplan-fault:
+	@test -n "$(FAULTS)" || { echo "no fault scripts"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/faults
+	@for fault in $(FAULTS); do \
+	  name=$$(basename $$fault .tcl); \
+	  CHECK_DB=$(CHECK_DB) FAULT_DB=$(BUILD_DIR)/faults/$$name.odb $(OPENROAD) $$fault > $(BUILD_DIR)/faults/$$name.log 2>&1 \
+	    || { echo "$$name: damage script failed"; tail -5 $(BUILD_DIR)/faults/$$name.log; exit 1; }; \
+	  if CHECK_DB=$(BUILD_DIR)/faults/$$name.odb FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
+	       $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/faults/$$name.check.log 2>&1; then \
+	    echo "$$name: check passed a damaged database"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL" $(BUILD_DIR)/faults/$$name.check.log || { echo "$$name: check did not run"; exit 1; }; \
+	  echo "$$name: caught"; grep "^FAIL" $(BUILD_DIR)/faults/$$name.check.log; \
+	done
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+clean:
+	rm -rf $(BUILD_DIR)
