@@ -104,6 +104,24 @@ check-floorplan-fault:
 	done
 
 # ---------------------------------------------------------------------------
+# Verification and continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: ci bench model
+
+# The test command: reference model, bench and mutants, flow to global placement, early sign-off
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+bench:
+	signoff run signoff/tegu_bin.toml --only lock,design,bench --out build/signoff-bench
+
+# Murphi models, outside CI
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model model
+
+# ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------
 

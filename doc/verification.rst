@@ -151,10 +151,9 @@ crossings      all four banks and two banks crossing on one primitive, two   DR-
                32-cycle responses; tail tokens and held records released
                while direct bins of both lanes stream; 20 records of direct
                bins sent while a bin of each lane waits for a held response
-thresholds     thresholds 1, 2, 5 and 6 with bins of 0 to 13 updates, read   DR-3,
-               at the tail token; threshold 0 with no write and no token;   section 13.1
+thresholds     thresholds 1, 2, 5 and 6 with bins of 0 to 13 updates, read   DR-3
+               at the tail token; threshold 0 with no write and no token;
                a sliver of a 64 x 64-tile box cut by each edge in turn
-               (section 4.1)
 chunks         chains of 14 to 61 entries, lists closing on the 15th entry   section 5.2
                of a chunk, exhaustion of bank 0, SLICE_CHUNKS 0, list and
                pool addresses wrapping past 2^32; lists of every bank that
@@ -169,7 +168,7 @@ backpressure   random and long stalls on the direct stream, AWREADY and      DR-
                link; at least 360 writes in 600 cycles with both readies
                high on 400 of them
 errors         SLVERR and DECERR (WRITE_ERROR, first ERROR_ADDR, ``irq``,    DR-10,
-               tail tokens still sent); ERROR_ADDR of an error on each of   section 5.5
+               tail tokens still sent); ERROR_ADDR of an error on each of    section 5.5
                48 successive writes with about 32 outstanding; parity
                faults found by the next update and by the frame-end walk,
                and an injection waiting across a walk; each sticky bit
@@ -199,6 +198,20 @@ A sweep against an unknown latency (the commit race and the two clear
 races) must show both outcomes, and the outcome may change only once as
 the offset grows.
 
+Two checks bound the time of a result. They rest on the throughput rules
+of the specification and leave a wide margin. The sliver covers tiles 0
+and 1 of every row of a 64 x 64-tile box, with threshold 0, and one edge
+with A = -1 rejects the rest of each row. The walker ends each of the 32
+window rows at its second window, so the walk takes 64 cycles, and the
+banks and the direct stream need about as long for the 128 records. The
+last record must leave within 192 cycles of the primitive's handshake,
+and a walk of all 1,024 windows would take longer than that. The write
+rate check keeps lines queued with 16 x 16-tile rectangles in list mode,
+so that every append is a write of its own, and holds AWREADY and WREADY
+low on every third cycle. The port must then write on each cycle in which
+both are high, which is 400 writes in 600 cycles, and the check fails
+below 360.
+
 4 Workload measurement
 ======================
 
@@ -225,23 +238,23 @@ Figure                     Value      Note
 =========
 
 The runs of ``signoff run --only design,bench`` gave the results in the
-following table. All twelve runs pass, and they take 5.5 s of simulation
+following table. All twelve runs pass, and they take 5.8 s of simulation
 together.
 
 ============== ==== ======== ===========================================
 Run            Seed Cycles   Result
 ============== ==== ======== ===========================================
 workload       1    10,457   pass
-crossings      2    5,583    pass
-thresholds     3    5,719    pass
-chunks         4    7,257    pass
+crossings      2    9,829    pass
+thresholds     3    6,595    pass
+chunks         4    8,837    pass
 tokens         5    30,787   pass
-backpressure   6    29,141   pass
-errors         7    6,033    pass
+backpressure   6    31,501   pass
+errors         7    13,565   pass
 registers      8    8,943    pass
 reset_core     9    17,957   pass
 reset_reg      10   10,369   pass
-reset_all      11   22,047   pass
+reset_all      11   23,827   pass
 random         12   16,637   pass
 ============== ==== ======== ===========================================
 
@@ -267,7 +280,65 @@ clear, start taken unarmed, new write after a reset, missing W, pool slice
 overrun, chunk of the wrong bank, a counter that misses updates). The
 stand-in is kept outside the repository.
 
-6 Limits
+6 Mutants
+=========
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and the runs must catch 26 and 14 of them. The first mutant run caught 25
+of 30 and 14 of 20. Checks were then added to the crossings, thresholds,
+chunks, backpressure, errors and reset_all runs, as the runs table shows,
+and the memory model now checks ``m_axi_bready`` during
+``m_axi_aresetn``. With the runs of section 5, ``signoff run
+signoff/tegu_bin.toml --only mutants`` reported the following::
+
+    PASS  mutants      2 of 2 items passed, 355 s
+
+The counts before and after are given in the following table.
+
+======= ======== ====== =====
+Draw    Bar      Before After
+======= ======== ====== =====
+all     26 of 30 25     28
+control 14 of 20 14     18
+======= ======== ====== =====
+
+The survivors of the first run are listed in the following table with the
+run that now catches each one.
+
+====================== ======================================================== ============
+Place                  Change                                                   Caught by
+====================== ======================================================== ============
+reg_file.sv:298        bit 9 of the status clear mask lost at a later register  survives
+                       write
+edge_setup.sv:127      edge 2 never counts as falling east                      thresholds
+tegu_bin.sv:80         ``m_axi_aresetn`` left out of the core reset             reset_all
+bin_bank.sv:336        a close at the threshold on a chunk end taken as         chunks
+                       exhaustion
+mode_unit.sv:408       a frame marker granted as a third record of a beat       survives
+axi_write_port.sv:203  one entry of the address store loaded in every cycle     errors
+list_writer.sv:445     bit 3 of the write sequence flipped in every cycle       backpressure
+                       without a write
+cov_walk.sv:107        the walker steps only with ``window_ready``, even with   survives
+                       its output register empty
+edge_setup.sv:217      the product stage not clocked in a core reset            survives
+mode_unit.sv:305       no room in the hold buffer of lane 1                     crossings
+axi_write_port.sv:127  ``m_axi_bready`` held high                               every run
+====================== ======================================================== ============
+
+No stimulus at the ports shows the four that survive. The STATUS clear
+acts in the first ``clk`` cycle after its write, before a later register
+write can reach the mask, and the chunks run sees POOL_EXHAUSTED cleared
+alone. A frame-start marker is sent only after the previous frame has
+drained, and a frame-end marker only once the mode unit is idle, so no
+other record ever competes with a marker. The crossings run does reach
+beats for which a tail token, held records and records of both lanes
+compete, and the records that they carry are all checked. The product
+stage of edge setup is loaded only from a valid input stage and read only
+with its own valid bit, which the reset clears. The walker mutant stalls
+behind a full bank queue one window earlier than the design, which changes
+only timing that the specification does not fix to the cycle.
+
+7 Limits
 ========
 
 The bench cannot see the core cycle in which a status clear or a counter

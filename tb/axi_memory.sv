@@ -55,6 +55,7 @@ module axi_memory
   logic         rst_n_seen;
   longint unsigned reset_cycle;
   int           aresetn_high_cycles;
+  bit           aresetn_sampled_low;
   int           stall_left;
   longint unsigned last_due;
   string        text;
@@ -72,6 +73,7 @@ module axi_memory
     rst_n_seen    = 1;
     reset_cycle   = 0;
     aresetn_high_cycles = 0;
+    aresetn_sampled_low = 0;
     stall_left    = 0;
     last_due      = 0;
     presented     = 0;
@@ -113,9 +115,16 @@ module axi_memory
 
   always @(posedge clk) begin
     bit new_write;
+    bit port_reset_before;
+    bit skipped;
+
+    port_reset_before   = aresetn_sampled_low;
+    aresetn_sampled_low = !m_axi_aresetn;
 
     // Port and L2 reset
     if (!m_axi_aresetn) begin
+      if (port_reset_before && m_axi_bready)
+        fail("m_axi_bready high after m_axi_aresetn was sampled low");
       aw_address.delete();
       w_data.delete();
       w_strobe.delete();
@@ -276,8 +285,9 @@ module axi_memory
         stall_left--;
       else if (stall_percent > 0 && random_percent(stall_percent))
         stall_left = random_range(1, stall_length_max);
-      m_axi_awready <= stall_left == 0 && random_percent(awready_percent);
-      m_axi_wready  <= stall_left == 0 && random_percent(wready_percent);
+      skipped = ready_skip_period > 0 && cycle % ready_skip_period == 0;
+      m_axi_awready <= stall_left == 0 && random_percent(awready_percent) && !skipped;
+      m_axi_wready  <= stall_left == 0 && random_percent(wready_percent) && !skipped;
     end
   end
 

@@ -365,6 +365,7 @@ module raster_model
                          frame, bin, payload));
         direct_seen[bin].push_back(payload);
         seen_direct_records++;
+        last_direct_cycle = cycle;
       end
 
       RECORD_TAIL: begin

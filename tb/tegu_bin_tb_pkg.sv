@@ -354,6 +354,7 @@ package tegu_bin_tb_pkg;
   int  wready_percent     = 100;
   int  stall_length_max   = 0;
   int  stall_percent      = 0;
+  int  ready_skip_period  = 0;
   logic [1:0] error_response [int];
   int  memory_writes;
   int  memory_outstanding;
@@ -429,6 +430,7 @@ package tegu_bin_tb_pkg;
   int unsigned seen_tail_tokens;
   int unsigned seen_crossings;
   int unsigned seen_frames;
+  longint unsigned last_direct_cycle;
 
   // Sticky bits that the model expects
   logic [12:8] sticky_model;

@@ -219,6 +219,15 @@ package tegu_bin_tb_tests;
       sticky_model &= ~bits;
     endtask
 
+    // One W1C write and one check for each sticky bit that is set
+    static task automatic clear_each_sticky(input string where);
+      for (int b = STATUS_WRITE_ERROR; b <= STATUS_FRAME_DONE; b++)
+        if (sticky_model[b]) begin
+          clear_status(5'(1 << (b - STATUS_WRITE_ERROR)));
+          check_status($sformatf("%s, STATUS bit %0d cleared alone", where, b));
+        end
+    endtask
+
     static task automatic clear_counters();
       reg_write(REG_COUNTER_CLEAR, 32'h1);
       clear_model_counters();
@@ -259,6 +268,14 @@ package tegu_bin_tb_tests;
         @(tick);
     endtask
 
+    // m_axi_aresetn alone, which also resets the core
+    static task automatic port_reset(input int length);
+      port_reset_from  = cycle + 1;
+      port_reset_until = cycle + 1 + longint'(length);
+      while (cycle < port_reset_until + 1)
+        @(tick);
+    endtask
+
     // Starts on a reg_clk edge so that both lengths are whole cycles
     static task automatic register_reset(input int reg_cycles);
       longint unsigned start;
@@ -292,6 +309,45 @@ package tegu_bin_tb_tests;
     static function automatic prim_t single_tile(int tx, int ty);
       return tile_rectangle(tx, ty, tx, ty);
     endfunction
+
+    // Sliver of tiles 0 and 1 of each row, cut by one edge with A below 0 across a 64 x 64 box
+    static function automatic prim_t west_sliver(int rejecting);
+      prim_t p;
+      p = tile_rectangle(0, 0, 63, 63);
+      p.a0 = 0;
+      p.b0 = 0;
+      p.c0 = 1;
+      p.a1 = 0;
+      p.b1 = 0;
+      p.c1 = 1;
+      p.a2 = 0;
+      p.b2 = 0;
+      p.c2 = 1;
+      case (rejecting)
+        0: begin
+          p.a0 = -18'sd1;
+          p.c0 = 40'sd513;
+        end
+        1: begin
+          p.a1 = -18'sd1;
+          p.c1 = 40'sd513;
+        end
+        default: begin
+          p.a2 = -18'sd1;
+          p.c2 = 40'sd513;
+        end
+      endcase
+      return p;
+    endfunction
+
+    static task automatic wait_tail_tokens(input int unsigned count, input int limit, input string what);
+      longint unsigned give_up;
+      give_up = cycle + longint'(limit);
+      while (seen_tail_tokens < count && cycle < give_up)
+        @(tick);
+      if (seen_tail_tokens < count)
+        fail($sformatf("%s: %0d of %0d tail tokens after %0d cycles", what, seen_tail_tokens, count, limit));
+    endtask
 
     static function automatic void random_triangles(int count, int x_low, int x_high, int y_low, int y_high,
                                                     ref prim_t primitives[$]);
@@ -403,7 +459,10 @@ package tegu_bin_tb_tests;
     // -----------------------------------------------------------------------
 
     static task automatic test_crossings();
-      prim_t primitives[$];
+      prim_t       primitives[$];
+      prim_t       passing[$];
+      int unsigned tokens;
+      int unsigned direct;
 
       response_latency   = 32;
       response_delay_max = 0;
@@ -454,6 +513,56 @@ package tegu_bin_tb_tests;
       send_frame(region_setup(1, 6, 256), primitives);
       wait_idle();
       direct_ready_percent = 100;
+
+      // Tokens, held records and records of direct bins on both lanes meet at the beat
+      note("Tokens, held records and records of direct bins on both lanes meet at the beat");
+      for (int round = 0; round < 2; round++) begin
+        wait_rereads();
+        open_frame_with(region_setup(round, 1, 256));
+        tokens = seen_tail_tokens;
+        primitive_queue.push_back(tile_rectangle(0, 0, 7, 3));
+        wait_tail_tokens(tokens + 32, 5000, "direct bins before the meeting");
+        primitive_queue.push_back(tile_rectangle(20 + 4 * round, 20, 21 + 4 * round, 21));
+        for (int i = 0; i < 12 + 4 * round; i++) begin
+          primitive_queue.push_back(tile_rectangle(0, 0, 7, 3));
+          primitive_queue.push_back(tile_rectangle(20 + 4 * round, 20, 21 + 4 * round, 21));
+        end
+        primitive_queue.push_back(token(KIND_END));
+        wait_idle();
+      end
+
+      // Direct bins of both lanes pass a bin whose tail token waits for a held response
+      note("Direct bins of both lanes pass a bin whose tail token waits for a held response");
+      wait_rereads();
+      open_frame_with(region_setup(0, 2, 256));
+      tokens = seen_tail_tokens;
+      repeated_tile(2, 1, 1, passing);
+      repeated_tile(2, 0, 1, passing);
+      foreach (passing[i])
+        primitive_queue.push_back(passing[i]);
+      wait_tail_tokens(tokens + 2, 2000, "passing bins closed");
+      response_hold_until = cycle + 1500;
+      for (int i = 0; i < 3; i++) begin
+        primitive_queue.push_back(single_tile(1, 0));
+        primitive_queue.push_back(single_tile(0, 0));
+      end
+      wait_accepted();
+      wait_cycles(60);
+      tokens = seen_tail_tokens;
+      direct = seen_direct_records;
+      for (int i = 0; i < 10; i++) begin
+        primitive_queue.push_back(single_tile(1, 1));
+        primitive_queue.push_back(single_tile(0, 1));
+      end
+      wait_accepted();
+      wait_cycles(150);
+      if (seen_tail_tokens != tokens)
+        fail("crossings: a tail token left while every write response was held");
+      if (seen_direct_records != direct + 20)
+        fail($sformatf("crossings: %0d of 20 records of direct bins sent while another bin of their lanes waits for its tail token",
+                       seen_direct_records - direct));
+      primitive_queue.push_back(token(KIND_END));
+      wait_idle();
       check_counters("crossings");
       check_status("crossings");
     endtask
@@ -463,9 +572,14 @@ package tegu_bin_tb_tests;
     // -----------------------------------------------------------------------
 
     static task automatic test_thresholds();
-      prim_t primitives[$];
-      int    thresholds [4];
-      int    writes;
+      prim_t           primitives[$];
+      int              thresholds [4];
+      int              writes;
+      prim_t           sliver;
+      int              covered[$];
+      int unsigned     direct;
+      int              index;
+      longint unsigned accepted;
 
       response_delay_max = 40;
       thresholds = '{1, 2, 5, 6};
@@ -491,6 +605,35 @@ package tegu_bin_tb_tests;
       wait_idle();
       if (memory_writes != writes)
         fail($sformatf("threshold 0 frame made %0d AXI4 writes", memory_writes - writes));
+
+      // Early row end by each edge. Each of the 32 window rows ends at its second window, so the
+      // walk takes 64 cycles and the banks and the stream about as long for 128 records. The
+      // limit of 192 cycles allows the pipeline, and a walk of every window would take 1,024.
+      note("Early row end by each edge");
+      open_frame_with(region_setup(1, 0, 64));
+      for (int rejecting = 0; rejecting < 3; rejecting++) begin
+        sliver = west_sliver(rejecting);
+        covered_bins(sliver, covered);
+        direct = seen_direct_records;
+        index = primitive_sequence;
+        primitive_queue.push_back(sliver);
+        while (primitive_sequence == index)
+          @(tick);
+        accepted = primitive_accept_cycle[index];
+        while (seen_direct_records < direct + covered.size() && cycle < accepted + 4000)
+          @(tick);
+        if (seen_direct_records < direct + covered.size())
+          fail($sformatf("sliver cut by edge %0d: %0d of %0d records after 4000 cycles", rejecting,
+                         seen_direct_records - direct, covered.size()));
+        else if (last_direct_cycle - accepted > 192)
+          fail($sformatf("sliver cut by edge %0d: last record %0d cycles after the primitive, limit 192",
+                         rejecting, last_direct_cycle - accepted));
+        else
+          note($sformatf("sliver cut by edge %0d: last record after %0d cycles", rejecting,
+                         last_direct_cycle - accepted));
+      end
+      primitive_queue.push_back(token(KIND_END));
+      wait_idle();
       check_counters("thresholds");
       check_status("thresholds");
     endtask
@@ -549,6 +692,20 @@ package tegu_bin_tb_tests;
       if (!raster_exhaustion_seen)
         fail("chunks: no list closed by pool exhaustion");
       check_status("chunks exhaustion");
+      clear_each_sticky("chunks exhaustion");
+
+      // Lists closing at the threshold on the 15th entry of a used-up slice, in every bank
+      note("Lists closing at the threshold on the 15th entry of a used-up slice, in every bank");
+      primitives = {};
+      for (int bank = 0; bank < 4; bank++)
+        repeated_tile(17, 10 + bank % 2, 10 + bank / 2, primitives);
+      send_frame(region_setup(1, 15, 0), primitives);
+      primitives = {};
+      for (int bank = 0; bank < 4; bank++)
+        repeated_tile(32, 12 + bank % 2, 12 + bank / 2, primitives);
+      send_frame(region_setup(0, 30, 1), primitives);
+      wait_idle();
+      check_status("threshold close on the last chunk");
 
       // No pool at all
       note("No pool at all");
@@ -801,6 +958,7 @@ package tegu_bin_tb_tests;
     static task automatic test_backpressure();
       prim_t primitives[$];
       int    thresholds [4];
+      int    writes;
 
       direct_ready_percent = 60;
       direct_stall_percent = 1;
@@ -840,6 +998,33 @@ package tegu_bin_tb_tests;
       send_frame(region_setup(0, 6, 64), primitives);
       wait_idle();
       direct_ready_percent = 100;
+
+      // With AWREADY and WREADY low on every third cycle and lines always waiting, each ready
+      // cycle must carry a write, which is 400 writes in 600 cycles
+      note("A write on every ready cycle while lines wait");
+      direct_stall_percent  = 0;
+      stall_percent         = 0;
+      awready_percent       = 100;
+      wready_percent        = 100;
+      response_delay_max    = 0;
+      response_latency      = 32;
+      primitive_gap_percent = 0;
+      ready_skip_period     = 3;
+      open_frame_with(region_setup(1, 64, 64));
+      for (int i = 0; i < 4; i++)
+        primitive_queue.push_back(tile_rectangle(0, 0, 15, 15));
+      writes = memory_writes;
+      while (memory_writes < writes + 64)
+        @(tick);
+      writes = memory_writes;
+      wait_cycles(600);
+      note($sformatf("%0d writes in 600 cycles", memory_writes - writes));
+      if (memory_writes - writes < 360)
+        fail($sformatf("backpressure: %0d writes in 600 cycles with AWREADY and WREADY high on 400 of them",
+                       memory_writes - writes));
+      primitive_queue.push_back(token(KIND_END));
+      wait_idle();
+      ready_skip_period = 0;
       check_counters("backpressure");
       check_status("backpressure");
     endtask
@@ -856,7 +1041,11 @@ package tegu_bin_tb_tests;
     endtask
 
     static task automatic test_errors();
-      prim_t primitives[$];
+      prim_t           primitives[$];
+      int              passes;
+      int              first_error;
+      int              target;
+      longint unsigned give_up;
 
       response_delay_max = 30;
       set_irq_enable(5'b11111);
@@ -880,6 +1069,41 @@ package tegu_bin_tb_tests;
       check_status("second write error");
       clear_status(5'b11111);
 
+      // A write error on each of 48 successive write positions, with about 32 writes outstanding
+      note("A write error on each of 48 successive write positions, with about 32 writes outstanding");
+      response_delay_max = 0;
+      response_latency   = 32;
+      wait_idle();
+      open_frame_with(region_setup(0, 64, 256));
+      passes = 0;
+      first_error = memory_writes + 8;
+      for (int position = 0; position < 48; position++) begin
+        target = first_error + position;
+        while (target < memory_writes + 8)
+          target += 48;
+        error_response[target] = position % 2 ? 2'b10 : 2'b11;
+        give_up = cycle + 4000;
+        while (!sticky_model[STATUS_WRITE_ERROR] && cycle < give_up) begin
+          if (primitive_queue.size() < 2 && passes < 60) begin
+            primitive_queue.push_back(tile_rectangle(0, 0, 15, 15));
+            passes++;
+          end
+          @(tick);
+        end
+        if (!sticky_model[STATUS_WRITE_ERROR]) begin
+          fail($sformatf("errors: no response to write %0d within 4000 cycles", target));
+          break;
+        end
+        wait_cycles(8);
+        expect_register(REG_ERROR_ADDR_LO, error_address_model[31:0], $sformatf("error on write %0d", target));
+        expect_register(REG_ERROR_ADDR_HI, 32'(error_address_model[39:32]), $sformatf("error on write %0d", target));
+        clear_status(5'b00001);
+      end
+      primitive_queue.push_back(token(KIND_END));
+      wait_idle();
+      response_delay_max = 30;
+      check_status("write error positions");
+
       // Parity fault found by the next update of the bin
       note("Parity fault found by the next update of the bin");
       open_frame_with(region_setup(0, 50, 64));
@@ -899,7 +1123,7 @@ package tegu_bin_tb_tests;
       wait_idle();
       check_counters("parity fault");
       check_status("parity fault");
-      clear_status(5'b11111);
+      clear_each_sticky("parity fault");
 
       // Injection waits across a frame-end walk for the next update
       note("Injection waits across a frame-end walk for the next update");
@@ -1418,22 +1642,29 @@ package tegu_bin_tb_tests;
         check_counters($sformatf("frame after both resets %0d", step));
       end
 
-      // All three resets, and the port reset with the core reset, with writes outstanding
-      note("All three resets, and the port reset with the core reset, with writes outstanding");
-      for (int step = 0; step < 2; step++) begin
+      // All three resets, the port reset with the core reset, and the port reset alone, with writes outstanding
+      note("All three resets, the port reset with the core reset, and the port reset alone, with writes outstanding");
+      for (int step = 0; step < 3; step++) begin
         wait_rereads();
         response_delay_max = 0;
         response_latency   = 120;
         primitives = {};
         random_triangles(120, 0, 6, 0, 6, primitives);
+        primitive_queue.push_back(token(KIND_RESERVED));
         send_frame(region_setup(step % 2, 2, 64), primitives);
         while (memory_outstanding < 8)
           @(tick);
         primitive_queue.delete();
         if (step == 0)
           both_resets(1);
-        else
+        else if (step == 1)
           core_reset(4, 1);
+        else
+          port_reset(4);
+        wait_cycles(4);
+        reg_read(REG_STATUS, result);
+        if (result != 32'(1 << STATUS_CLEARING))
+          fail($sformatf("STATUS %h after reset %0d, only CLEARING expected", result, step));
         wait_clear();
         wait_idle();
         check_counters($sformatf("port reset %0d", step));

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# ci.sh    Continuous-integration steps with a pass and fail count
+# ---------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+build="build/tegu_bin"
+passed=0
+failed=0
+failures=()
+
+# One step: name, then the command; its output goes to build/ci/NAME.log
+step() {
+    local name="$1"
+    shift
+    mkdir -p build/ci
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name  $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  $((SECONDS - start)) s"
+        tail -25 "build/ci/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Reference model
+step reference_model python3 model/reference.py selftest
+
+# Function: lock, design, bench and mutants on the RTL
+step signoff_function signoff run signoff/tegu_bin.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+# Flow through global placement, with its own checks
+step flow_global_place make --no-print-directory ci-flow THREADS="$threads"
+
+# Constraints and taps on the placed database
+step signoff_early signoff run signoff/tegu_bin.toml --early "$build/4_gpl.odb"
+
+# The floorplan check fails on each damaged copy
+step floorplan_faults make --no-print-directory check-floorplan-fault CHECK_DB="$build/4_gpl.odb" THREADS="$threads"
+
+for name in "${failures[@]}"; do
+    echo "failed step: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
