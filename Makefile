@@ -69,9 +69,16 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_gpl.odb $(call stamp,place,flow/tegu_bi
 	PLACE_STEP=detail $(OPENROAD) flow/tegu_bin/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -30 $(LOGS)/5_place.log; exit 1; }
 	@grep -E "^(repair_design|place) " $(LOGS)/5_place.log
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.odb flow/lib/save_image.tcl
-	IMAGE_DB=$< IMAGE_FILE=$@ timeout 600 xvfb-run -a openroad -gui flow/lib/save_image.tcl > $(LOGS)/place_image.log 2>&1 \
+# The GUI cannot write images on this machine (GUI-0078), so the picture comes from KLayout on a DEF.
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.odb flow/lib/write_def.tcl flow/lib/layout_image.py
+	IMAGE_DB=$< IMAGE_DEF=$(BUILD_DIR)/5_place.def $(OPENROAD) flow/lib/write_def.tcl > $(LOGS)/place_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/place_image.log; exit 1; }
+	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD_DIR)/5_place.def -rd lefs="$(PICTURE_LEFS)" \
+	  -rd image=$@ >> $(LOGS)/place_image.log 2>&1 || { tail -20 $(LOGS)/place_image.log; exit 1; }
+	@test -s $@
 
 # ---------------------------------------------------------------------------
 # Checks

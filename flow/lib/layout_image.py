@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# layout_image.py    Layout picture of a placed DEF in KLayout
+# ---------------------------------------------------------------------------
+# klayout -zz -r flow/lib/layout_image.py -rd def_file=FILE -rd lefs="A B" -rd image=FILE
+
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# Outlines of cells and macros, the M1 to M4 routing of the cells, no supply straps
+shown = {"M1", "M2", "V1", "M4"}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = properties.source_name if properties.source_name else properties.name
+    base = name.split(".")[0].split("/")[0] if name else ""
+    properties.visible = base in shown or "OUTLINE" in name.upper() or "BOUNDARY" in name.upper()
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+view.zoom_fit()
+view.save_image(image, 900, 760)
