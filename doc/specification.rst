@@ -500,11 +500,12 @@ At 52% the block needs (7,600 + 8,427) / 0.52, about 30,800 um2. At about
 less a margin of 1 um on every side, 191 x 159 um (30,370 um2), which puts
 the plan's estimate at about 53%. The macros cover 28% of the core.
 
-The first flow synthesis gives 9,822 um2 of standard cells before
-buffering and hold repair, which is (9,822 + 8,427) / 30,370, about 60%,
-in this outline. The write-combining depth is not lowered (section 2), so
-a higher density can only be met by a larger outline. The outline is
-fixed at RTL freeze.
+The first synthesis gives 9,815 um2 of standard cells, and the scan swap
+brings the floorplan netlist to 11,144 um2. The floorplan script sizes the
+core from that figure at 52% and 1.2:1. Run r03 gave a core of
+210.8 x 177.1 um (51.9%) in a die of 214.3 x 181.4 um, about 10% wider and
+taller than the plan's estimate. The bank columns keep their widths and
+move east with the core's edge. The outline is fixed at RTL freeze.
 
 9.2 Bank tiles
 --------------
@@ -860,3 +861,20 @@ consistent with the Tegu-BIN interface.
   separate write queue. The output queue holds 3 beats.
 * A frame start that finds ARMED clear is held in the input register of
   ``prim_in`` with ``prim_ready`` low.
+
+16 Known weaknesses
+===================
+
+The following points are known and not yet resolved.
+
+* ``m_axi_awready``, ``m_axi_wready`` and ``direct_ready`` pass through two
+  or three gates before their flops, because a valid/ready sender must see
+  the handshake in the cycle it happens. In run r03 the path from
+  ``m_axi_awready`` to the AXI4 port's send counter misses by 2.1 ps at the
+  slow corner.
+* Flat synthesis merges equal registers of the four banks (the threshold
+  compare value), so one flop drives logic in banks across the die.
+* The sustained workload reaches 1,904 tile updates per 1,000 cycles
+  against 1,990 (section 13).
+* ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
+  arrays by loop variables), which the four-state simulation needs.
