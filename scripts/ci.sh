@@ -31,8 +31,8 @@ step() {
 # Reference model
 step reference_model python3 model/reference.py selftest
 
-# Function: lock, design, bench and mutants on the RTL
-step signoff_function signoff run signoff/tegu_bin.toml --only lock,design,bench,mutants --out build/signoff-ci
+# Function: lock, design, bench, coverage and mutants on the RTL
+step signoff_function signoff run signoff/tegu_bin.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Flow through global placement, with its own checks
 step flow_global_place make --no-print-directory ci-flow THREADS="$threads"

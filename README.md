@@ -24,7 +24,7 @@ them with their commits.
 |---|---|---|---|
 | Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup -20.1 ps after placement (ideal clocks, estimated wires) | r03, 3a774ee |
 | Hold | no negative slack at SS and FF, 8 ps uncertainty | +17.9 ps SS, +8.7 ps FF after placement | r03, 3a774ee |
-| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 1,904 (miss, see below) | bench workload, signoff-ci at the README's commit |
+| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 1,904 (miss, see below) | bench workload in the CI run, a92ecef |
 | Size | about 50,000 placed cells and 8 macros | 75,271 placed cells and 8 macros | r03, 3a774ee |
 | Starting utilization | 52% | 51.9% at the floorplan, 53.0% placed | r03, 3a774ee |
 | Outline | about 1.2:1 | core 210.8 x 177.1 um, die 214.3 x 181.4 um | r03, 3a774ee |
@@ -34,6 +34,7 @@ them with their commits.
 | Static IR drop | at most 2% per rail | not measured | |
 | Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | rules applied in the flow; the routed check is not written yet | |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | signoff-mutants2, 125929b |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff-coverage, a92ecef |
 
 ## What is closed and what is open
 
@@ -46,8 +47,8 @@ Closed:
   edge evaluators, the 4x4 crossbar, the list writer with 8 write-combining
   lines and its AXI4 port, the mode unit with an 8-bin pending table and a
   96-record hold buffer, frame control, and the register file (rtl/).
-- Self-checking testbench with twelve runs, all passing; mutants pass
-  (tb/, doc/verification.rst).
+- Self-checking testbench with twelve runs, all passing; mutants and
+  coverage pass (tb/, doc/verification.rst).
 - Flow from RTL through detailed placement with scan swap and stitch, the
   power grid and the manufacturability settings; placed slow-corner timing
   within 5% of the period (flow/, constraints/, runs/).
@@ -62,8 +63,8 @@ Open:
 - The size is about 75,000 placed cells against the planned 50,000
   (doc/specification.rst, runs/r01_first_synthesis.rst).
 - Clock trees, routing, the routed rule check, GDS, the hand-off views and the
-  full `signoff run` in both modes and corners are not done. Coverage is not
-  yet in CI, and RTL freeze is not declared.
+  full `signoff run` in both modes and corners are not done, and RTL freeze
+  is not declared.
 - The gate-level, scan-shift and four-state simulations are not written.
   `edge_setup.sv` does not elaborate in Icarus 13, which the four-state run
   will need.
@@ -75,11 +76,12 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the reference model's self-test, `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with its checks
+lock,design,bench,coverage,mutants`, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, and the floorplan check against each damaged database in
-tests/faults. It ends with a line `ci: N passed, N failed`.
+tests/faults. It ends with a line `ci: N passed, N failed`. On this machine it took
+about 13 minutes at a92ecef.
 
 Other targets:
 
