@@ -9,9 +9,9 @@ Tegu-BIN design review
 1 Findings
 ==========
 
-The plan was reviewed before any design work by reviewers who had no part
-in it and worked concrete cases through it. A second review of the fixed
-plan found the cases S-1 to S-6. The Tegu-BIN specification carries every
+The plan was reviewed before any design work, each finding with a concrete
+failing case. A second review of the fixed plan found the cases S-1 to
+S-6. The Tegu-BIN specification carries every
 fix in the form that the RTL has. The findings are listed in the following
 table, with the testbench runs, Murphi models and flow runs that cover
 them. Every testbench run named in the table passes, and runs marked later
