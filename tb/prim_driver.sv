@@ -24,7 +24,9 @@ module prim_driver
     reset_seen    = 0;
     reset_cycle   = 0;
     release_cycle = 0;
-    in_reset      = 1;
+    // Start out of reset, so that the power-on reset is timed from the first
+    // edge that samples it, as every later reset is
+    in_reset      = 0;
   end
 
   always @(posedge clk) begin

@@ -49,7 +49,9 @@ module raster_model
 
   initial begin
     direct_ready = 0;
-    in_reset     = 1;
+    // Start out of reset, so that the power-on reset is timed from the first
+    // edge that samples it, as every later reset is
+    in_reset     = 0;
     reset_cycle  = 0;
     quiet        = 1;
     in_frame     = 0;
