@@ -16,7 +16,7 @@ STAMPS    := $(BUILD_DIR)/stamps
 export BUILD_DIR THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault clean
+.PHONY: all synth floorplan pdn place cts grt route final ci-flow check-floorplan check-floorplan-fault clean
 
 all: place
 
@@ -43,6 +43,10 @@ synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 place:     $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/place.png
+cts:       $(BUILD_DIR)/6_cts.odb
+grt:       $(BUILD_DIR)/7_grt.odb
+route:     $(BUILD_DIR)/8_drt.odb
+final:     $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/1_synth.v: $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/tegu_bin/setup.tcl)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
@@ -68,6 +72,39 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_gpl.odb $(call stamp,place,flow/tegu_bi
     $(SETTINGS) $(FUNC_SDC))
 	PLACE_STEP=detail $(OPENROAD) flow/tegu_bin/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -30 $(LOGS)/5_place.log; exit 1; }
 	@grep -E "^(repair_design|place) " $(LOGS)/5_place.log
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb $(call stamp,cts,flow/tegu_bin/clock.tcl \
+    flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/scan_order.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
+	$(OPENROAD) flow/tegu_bin/clock.tcl > $(LOGS)/6_cts.log 2>&1 || { tail -30 $(LOGS)/6_cts.log; exit 1; }
+	@grep -E "^(clock balance|clock gates|scan reorder|cts) " $(LOGS)/6_cts.log
+
+$(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb $(call stamp,grt,flow/tegu_bin/route.tcl \
+    flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
+	ROUTE_STEP=global $(OPENROAD) flow/tegu_bin/route.tcl > $(LOGS)/7_grt.log 2>&1 || { tail -30 $(LOGS)/7_grt.log; exit 1; }
+	@grep -E "^grt" $(LOGS)/7_grt.log
+
+$(BUILD_DIR)/8_drt.odb: $(BUILD_DIR)/7_grt.odb $(call stamp,drt,flow/tegu_bin/route.tcl \
+    flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
+	ROUTE_STEP=detail $(OPENROAD) flow/tegu_bin/route.tcl > $(LOGS)/8_drt.log 2>&1 || { tail -30 $(LOGS)/8_drt.log; exit 1; }
+	@grep -E "^drt" $(LOGS)/8_drt.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl \
+    flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
+	$(OPENROAD) flow/tegu_bin/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; exit 1; }
+	@grep -E "^(eco|final)" $(LOGS)/9_eco.log
+
+KIT_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+KIT_GDS   = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+
+# The SRAMs have no layout in the kit and stay black boxes.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/lib/stream_gds.py
+	klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(BUILD_DIR)/final.def \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
+	  -rd top=$(DESIGN) -rd black_boxes="fakeram_256x64 fakeram_256x128" -rd out=$@ > $(LOGS)/stream.log 2>&1 \
+	  || { tail -20 $(LOGS)/stream.log; exit 1; }
+	@tail -1 $(LOGS)/stream.log
 
 # The GUI cannot write images on this machine (GUI-0078), so the picture comes from KLayout on a DEF.
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -114,7 +151,7 @@ check-floorplan-fault:
 # Verification and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: ci bench model
+.PHONY: ci bench model signoff
 
 # The test command: reference model, bench and mutants, flow to global placement, early sign-off
 ci:
@@ -122,6 +159,21 @@ ci:
 
 bench:
 	signoff run signoff/tegu_bin.toml --only lock,design,bench --out build/signoff-bench
+
+# Release build from a clean checkout, outside CI: the flow to GDS, the project's own checks, then sign-off
+# in full. Each step runs even if an earlier check failed, and the target fails if any did.
+SIGNOFF_THREADS := 8
+OWN_CHECKS := check-rules check-rules-fault clock-report clock-report-fault design-figures design-figures-fault \
+  scan-flush scan-flush-fault four-state four-state-fault
+signoff:
+	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_THREADS)
+	@mkdir -p build/checks; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check THREADS=$(SIGNOFF_THREADS) > build/checks/$$check.log 2>&1; \
+	  then echo "$$check: pass"; else echo "$$check: FAIL (build/checks/$$check.log)"; failed="$$failed $$check"; fi; \
+	done; \
+	signoff run signoff/tegu_bin.toml > build/checks/signoff.log 2>&1; status=$$?; tail -3 build/checks/signoff.log; \
+	test -z "$$failed" -a $$status -eq 0
 
 # Murphi models, outside CI
 model:

@@ -12,8 +12,8 @@ patience = 4
 
 [files]
 synth = "build/tegu_bin/1_synth.v"
-odb   = "build/tegu_bin/6_final.odb"
-gds   = "build/tegu_bin/6_final.gds"
+odb   = "build/tegu_bin/final.odb"
+gds   = "build/tegu_bin/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -61,6 +61,31 @@ names  = ["m_axi_awid*", "m_axi_awlen*", "m_axi_awsize*", "m_axi_awburst*", "m_a
 reason = "single ID, single-beat 16-byte INCR writes; every register access answers OKAY"
 
 [[allow]]
+what   = "constant_output"
+names  = ["direct_data[46]", "direct_data[47]", "direct_data[94]", "direct_data[95]"]
+reason = "bits 47:46 of each direct record are 0 by the record format"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]"]
+reason = "every write is one 16-byte aligned line"
+
+[[allow]]
 what   = "unread_input"
 names  = ["m_axi_bid*", "s_axil_awprot*", "s_axil_arprot*"]
 reason = "one write ID and no protection levels"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bresp[0]"]
+reason = "only SLVERR and DECERR count as write errors, and both have bit 1 set"
+
+[[allow]]
+what   = "unread_input"
+names  = ["prim_data[0]", "prim_data[1]"]
+reason = "bits 1:0 of a primitive record are reserved and not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is not decoded"

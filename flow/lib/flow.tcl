@@ -20,6 +20,23 @@ proc read_libraries {} {
   }
 }
 
+# The extra flavours for timing repair, into a database that was made without them.
+proc read_repair_libraries {} {
+  global lef_dir vt_suffix repair_flavors repair_dont_use corner_names
+  foreach vt $repair_flavors {
+    set name asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a
+    if {[[ord::get_db] findLib $name] eq "NULL"} {
+      read_lef $lef_dir/$name.lef
+    }
+  }
+  foreach corner $corner_names {
+    foreach file [liberty_files $corner $repair_flavors] {
+      read_liberty -corner $corner $file
+    }
+  }
+  set_dont_use $repair_dont_use
+}
+
 # OpenSTA only warns about a pattern that matches nothing; the flow stops on it.
 proc read_sdc_strict {file} {
   tee -variable log -quiet "read_sdc $file"

@@ -26,11 +26,14 @@ set corner_code   [dict create slow SS fast FF]
 
 set macro_masters {fakeram_256x64 fakeram_256x128}
 
-proc liberty_files {corner} {
+proc liberty_files {corner {flavors ""}} {
   global lib_dir vt_flavors corner_code
   set code [dict get $corner_code $corner]
   set files {}
-  foreach vt $vt_flavors {
+  if {$flavors eq ""} {
+    set flavors $vt_flavors
+  }
+  foreach vt $flavors {
     lappend files \
       $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
       $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
@@ -112,6 +115,10 @@ set ground_net  VSS
 # ---------------------------------------------------------------------------
 # Placement and repair
 # ---------------------------------------------------------------------------
+
+# From the clock trees on, timing repair may also swap cells to SLVT (at most 25% of instances).
+set repair_flavors      {SLVT}
+set repair_dont_use     {*x1p*_ASAP7* *xp*_ASAP7* XOR2*_ASAP7_75t_SL XNOR2*_ASAP7_75t_SL HAxp5_ASAP7_75t_SL}
 
 set place_density       0.62
 set hold_margin_ps      10

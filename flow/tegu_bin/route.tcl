@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# route.tcl    Global and detailed routing with repair
+# ---------------------------------------------------------------------------
+
+source flow/tegu_bin/setup.tcl
+source flow/lib/flow.tcl
+set_thread_count $thread_count
+set route_step $::env(ROUTE_STEP)
+
+read_libraries
+read_db $build_dir/[expr {$route_step eq "global" ? "6_cts.odb" : "7_grt.odb"}]
+set_dont_use $dont_use_cells
+read_repair_libraries
+set ::clock_tree_built 1
+read_sdc_strict constraints/tegu_bin.func.sdc
+source flow/tegu_bin/flow_constraints.tcl
+set_wire_parasitics
+source flow/tegu_bin/rules.tcl
+
+# ---------------------------------------------------------------------------
+# Global route and repair
+# ---------------------------------------------------------------------------
+
+if {$route_step eq "global"} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $build_dir/grt.congestion.rpt -verbose
+
+  estimate_parasitics -global_routing
+  report_corners grt_first
+
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/grt.repair_design.congestion.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin_ps
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/grt.repair_timing.congestion.rpt
+
+  repair_antennas -ratio_margin 30
+  check_antennas -report_file $build_dir/grt.antenna.rpt
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_corners grt
+  report_size grt
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/grt.paths.rpt
+  report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $build_dir/grt.hold.rpt
+  check_constrained
+  check_supplies
+  write_db $build_dir/7_grt.odb
+}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+if {$route_step eq "detail"} {
+  if {![grt::have_routes]} {
+    error "no global routes in 7_grt.odb"
+  }
+  set route_options [list -output_drc $build_dir/drt.drc.rpt -droute_end_iter 64 -or_seed 42 \
+    -drc_report_iter_step 8 -verbose 1]
+  detailed_route {*}$route_options
+
+  if {[repair_antennas -ratio_margin 30]} {
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $build_dir/drt.antenna.rpt
+  if {![design_is_routed]} {
+    error "unrouted nets after detailed route"
+  }
+
+  filler_placement [list FILLERxp5_ASAP7_75t_$primary_suffix FILLER_ASAP7_75t_$primary_suffix \
+    DECAPx1_ASAP7_75t_$primary_suffix DECAPx2_ASAP7_75t_$primary_suffix DECAPx4_ASAP7_75t_$primary_suffix \
+    DECAPx6_ASAP7_75t_$primary_suffix DECAPx10_ASAP7_75t_$primary_suffix]
+  global_connect
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_corners drt
+  report_size drt
+  check_supplies
+  write_db $build_dir/8_drt.odb
+}
