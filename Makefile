@@ -175,6 +175,9 @@ signoff:
 	signoff run signoff/tegu_bin.toml > build/checks/signoff.log 2>&1; status=$$?; tail -3 build/checks/signoff.log; \
 	test -z "$$failed" -a $$status -eq 0
 
+# Own checks of the final views
+include scripts/sims.mk
+
 # Murphi models, outside CI
 model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
