@@ -9,7 +9,6 @@ set_thread_count $thread_count
 read_libraries
 read_db $build_dir/5_place.odb
 set_dont_use $dont_use_cells
-read_repair_libraries
 read_sdc_strict constraints/tegu_bin.func.sdc
 source flow/tegu_bin/flow_constraints.tcl
 set_wire_parasitics
@@ -258,6 +257,9 @@ detailed_placement
 # Repair against the built tree
 # ---------------------------------------------------------------------------
 
+# The SLVT views are read only now, because the tree builder picks its dummy loads from every library
+# read and finds no layout for them in a database made without SLVT (CTS-0118).
+read_repair_libraries
 read_sdc_strict constraints/tegu_bin.func.sdc
 source flow/tegu_bin/flow_constraints.tcl
 estimate_parasitics -placement
