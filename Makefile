@@ -46,7 +46,7 @@ place:     $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/place.png
 cts:       $(BUILD_DIR)/6_cts.odb
 grt:       $(BUILD_DIR)/7_grt.odb
 route:     $(BUILD_DIR)/8_drt.odb
-final:     $(BUILD_DIR)/final.gds
+final:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png $(BUILD_DIR)/congestion.png
 
 $(BUILD_DIR)/1_synth.v: $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/tegu_bin/setup.tcl)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
@@ -115,6 +115,15 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.odb flow/lib/write_def.tcl flow/lib
 	  || { tail -20 $(LOGS)/place_image.log; exit 1; }
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD_DIR)/5_place.def -rd lefs="$(PICTURE_LEFS)" \
 	  -rd image=$@ >> $(LOGS)/place_image.log 2>&1 || { tail -20 $(LOGS)/place_image.log; exit 1; }
+	@test -s $@
+
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb flow/lib/layout_image.py
+	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(PICTURE_LEFS)" \
+	  -rd layers="M2 M3 M4 M5 M6 M7" -rd image=$@ > $(LOGS)/route_image.log 2>&1 || { tail -20 $(LOGS)/route_image.log; exit 1; }
+	@test -s $@
+
+$(BUILD_DIR)/congestion.png: $(BUILD_DIR)/7_grt.odb flow/lib/congestion_image.py
+	openroad -python -exit flow/lib/congestion_image.py $< $@ 2>&1 | grep -E "^congestion" | tee $(LOGS)/congestion_image.log
 	@test -s $@
 
 # ---------------------------------------------------------------------------

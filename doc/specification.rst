@@ -674,6 +674,27 @@ pins. The ``clk`` and ``reg_clk`` trees are matched to the same mean
 insertion delay within 20 ps. Uncertainty is 40 ps for setup and 8 ps for
 hold, with 5% OCV.
 
+The trees are built as follows (run r05 gives the trials behind them).
+
+* Each clock gate is an ICGx3 cell, cloned so that no copy drives more
+  than 16 registers, and each copy is placed at the centre of its
+  registers. The tree builder makes trees for the ``clk`` and ``reg_clk``
+  root nets only, so each gate drives its registers directly and no
+  gated register sits more than one gate below a leaf.
+* The SRAM clock pins are taken off before the tree is built. Each SRAM
+  then gets a buffer of its own, 3 um outside its pin edge, fed from the
+  input net of the nearest free-running leaf buffer, so the SRAMs are
+  clocked at the leaf level of the register tree.
+* ``reg_clk`` is padded with buffers at its root until its mean insertion
+  at the slow corner lies within half a buffer step (about 12 ps) of
+  ``clk``'s.
+* Clock wires are estimated with M5's resistance and capacitance, and
+  every clock net is routed on M5 and M6, with lower layers only to reach
+  pins.
+* After the tree, each scan chain is reordered so that the registers of
+  one clock leaf follow each other, which leaves hold repair on the shift
+  paths only where a chain changes leaf.
+
 The measured figures are entered in the following table when they exist.
 
 ========================================= ============ ==================

@@ -43,6 +43,12 @@ step signoff_early signoff run signoff/tegu_bin.toml --early "$build/4_gpl.odb"
 # The floorplan check fails on each damaged copy
 step floorplan_faults make --no-print-directory check-floorplan-fault CHECK_DB="$build/4_gpl.odb" THREADS="$threads"
 
+# Scan flush and four-state reset on the placed netlist, and the four-state run on its damaged copy
+step placed_netlist env NETLIST_DB="$build/4_gpl.odb" NETLIST="$build/4_gpl.v" openroad -exit -no_init flow/lib/write_netlist.tcl
+step scan_flush make --no-print-directory scan-flush NETLIST="$build/4_gpl.v"
+step four_state make --no-print-directory four-state NETLIST="$build/4_gpl.v"
+step four_state_fault make --no-print-directory four-state-fault NETLIST="$build/4_gpl.v"
+
 for name in "${failures[@]}"; do
     echo "failed step: $name"
 done

@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # openroad -python -exit congestion_image.py DATABASE IMAGE
-# Each pixel block is one GCell, coloured by the highest ratio over the routing layers of the nets
-# whose guides cross it to the tracks it holds. Macros are drawn in grey.
+# Each pixel block is a tile of 8 x 8 GCells, coloured by the highest ratio over the routing layers of
+# the nets whose guides cross it to the tracks it holds. Macros are drawn in grey.
 
 import struct
 import sys
@@ -58,16 +58,23 @@ for net in block.getNets():
 if guides == 0:
     sys.exit("congestion_image: no global-route guides in " + database_file)
 
-# Ratio to tracks
-ratio = [[0.0] * columns for _ in range(rows)]
+# Ratio to tracks, by tile
+TILE = 8
+columns_tiled, rows_tiled = (columns + TILE - 1) // TILE, (rows + TILE - 1) // TILE
+ratio = [[0.0] * columns_tiled for _ in range(rows_tiled)]
 for layer in routing_layers:
     pitch = layer.getPitch()
     vertical = str(layer.getDirection()).upper().endswith("VERTICAL")
+    used = [[0.0] * columns_tiled for _ in range(rows_tiled)]
+    tracks = [[0.0] * columns_tiled for _ in range(rows_tiled)]
     for row in range(rows):
         for column in range(columns):
             span = (xs[column + 1] - xs[column]) if vertical else (ys[row + 1] - ys[row])
-            tracks = max(1.0, span / pitch)
-            ratio[row][column] = max(ratio[row][column], demand[layer.getName()][row][column] / tracks)
+            used[row // TILE][column // TILE] += demand[layer.getName()][row][column]
+            tracks[row // TILE][column // TILE] += span / pitch
+    for row in range(rows_tiled):
+        for column in range(columns_tiled):
+            ratio[row][column] = max(ratio[row][column], used[row][column] / max(1.0, tracks[row][column]))
 
 macro_cells = set()
 for inst in block.getInsts():
@@ -77,7 +84,7 @@ for inst in block.getInsts():
         row_low, row_high = cell_range(ys, box.yMin(), box.yMax())
         for row in range(row_low, row_high + 1):
             for column in range(column_low, column_high + 1):
-                macro_cells.add((row, column))
+                macro_cells.add((row // TILE, column // TILE))
 
 
 def colour(value):
@@ -90,6 +97,7 @@ def colour(value):
 
 
 # Picture, north up
+columns, rows = columns_tiled, rows_tiled
 scale = max(1, 900 // columns)
 pixels = bytearray()
 for row in reversed(range(rows)):
@@ -116,4 +124,5 @@ with open(image_file, "wb") as image:
 
 peak = max(max(line) for line in ratio)
 over = sum(1 for line in ratio for value in line if value > 1.0)
-print(f"congestion: {columns} x {rows} GCells, {guides} guides, peak {peak:.2f}, {over} GCells over their tracks")
+print(f"congestion: {columns} x {rows} tiles of {TILE} x {TILE} GCells, {guides} guides, peak {peak:.2f}, "
+      f"{over} tiles over their tracks")

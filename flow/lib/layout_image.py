@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # layout_image.py    Layout picture of a placed DEF in KLayout
 # ---------------------------------------------------------------------------
-# klayout -zz -r flow/lib/layout_image.py -rd def_file=FILE -rd lefs="A B" -rd image=FILE
+# klayout -zz -r flow/lib/layout_image.py -rd def_file=FILE -rd lefs="A B" -rd image=FILE [-rd layers="M1 M2"]
 
 import pya
 
@@ -18,7 +18,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
 # Outlines of cells and macros, the M1 to M4 routing of the cells, no supply straps
-shown = {"M1", "M2", "V1", "M4"}
+shown = set(layers.split()) if "layers" in globals() else {"M1", "M2", "V1", "M4"}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
