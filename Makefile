@@ -98,6 +98,17 @@ KIT_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 KIT_GDS   = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
   asap7sc7p5t_28_SL_220121a.gds)
 
+# The routed database before the ECO, for a sign-off run of its own (-D stage=8_drt)
+$(BUILD_DIR)/8_drt.def: $(BUILD_DIR)/8_drt.odb flow/lib/write_def.tcl
+	IMAGE_DB=$< IMAGE_DEF=$@ $(OPENROAD) flow/lib/write_def.tcl > $(LOGS)/8_drt_def.log 2>&1 || { tail -20 $(LOGS)/8_drt_def.log; exit 1; }
+
+$(BUILD_DIR)/8_drt.gds: $(BUILD_DIR)/8_drt.def flow/lib/stream_gds.py
+	klayout -zz -r flow/lib/stream_gds.py -rd def_file=$< \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
+	  -rd top=$(DESIGN) -rd black_boxes="fakeram_256x64 fakeram_256x128" -rd out=$@ > $(LOGS)/stream_8_drt.log 2>&1 \
+	  || { tail -20 $(LOGS)/stream_8_drt.log; exit 1; }
+	@tail -1 $(LOGS)/stream_8_drt.log
+
 # The SRAMs have no layout in the kit and stay black boxes.
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/lib/stream_gds.py
 	klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(BUILD_DIR)/final.def \

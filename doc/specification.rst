@@ -883,7 +883,44 @@ consistent with the Tegu-BIN interface.
 * A frame start that finds ARMED clear is held in the input register of
   ``prim_in`` with ``prim_ready`` low.
 
-16 Known weaknesses
+16 RTL freeze
+=============
+
+The RTL is frozen at commit 089ab0a: the files that design.json lists,
+including the SRAM wrappers, and the whole-word models in sim/. The
+floorplan outline that the 52% starting utilization gives is fixed with
+it, as the following table shows.
+
+======================== ==========================================
+Item                     Value
+======================== ==========================================
+core                     210.816 x 177.120 um, origin (1.728, 2.16)
+die                      214.272 x 181.440 um
+starting utilization     51.9% (scan netlist and macros over core)
+macros                   8, in the bank columns of section 9.2
+======================== ==========================================
+
+The runs through the clock trees, routing and sign-off called for no RTL
+change. Each report line that pointed at the RTL is given in the
+following table with its outcome.
+
+================================================= ==========================================
+Report line                                       Outcome
+================================================= ==========================================
+gatesim: ``prim_ready high during a core reset``  the bench judged the power-on reset one
+at cycle 1, from random starts                    edge early, and was fixed (Tegu-BIN
+                                                  verification, section 7.1)
+clock stage: ``m_axi_awready`` to the AXI4 port's repaired with SLVT cells from the clock
+output clock gates, -43 ps at the slow corner     stage on (-1.6 ps worst after it)
+clock stage: walker lane add, -48 ps              repaired the same way
+structure: 8 constant outputs, 7 unread inputs    given by the record formats, and listed
+                                                  in the sign-off configuration
+================================================= ==========================================
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded here with that reason.
+
+17 Known weaknesses
 ===================
 
 The following points are known and not yet resolved.

@@ -338,7 +338,86 @@ with its own valid bit, which the reset clears. The walker mutant stalls
 behind a full bank queue one window earlier than the design, which changes
 only timing that the specification does not fix to the cycle.
 
-7 Limits
+7 Gate-level runs
+=================
+
+7.1 Random starts
+-----------------
+
+Sign-off's gatesim check runs every bench run on the synthesized and the
+final netlist from three random starts and from all ones. Its first run on
+the placed netlist failed 72 of 96 runs with::
+
+    BENCH FAIL cycle 1: prim_ready high during a core reset
+    BENCH FAIL cycle 3: direct_valid high during a core reset
+
+The bench took the power-on reset as asserted one cycle before the first
+edge that samples it, so it judged both outputs before the reset could
+act. RTL simulation starts every flop at 0, which hid this. The bench now
+times the power-on reset from its first sampling edge, like every later
+reset. Two damaged copies of the RTL (``prim_ready`` without the raw reset
+request, ``direct_valid`` reset one edge late) still fail from random
+starts.
+
+7.2 Scan flush
+--------------
+
+``make scan-flush`` traces every chain in the gate netlist, from
+``scan_in[i]`` through SI and QN to ``scan_out[i]``, and counts the
+inversions (every SDFH stage inverts). It fails when a net reaches no SI
+pin or more than one, when a chain loops, mixes clocks or ends elsewhere,
+or when a scan flop is on no chain. It then simulates the netlist in
+Icarus with ``scan_en`` at 1 and both clocks at 10 ns, shifts 2L + 32 bits
+(L is the longest chain) with a pattern of its own in every chain, and
+checks every bit at every scan output. The cell models are a run-time copy
+of the kit's, with timing checks removed and a flop delay of 20 ps.
+
+7.3 Four-state reset
+--------------------
+
+``make four-state`` simulates the gate netlist in Icarus from an unknown
+state. The three resets are held for their minimum lengths, every input is
+quiet and ``scan_en`` is 0. From the release of its reset, no control
+output and no SRAM enable may be unknown, an SRAM address is checked when
+its enable is set, and ``prim_ready`` must rise after the 256-cycle clear.
+It covers DR-11 and DR-12.
+
+7.4 Damaged netlists
+--------------------
+
+Each gate-level check is run on damaged copies of the netlist, made at run
+time, and must fail on each. The cases are given in the following table.
+
+========================== ======================================== ==========================
+Target                     Damage                                   Seen
+========================== ======================================== ==========================
+scan-flush-fault           SI of flop 100 of chain 3 tied low       trace fails
+scan-flush-fault           SE of flop 400 of chain 7 tied low       411 of 854 bits wrong
+four-state-fault           ``prim_ready`` flop fed its own QN       unknown after reset
+========================== ======================================== ==========================
+
+7.5 Results
+-----------
+
+The results are given in the following table.
+
+=================== ==================== ===========================================
+Run                 Netlist              Result
+=================== ==================== ===========================================
+scan-flush          placed (r03)         pass, 20 chains, 1,676 shifts, 160 s
+four-state          placed (r03)         pass, ``prim_ready`` high 261 cycles
+                                         after the resets, 25 s
+gatesim             placed (r03)         96 of 96 runs pass after the bench fix
+=================== ==================== ===========================================
+
+Shift timing is not covered by these runs, since the cells have no delay;
+the shift mode's timing is signed off by static analysis. The four-state
+run keeps every input quiet, so it does not show that unknown data stays
+masked once traffic starts. Registers without a reset (840 of them, such
+as the banks' result registers) stay unknown through the run, and none
+reaches a checked signal.
+
+8 Limits
 ========
 
 The bench cannot see the core cycle in which a status clear or a counter

@@ -10,10 +10,14 @@ patience = 4
 # Built views
 # ---------------------------------------------------------------------------
 
+# The stage is final unless a run judges an earlier routed database (-D stage=8_drt).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/tegu_bin/1_synth.v"
-odb   = "build/tegu_bin/final.odb"
-gds   = "build/tegu_bin/final.gds"
+odb   = "build/tegu_bin/$stage.odb"
+gds   = "build/tegu_bin/$stage.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
