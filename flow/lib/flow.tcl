@@ -37,6 +37,22 @@ proc read_repair_libraries {} {
   set_dont_use $repair_dont_use
 }
 
+# Fill and decap cells of every flavour in the database, since each implant needs its own (DPL-0050).
+proc fill_masters {} {
+  set masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(FILLERxp5|FILLER|DECAPx(1|2|4|6|10))_ASAP7_75t_(L|R|SL)$} [$master getName]]} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  if {![llength $masters]} {
+    error "no fill cells in the libraries"
+  }
+  return $masters
+}
+
 # OpenSTA only warns about a pattern that matches nothing; the flow stops on it.
 proc read_sdc_strict {file} {
   tee -variable log -quiet "read_sdc $file"

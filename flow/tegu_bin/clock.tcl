@@ -260,6 +260,7 @@ detailed_placement
 # The SLVT views are read only now, because the tree builder picks its dummy loads from every library
 # read and finds no layout for them in a database made without SLVT (CTS-0118).
 read_repair_libraries
+source flow/tegu_bin/rules.tcl
 read_sdc_strict constraints/tegu_bin.func.sdc
 source flow/tegu_bin/flow_constraints.tcl
 estimate_parasitics -placement

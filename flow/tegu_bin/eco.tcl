@@ -92,9 +92,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     error "unrouted nets after the ECO route"
   }
 
-  filler_placement [list FILLERxp5_ASAP7_75t_$primary_suffix FILLER_ASAP7_75t_$primary_suffix \
-    DECAPx1_ASAP7_75t_$primary_suffix DECAPx2_ASAP7_75t_$primary_suffix DECAPx4_ASAP7_75t_$primary_suffix \
-    DECAPx6_ASAP7_75t_$primary_suffix DECAPx10_ASAP7_75t_$primary_suffix]
+  filler_placement [fill_masters]
   global_connect
   check_placement -verbose
   extract_parasitics -ext_model_file $rc_rules

@@ -74,10 +74,9 @@ if {$route_step eq "detail"} {
   if {![design_is_routed]} {
     error "unrouted nets after detailed route"
   }
+  write_db $build_dir/8_drt_unfilled.odb
 
-  filler_placement [list FILLERxp5_ASAP7_75t_$primary_suffix FILLER_ASAP7_75t_$primary_suffix \
-    DECAPx1_ASAP7_75t_$primary_suffix DECAPx2_ASAP7_75t_$primary_suffix DECAPx4_ASAP7_75t_$primary_suffix \
-    DECAPx6_ASAP7_75t_$primary_suffix DECAPx10_ASAP7_75t_$primary_suffix]
+  filler_placement [fill_masters]
   global_connect
   check_placement -verbose
 

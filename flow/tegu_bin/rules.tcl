@@ -6,8 +6,11 @@
 # Padding of pin-dense cells
 # ---------------------------------------------------------------------------
 
+# Every flavour is listed, since repair may swap a padded cell to SLVT, and only masters in the database
+# are padded.
 set padded_masters {}
-foreach file $cell_lef {
+foreach file [concat $cell_lef [lmap vt $repair_flavors {
+    expr {"$lef_dir/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef"}}]] {
   set channel [open $file]
   set name ""
   while {[gets $channel line] >= 0} {
@@ -24,6 +27,9 @@ foreach file $cell_lef {
   }
   close $channel
 }
+set padded_masters [lmap name [lsort -unique $padded_masters] {
+  expr {[[ord::get_db] findMaster $name] eq "NULL" ? [continue] : $name}
+}]
 if {![llength $padded_masters]} {
   error "no pin-dense cells found in $cell_lef"
 }
