@@ -197,6 +197,7 @@ signoff:
 
 # Own checks of the final views
 include scripts/sims.mk
+include scripts/checks.mk
 
 # Murphi models, outside CI
 model:
