@@ -3,3 +3,6 @@ r01,2026-12-22,3a774ee,synthesis,,,,,,67823,9814.8,first synthesis of the whole 
 r02,2026-12-22,uncommitted,global placement,,,,,,73769,11143.8,stopped by the scan limit: 15 clk chains of 1041 flops; chains raised to 20
 r03,2026-12-22,3a774ee,detailed placement,-20.1,-45.3,8.7,,,75271,11355.0,slow setup -20.1; hold 17.9 slow and 8.7 fast; utilization 53.0%
 r04,2026-12-22,325339f,bench workload,,,,,,,,write-combining depth 4/8/12 lines: 1359/1904/1904 updates per kcycle
+r05,2026-12-23,0b4e3b7,clock trees,-48.1,-672.9,8.3,,,82617,12309.7,clock gates cloned to 16 registers and root nets only; mean insertion clk 295 ps; 5206 hold buffers after the scan reorder
+r06,2026-12-23,443859a,global route,-0.9,-1.5,9.9,0,,82652,12318.8,clean clone with make signoff THREADS=8; clock stage -1.6 ps with SLVT repair; no overflow
+r06,2026-12-23,443859a,detailed route,,,,,0,,,0 router violations after 6 iterations (1 h 43 min); stage stopped in fill placement (DPL-0050) before writing; fixed in cfe7b27
