@@ -115,12 +115,13 @@ do not exist yet.
      - minor
      - Whole-word simulation models. A bank reads only when its own append
        and record FIFOs have room for the result.
-     - four-state Icarus run (later); backpressure
+     - four-state run on the gate netlist (verification, section 7.3);
+       backpressure
    * - DR-12
      - Flops behind a closed clock gate miss the synchronous reset.
      - minor
      - Every clock gate is enabled while its reset is asserted.
-     - four-state Icarus run (later); reset_all
+     - four-state run on the gate netlist; reset_all
    * - DR-13
      - The repair row left out about 4,200 hold buffers on the 848 SRAM
        inputs.
@@ -135,14 +136,16 @@ do not exist yet.
        west region sits at 21%.
      - minor
      - Region boundary moved to x 36 um.
-     - first placement density map and layout picture (later)
+     - first placement layout picture (run r03)
    * - DR-15
      - The grid's via stacks between M6 and M8 need M7 shapes, which land
        on reserved M7 tracks.
      - minor
      - M7 shapes of the grid only on free tracks. The rule check covers
        supply wires.
-     - manufacturability rule check (later)
+     - manufacturability rule check: no supply shape on a reserved track
+       on the clock-stage and global-route databases (runs r05, r06); the
+       routed block is not checked yet
    * - DR-16
      - Tail tokens and frame markers take direct-stream slots, and a frame
        end sends up to 4,096 tokens with no update.

@@ -702,9 +702,11 @@ Figure                                    Budget       Measured
 ========================================= ============ ==================
 bank loop at the slow corner              660 ps       about 800 ps
                                                        (synthesis)
-insertion delay, ``clk``                  350 ps       to be measured
-insertion delay, ``reg_clk``              350 ps       to be measured
-mean insertion difference                 20 ps        to be measured
+insertion delay, ``clk``                  350 ps       347.9 ps at the clock
+                                                       stage, 357.4 ps at
+                                                       global route (r05)
+insertion delay, ``reg_clk``              350 ps       below ``clk``'s
+mean insertion difference                 20 ps        +12.4 ps (r05)
 ========================================= ============ ==================
 
 13 Throughput
@@ -935,4 +937,9 @@ The following points are known and not yet resolved.
 * The sustained workload reaches 1,904 tile updates per 1,000 cycles
   against 1,990 (section 13).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
-  arrays by loop variables), which the four-state simulation needs.
+  arrays by loop variables), so the four-state run uses the gate netlist.
+* At global route 15 registers of ``prim_in`` are clocked 357 ps after the
+  clock port, over the 350 ps cap, and ``clk``'s port registers spread by
+  about 70 ps.
+* The global-route guides of the clock nets reach M4, so the M5 and M6
+  layer range does not by itself keep the trunks off M1 to M4.

@@ -54,17 +54,18 @@ alongside, on a database of r05, was stopped by the kernel's
 out-of-memory killer in its first iteration when a second router ran
 beside it.
 
-The project's own checks read the databases of r05 and r06 (global route)
-with placement or global-route parasitics. Their figures are given in the
-following table.
+The project's own checks read the clock-stage database of r05 and its
+global route, made in the same build with the global-route step of
+443859a, with placement or global-route parasitics. Their figures are
+given in the following table.
 
 ================================ ============ ============ =============
-Check                            Limit        r05 clock    r06 global
+Check                            Limit        r05 clock    r05 global
                                                            route
 ================================ ============ ============ =============
 worst insertion, slow            350 ps       347.9 ps     357.4 ps
 reg_clk mean less clk mean       20 ps        +10.0 ps     +12.4 ps
-port-register skew, clk          none here    66.6 ps      70.2 ps
+port-register skew, clk          sign-off     66.6 ps      70.2 ps
 SLVT share                       25%          0%           0.42%
 scan chains                      1,000        264 to 822   264 to 822
 starting utilization             52%          51.95%       51.95%
