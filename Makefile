@@ -90,7 +90,7 @@ $(BUILD_DIR)/8_drt.odb: $(BUILD_DIR)/7_grt.odb $(call stamp,drt,flow/tegu_bin/ro
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl \
     flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
-	$(OPENROAD) flow/tegu_bin/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; exit 1; }
+	$(OPENROAD) flow/tegu_bin/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; rm -f $@ $(BUILD_DIR)/final.def; exit 1; }
 	@grep -E "^(eco|final)" $(LOGS)/9_eco.log
 
 KIT_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \

@@ -35,6 +35,15 @@ proc net_signatures {} {
   return $signatures
 }
 
+# extract_parasitics drops the router's patches from the database, so every view of the layout is
+# written before it: here for the routed database as it stands, again below after a repair round.
+proc write_layout_views {} {
+  global build_dir
+  write_db  $build_dir/final.odb
+  write_def $build_dir/final.def
+}
+write_layout_views
+
 # ---------------------------------------------------------------------------
 # Slack on extracted wires
 # ---------------------------------------------------------------------------
@@ -95,6 +104,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   filler_placement [fill_masters]
   global_connect
   check_placement -verbose
+  write_layout_views
   extract_parasitics -ext_model_file $rc_rules
 } else {
   puts "eco: nothing to repair"
@@ -113,8 +123,6 @@ report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $buil
 report_checks -path_delay min -group_path_count 20 -digits 1 -corner fast > $build_dir/final.hold_fast.rpt
 check_supplies
 
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
 set physical_only {}
 foreach master [[ord::get_db] getLibs] {
   foreach cell [$master getMasters] {
