@@ -129,8 +129,9 @@ do not exist yet.
      - Estimate raised and room for about 1,060 buffers in each bank tile.
        The write-combining depth stays at 8 lines after the first count,
        because early eviction keeps only 6 lines open.
-     - first synthesis cell count (about 68,000 before buffering); first
-       placement density map (later)
+     - first synthesis cell count (about 68,000 before buffering); routed
+       block of run r07 (82,652 cells with taps, 55.6% utilization, no
+       global-route overflow and no router violation)
    * - DR-14
      - The strip at x 58 to 80 um holds 14,500 cells at 67 to 74% while the
        west region sits at 21%.
@@ -144,8 +145,9 @@ do not exist yet.
      - M7 shapes of the grid only on free tracks. The rule check covers
        supply wires.
      - manufacturability rule check: no supply shape on a reserved track
-       on the clock-stage and global-route databases (runs r05, r06); the
-       routed block is not checked yet
+       on the clock-stage, global-route and routed databases (runs r05,
+       r06, r07; 3,485 supply shapes on M7 in r07), and drc of sign-off
+       passes on the routed block
    * - DR-16
      - Tail tokens and frame markers take direct-stream slots, and a frame
        end sends up to 4,096 tokens with no update.

@@ -592,6 +592,10 @@ logic and clock, sustained workload about 50
 Total                               about 100
 =================================== ==========
 
+Sign-off measured 84.9 mW on the sustained workload at the slow corner in
+run r07, 70.4 mW of it in the SRAMs, with a static drop of 2.37% on VDD and
+3.16% on VSS, both worst at bank 1's 256x64 SRAM.
+
 About 100 mW over the core of about 0.0304 mm2 is about 3.3 W/mm2, or
 about 5.2 A/mm2 at 0.63 V (about 160 mA in all). The macros draw about half
 of the power through their M4 pins, so the M5 straps over the bank tiles
@@ -697,17 +701,15 @@ The trees are built as follows (run r05 gives the trials behind them).
 
 The measured figures are entered in the following table when they exist.
 
-========================================= ============ ==================
+========================================= ============ ==========================
 Figure                                    Budget       Measured
-========================================= ============ ==================
-bank loop at the slow corner              660 ps       about 800 ps
-                                                       (synthesis)
-insertion delay, ``clk``                  350 ps       347.9 ps at the clock
-                                                       stage, 357.4 ps at
-                                                       global route (r05)
-insertion delay, ``reg_clk``              350 ps       below ``clk``'s
-mean insertion difference                 20 ps        +12.4 ps (r05)
-========================================= ============ ==================
+========================================= ============ ==========================
+bank loop at the slow corner              660 ps       about 800 ps (synthesis)
+insertion delay, ``clk``                  350 ps       323.1 ps, extracted (r07)
+insertion delay, ``reg_clk``              350 ps       302.1 ps, extracted (r07)
+mean insertion difference                 20 ps        +19.1 ps (r07)
+skew of ``clk``'s port registers          sign-off     57.5 ps (r07)
+========================================= ============ ==========================
 
 13 Throughput
 =============
@@ -917,6 +919,12 @@ output clock gates, -43 ps at the slow corner     stage on (-1.6 ps worst after 
 clock stage: walker lane add, -48 ps              repaired the same way
 structure: 8 constant outputs, 7 unread inputs    given by the record formats, and listed
                                                   in the sign-off configuration
+sign-off, r07: setup -20.6 ps from                not changed at the freeze. Synthesis
+``u_bank0.threshold_last[2]`` into bank 3         shares the banks' equal threshold
+                                                  registers, so one flop drives all four
+                                                  banks. Kept open in the sign-off pending
+                                                  list, with a copy for each bank as the
+                                                  candidate change
 ================================================= ==========================================
 
 A later RTL change needs a reason from a report, a review or a failing
@@ -938,8 +946,10 @@ The following points are known and not yet resolved.
   against 1,990 (section 13).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
-* At global route 15 registers of ``prim_in`` are clocked 357 ps after the
-  clock port, over the 350 ps cap, and ``clk``'s port registers spread by
-  about 70 ps.
-* The global-route guides of the clock nets reach M4, so the M5 and M6
-  layer range does not by itself keep the trunks off M1 to M4.
+* ``clk``'s port registers spread by 57.5 ps at the slow corner on
+  extracted wires (run r07).
+* The routed clock trunks hold 665 wire shapes below M5 away from pins
+  (run r07). The router applies the M5 and M6 range only to clock nets
+  without a register pin, and moves runs to M4 where M6 is full.
+* Clock pins reach 102 ps of slew at the typical corner, and the static
+  drop at the SRAMs is 3.16% against 2% (run r07).

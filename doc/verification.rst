@@ -408,6 +408,9 @@ scan-flush          placed (r03)         pass, 20 chains, 1,676 shifts, 160 s
 four-state          placed (r03)         pass, ``prim_ready`` high 261 cycles
                                          after the resets, 25 s
 gatesim             placed (r03)         96 of 96 runs pass after the bench fix
+scan-flush          routed (r07)         pass, 20 chains, 1,676 shifts, 167 s
+four-state          routed (r07)         pass, 31 s
+gatesim             routed (r07)         24 of 24 items pass in sign-off
 =================== ==================== ===========================================
 
 Shift timing is not covered by these runs, since the cells have no delay;

@@ -6,3 +6,7 @@ r04,2026-12-22,325339f,bench workload,,,,,,,,write-combining depth 4/8/12 lines:
 r05,2026-12-23,0b4e3b7,clock trees,-48.1,-672.9,8.3,,,82617,12309.7,clock gates cloned to 16 registers and root nets only; mean insertion clk 295 ps; 5206 hold buffers after the scan reorder
 r06,2026-12-23,443859a,global route,-0.9,-1.5,9.9,0,,82652,12318.8,clean clone with make signoff THREADS=8; clock stage -1.6 ps with SLVT repair; no overflow
 r06,2026-12-23,443859a,detailed route,,,,,0,,,0 router violations after 6 iterations (1 h 43 min); stage stopped in fill placement (DPL-0050) before writing; fixed in cfe7b27
+r07,2026-12-23,a7d6a18,global route,-0.9,-1.5,9.9,0,,82652,12318.8,clean clone with make signoff THREADS=8; repeats r06 exactly
+r07,2026-12-23,a7d6a18,detailed route,,,,,0,82652,12318.8,0 router violations after 6 iterations (1 h 30 min; 31.2 GB); fill of every flavour; 641250 um of wire
+r07,2026-12-23,32c9291,ECO,72.9,0.0,-53.2,,,,,own extraction; 344 hold cells then GRT-0116 in the incremental route; stage open
+r07,2026-12-23,a7d6a18,sign-off,-20.6,-294.3,-1.5,,0,76702,12145.3,signoff run -D stage=8_drt: FAIL on slack electrical clocks ir (listed) and record; drc lvs routing gatesim power pass; 84.9 mW; IR 3.16%

@@ -10,36 +10,42 @@ stream. Four bin banks, each with a 256x64 and a 256x128 SRAM macro, take two
 tile updates per cycle between them. It is one flat block on ASAP7 with an
 800 MHz core clock and a 400 MHz register clock (AXI4-Lite).
 
-![Placed layout, run r03](runs/place.png)
+![Routed layout, M4 to M7, run r07](runs/route.png)
 
 The design is **not signed off**. The RTL is frozen (commit 089ab0a). The
-flow runs from RTL through clock trees and global route from a clean clone;
-the first detailed route converged to no violations but stopped in fill
-placement before it wrote a database (run r06), so there is no routed
-database, GDS or full sign-off run yet.
+flow runs from RTL through detailed route, fill and GDS from a clean clone
+(run r07), and the first full `signoff run` on that routed block ended
+SIGNOFF FAIL with every failed item listed in signoff/pending: setup by
+20.6 ps, hold by 1.5 ps at one scan input, slew at 167 pins, clock slew at
+the typical corner, 14 unbuffered ports and IR drop of 3.16% against 2%.
+The ECO stage that should mend the timing misses stops in its incremental
+route, so `make signoff` ends before the final database.
 
 ## Targets and results
 
 The figures below come from the runs named in the table; runs/runs.csv lists
-them with their commits. Figures at the clock stage and global route use
-estimated wires.
+them with their commits, and runs/r07_first_signoff.rst describes the last.
+Sign-off figures of r07 are from `signoff run signoff/tegu_bin.toml -D
+stage=8_drt` on the routed and filled database of a7d6a18.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup -0.9 ps (TNS -1.5 ps) at global route | r06, 443859a |
-| Hold | no negative slack at SS and FF, 8 ps uncertainty | +12.5 ps SS, +9.9 ps FF at global route | r06, 443859a |
-| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 1,904 (miss, see below) | bench workload in the CI run, a92ecef |
-| Size | about 50,000 placed cells and 8 macros | 82,652 cells and 8 macros at global route (75,271 placed) | r06, 443859a |
-| Starting utilization | 52% | 51.95% at the floorplan, 55.6% at global route | r06 (443859a); own checks of a3a9c2d on r05 (0b4e3b7) |
-| Outline | about 1.2:1 | core 210.816 x 177.120 um, die 214.272 x 181.440 um | r03, 3a774ee |
-| Scan chains | at most 1,000 flops | 20 chains, longest 822 flops | own checks of a3a9c2d on r05 (0b4e3b7) |
-| SLVT share | at most 25% of instances | 0.42% at global route | own checks of a3a9c2d on r05 (0b4e3b7) |
-| Clock insertion delay | at most 350 ps at every sink | 347.9 ps at the clock stage, 357.4 ps at global route (miss: 15 registers of prim_in) | own checks of a3a9c2d on r05 (0b4e3b7) |
-| reg_clk mean insertion | within 20 ps of clk | +12.4 ps | own checks of a3a9c2d on r05 (0b4e3b7) |
-| Static IR drop | at most 2% per rail | not measured (no routed database) | |
-| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | padding and reserved tracks clean before detailed route; clock-net guides reach M4 (open) | own checks of a3a9c2d on r05 (0b4e3b7) |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | signoff-mutants2, 125929b |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff-coverage, a92ecef |
+| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup -20.6 ps at SS (70 endpoints, miss), +160.7 ps at TT, +224.6 ps at FF | r07 sign-off, a7d6a18 |
+| Hold | no negative slack at SS and FF, 8 ps uncertainty | -1.5 ps at SS on one scan input (miss), +0.3 ps at FF | r07 sign-off, a7d6a18 |
+| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 1,904 (miss, see below) | r07 sign-off bench, a7d6a18 |
+| Size | about 50,000 placed cells and 8 macros | 76,702 placed cells (82,652 with taps) and 8 macros | r07, a7d6a18 |
+| Starting utilization | 52% | 51.95% at the floorplan, 55.6% routed | r07, a7d6a18 |
+| Outline | about 1.2:1 | core 210.816 x 177.120 um, die 214.272 x 181.440 um | r07, a7d6a18 |
+| Scan chains | at most 1,000 flops | 20 chains, longest 822 flops | own checks of r07, a7d6a18 |
+| SLVT share | at most 25% of instances | 0.94% | own checks of r07, a7d6a18 |
+| Clock insertion delay | at most 350 ps at every sink | 323.1 ps (clk), 302.1 ps (reg_clk), extracted | own checks of r07, a7d6a18 |
+| reg_clk mean insertion | within 20 ps of clk | +19.1 ps | own checks of r07, a7d6a18 |
+| Power | sustained workload at SS | 84.9 mW (70.4 mW in the SRAMs) | r07 sign-off, a7d6a18 |
+| Static IR drop | at most 2% per rail | 2.37% VDD, 3.16% VSS at one SRAM (miss) | r07 sign-off, a7d6a18 |
+| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | padding and reserved tracks clean; 665 trunk shapes below M5 (miss) | own checks of r07, a7d6a18 |
+| Routing, DRC, LVS | no marker | 0 router violations; drc, lvs and routing pass | r07 sign-off, a7d6a18 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | r07 sign-off, a7d6a18 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r07 sign-off, a7d6a18 |
 
 ## What is closed and what is open
 
@@ -55,38 +61,47 @@ Closed:
   frame control, and the register file (rtl/).
 - Self-checking testbench with twelve runs, all passing; mutants and
   coverage pass, both in CI (tb/, doc/verification.rst). Gate-level runs
-  from random starts pass on the placed netlist after a bench fix.
+  from random starts pass on the synthesis and routed netlists.
 - Scan: 20 chains stitched by location and reordered by clock leaf after
   the clock trees. A scan flush through every chain and a four-state reset
-  run on the gate netlist, each seen to fail on damaged netlists, both in
-  CI on the placed netlist.
+  run on the gate netlist, each seen to fail on damaged netlists, in CI on
+  the placed netlist and run on the routed one.
 - Clock trees of the project's own structure (cloned clock gates, SRAM
-  clock buffers at the leaf level, reg_clk padded to clk's mean), global
-  route without overflow, and the stages for detailed route, ECO, fill and
-  GDS (flow/tegu_bin/).
+  clock buffers at the leaf level, reg_clk padded to clk's mean), within
+  the insertion and matching limits on extracted wires.
+- Global route without overflow, detailed route with no violation, fill,
+  and the GDS streamed with the kit's layer map (flow/tegu_bin/).
+- One full `signoff run` in both modes at every corner on the routed block
+  (run r07). Drc, lvs, routing, placement, grid, equiv, gatesim, power and
+  crossings pass; every failure is listed in signoff/pending.
 - Own checks with damage scripts: routed rule check, clock insertion and
   port-register skew, SLVT share, scan chains and starting utilization
-  (scripts/, tests/).
+  (scripts/, tests/), each run on the routed block.
 
-Open:
+Open (each is a row in signoff/pending):
 
-- No routed database, GDS or full `signoff run`. Run r06's detailed route
-  reached 0 violations in 1 h 43 min and then stopped in fill placement
-  (DPL-0050); the fill and a routed checkpoint are fixed in cfe7b27 and
-  have not run since. The ECO stage ran once on an unrouted copy only.
-  `make signoff` rebuilds from a clean checkout and has not yet finished.
-- Clock insertion is 357.4 ps at global route against 350 ps (15
-  registers of prim_in), and the skew of clk's port registers is about
-  70 ps.
-- The global-route guides of the clock nets reach M4 (4,648 boxes), so the
-  M5 and M6 layer range does not hold the trunks; the rule check finds
-  trunk wire below M5 on a routed cut-out.
+- Setup misses by 20.6 ps at the slow corner (70 endpoints). The worst
+  path starts at a threshold register that synthesis shared among the four
+  banks, and its clock branch arrives 63 ps after the capturing one.
+- Hold misses by 1.5 ps on one scan input, 167 pins exceed the slow
+  corner's slew limit, and 14 ports reach logic with no buffer. The ECO
+  stage that should repair them on extracted wires stops with GRT-0116 in
+  its incremental route, and its own extraction disagrees with sign-off's
+  (hold -53.2 ps against -1.5 ps). `make signoff` therefore ends before
+  final.odb; the full sign-off run used the routed database.
+- Clock slew at the typical corner is up to 102 ps at 2,080 clock pins
+  against sign-off's 60 ps.
+- Static IR drop is 2.37% on VDD and 3.16% on VSS against 2%, at an SRAM
+  that reaches the grid only where the M5 straps cross its supply bars.
+- 665 clock-trunk wire shapes lie below M5 away from pins, on 154 of 226
+  trunk nets. The router keeps only clock nets without a register pin on
+  M5 and M6, and moves runs to M4 where signal wires fill M6.
 - The sustained workload reaches 1,904 tile updates per 1,000 cycles against
   1,990. Banks idle while the walker waits for another bank's full queue,
   because a random triangle covers each tile of its square with a
   probability of only about 0.73. The reference model predicted 1,910 to
-  1,938 for the planned sizes. The miss is listed in signoff/pending.
-- The size is about 82,700 cells at global route against the planned 50,000
+  1,938 for the planned sizes.
+- The size is about 76,700 placed cells against the planned 50,000
   (doc/specification.rst, runs/r01_first_synthesis.rst).
 - `scripts/check_floorplan.tcl` reads wires through a call that this
   OpenROAD lacks, so it serves placed databases only.
