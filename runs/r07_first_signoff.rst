@@ -64,7 +64,7 @@ where the stage saw +72.9 ps. The stage is open (pending row eco_stage).
 3 Sign-off
 ==========
 
-The run ended ``SIGNOFF FAIL``, with 22 checks passed. Drc, lvs, routing,
+The first run ended ``SIGNOFF FAIL``, with 22 checks passed. Drc, lvs, routing,
 placement, grid, equiv, gatesim, power, crossings, structure and
 constrained passed on the routed block. The failed items are given in the
 following table, and each is a row in signoff/pending.
@@ -92,8 +92,17 @@ workload at the slow corner is 84.9 mW, of which 70.4 mW is in the
 SRAMs. The deck ran on 84 of the die's 418 windows with no marker outside
 the rules that stock blocks break.
 
-A second run with the pending list above and ``--record`` wrote
-runs/signoff.csv (r07_signoff.txt has its verdict lines).
+A second run at 536359d, with the pending list above and ``--record``,
+gave the same figures, ended ``SIGNOFF OPEN`` and wrote runs/signoff.csv
+(r07_signoff.txt has its verdict lines).
+
+Sign-off's SS and FF SPEF, read into a session set up as the ECO stage's,
+give -20.6 ps of setup, -294.3 ps in all and -1.5 ps of hold at the slow
+corner, exactly sign-off's figures. Setting the platform's via resistances
+on the database before the stage's own extraction changed nothing. The
+difference therefore lies in the stage's own extraction, whose cause is
+not yet found, and the next ECO round is to read SPEF from an extraction
+in a session of its own, as sign-off makes it.
 
 4 Own checks
 ============

@@ -10,3 +10,4 @@ r07,2026-12-23,a7d6a18,global route,-0.9,-1.5,9.9,0,,82652,12318.8,clean clone w
 r07,2026-12-23,a7d6a18,detailed route,,,,,0,82652,12318.8,0 router violations after 6 iterations (1 h 30 min; 31.2 GB); fill of every flavour; 641250 um of wire
 r07,2026-12-23,32c9291,ECO,72.9,0.0,-53.2,,,,,own extraction; 344 hold cells then GRT-0116 in the incremental route; stage open
 r07,2026-12-23,a7d6a18,sign-off,-20.6,-294.3,-1.5,,0,76702,12145.3,signoff run -D stage=8_drt: FAIL on slack electrical clocks ir (listed) and record; drc lvs routing gatesim power pass; 84.9 mW; IR 3.16%
+r07,2026-12-23,536359d,sign-off record,-20.6,-294.3,-1.5,,0,76702,12145.3,same run with the pending list and --record: SIGNOFF OPEN; runs/signoff.csv written

@@ -14,8 +14,8 @@ tile updates per cycle between them. It is one flat block on ASAP7 with an
 
 The design is **not signed off**. The RTL is frozen (commit 089ab0a). The
 flow runs from RTL through detailed route, fill and GDS from a clean clone
-(run r07), and the first full `signoff run` on that routed block ended
-SIGNOFF FAIL with every failed item listed in signoff/pending: setup by
+(run r07), and the full `signoff run` on that routed block ends
+SIGNOFF OPEN: every failed item is listed in signoff/pending, setup by
 20.6 ps, hold by 1.5 ps at one scan input, slew at 167 pins, clock slew at
 the typical corner, 14 unbuffered ports and IR drop of 3.16% against 2%.
 The ECO stage that should mend the timing misses stops in its incremental
@@ -71,9 +71,10 @@ Closed:
   the insertion and matching limits on extracted wires.
 - Global route without overflow, detailed route with no violation, fill,
   and the GDS streamed with the kit's layer map (flow/tegu_bin/).
-- One full `signoff run` in both modes at every corner on the routed block
-  (run r07). Drc, lvs, routing, placement, grid, equiv, gatesim, power and
-  crossings pass; every failure is listed in signoff/pending.
+- Full `signoff run` in both modes at every corner on the routed block
+  (run r07), SIGNOFF OPEN with the pending list, recorded in
+  runs/signoff.csv. Drc, lvs, routing, placement, grid, equiv, gatesim,
+  power and crossings pass; every failure is listed in signoff/pending.
 - Own checks with damage scripts: routed rule check, clock insertion and
   port-register skew, SLVT share, scan chains and starting utilization
   (scripts/, tests/), each run on the routed block.
@@ -87,7 +88,9 @@ Open (each is a row in signoff/pending):
   corner's slew limit, and 14 ports reach logic with no buffer. The ECO
   stage that should repair them on extracted wires stops with GRT-0116 in
   its incremental route, and its own extraction disagrees with sign-off's
-  (hold -53.2 ps against -1.5 ps). `make signoff` therefore ends before
+  (hold -53.2 ps against -1.5 ps). Read into the stage's session,
+  sign-off's SPEF gives sign-off's slow-corner slack exactly, so the
+  difference lies in the stage's extraction. `make signoff` therefore ends before
   final.odb; the full sign-off run used the routed database.
 - Clock slew at the typical corner is up to 102 ps at 2,080 clock pins
   against sign-off's 60 ps.
