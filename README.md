@@ -122,7 +122,7 @@ supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
 tests/faults, and the scan flush, the four-state run and its damaged copy
 on the placed netlist. It ends with a line `ci: N passed, N failed`. On this
-machine it took about 17 minutes at a3a9c2d.
+machine it took about 18 minutes at de62c84.
 
 Other targets:
 
