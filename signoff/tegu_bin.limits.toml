@@ -99,3 +99,8 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min    = 1990
+
+# outline fixed at RTL freeze: die 214.272 x 181.440 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 38878
