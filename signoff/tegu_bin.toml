@@ -93,3 +93,14 @@ reason = "bits 1:0 of a primitive record are reserved and not read"
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset is not decoded"
+
+# ---------------------------------------------------------------------------
+# Further throughput cases
+# ---------------------------------------------------------------------------
+
+# design.json holds the twelve runs that a bench may have, so these two run here, under coverage and mutants.
+[[extra_bench]]
+top      = "tegu_bin_tb"
+files    = ["tb/tegu_bin_tb_pkg.sv", "tb/tegu_bin_tb_tests.sv", "tb/axi_memory.sv", "tb/prim_driver.sv",
+            "tb/raster_model.sv", "tb/reg_master.sv", "tb/tegu_bin_tb.sv"]
+plusargs = ["+test=mesh +seed=13", "+test=large +seed=14"]

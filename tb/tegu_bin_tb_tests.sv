@@ -400,23 +400,50 @@ package tegu_bin_tb_tests;
       end
     endtask
 
-    static task automatic measure_window();
-      while (primitive_sequence <= 1000)
+    static task automatic measure_window(input int first, input int last);
+      while (primitive_sequence <= first)
         @(tick);
       read_window(0);
-      while (primitive_sequence <= 5000)
+      while (primitive_sequence <= last)
         @(tick);
       read_window(1);
       window_done = 1;
     endtask
 
+    // Reads at both ends have the same latency, so the AR handshakes bound the window
+    static task automatic window_figures(input string name, input int first, input int last,
+                                         output longint rate, output real appends_per_write,
+                                         output int crossings);
+      longint updates;
+      longint appends;
+      longint writes;
+      longint window;
+
+      while (!window_done)
+        @(tick);
+      updates = window_value[1][0] - window_value[0][0];
+      appends = window_value[1][1] - window_value[0][1];
+      writes  = window_value[1][2] - window_value[0][2];
+      window  = window_cycle[1][0] - window_cycle[0][0];
+      crossings = 0;
+      foreach (crossing_primitive[key])
+        if (crossing_primitive[key] >= first && crossing_primitive[key] < last)
+          crossings++;
+      rate = updates * 1000 / (window > 0 ? window : 1);
+      appends_per_write = real'(appends) / real'(writes > 0 ? writes : 1);
+      $display("%s: window of %0d cycles, %0d tile updates, %0d appends, %0d line writes",
+               name, window, updates, appends, writes);
+      $display("FIGURE updates_per_kcycle %0d", rate);
+      if (writes > 0)
+        $display("FIGURE appends_per_write %0.2f", appends_per_write);
+      $display("FIGURE crossings_in_window %0d", crossings);
+    endtask
+
     static task automatic test_workload();
       prim_t   primitives[$];
       config_t setup;
-      longint  updates;
-      longint  appends;
-      longint  writes;
-      longint  window;
+      longint  rate;
+      real     appends_per_write;
       int      crossings;
 
       response_latency   = 32;
@@ -427,31 +454,104 @@ package tegu_bin_tb_tests;
 
       window_done = 0;
       fork
-        measure_window();
+        measure_window(1000, 5000);
       join_none
       send_frame(setup, primitives);
       wait_idle();
-      while (!window_done)
-        @(tick);
-
-      // Reads at both ends have the same latency, so the AR handshakes bound the window
-      updates = window_value[1][0] - window_value[0][0];
-      appends = window_value[1][1] - window_value[0][1];
-      writes  = window_value[1][2] - window_value[0][2];
-      window  = window_cycle[1][0] - window_cycle[0][0];
-      crossings = 0;
-      foreach (crossing_primitive[key])
-        if (crossing_primitive[key] >= 1000 && crossing_primitive[key] < 5000)
-          crossings++;
-      $display("workload: window of %0d cycles, %0d tile updates, %0d appends, %0d line writes",
-               window, updates, appends, writes);
-      $display("FIGURE updates_per_kcycle %0d", updates * 1000 / (window > 0 ? window : 1));
-      $display("FIGURE appends_per_write %0.2f", real'(appends) / real'(writes > 0 ? writes : 1));
-      $display("FIGURE crossings_in_window %0d", crossings);
+      window_figures("workload", 1000, 5000, rate, appends_per_write, crossings);
       if (crossings == 0)
         fail("workload: no threshold crossing inside the window");
       check_counters("workload");
       check_status("workload");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Further throughput cases
+    // -----------------------------------------------------------------------
+
+    // Quad index / 2 of 8 x 8 quads of 2 x 2 tiles in row order, cut by the diagonal from its north-west
+    // corner. Banks 0 and 3 take two of the six updates of a quad.
+    static function automatic prim_t mesh_triangle(int index);
+      int     quad;
+      int     tx;
+      int     ty;
+      longint x;
+      longint y;
+      quad = (index / 2) % 64;
+      tx = 2 * (quad % 8);
+      ty = 2 * (quad / 8);
+      x = 512 * longint'(tx);
+      y = 512 * longint'(ty);
+      if (index % 2 == 0)
+        return triangle(x, y, x + 1024, y, x + 1024, y + 1024, tx, ty, tx + 1, ty + 1);
+      return triangle(x, y, x + 1024, y + 1024, x, y + 1024, tx, ty, tx + 1, ty + 1);
+    endfunction
+
+    // North-west and south-east halves of the 16 x 16-tile square in turn, each with the whole box
+    static function automatic prim_t half_square(int index);
+      if (index % 2 == 0)
+        return triangle(0, 0, 8192, 0, 0, 8192, 0, 0, 15, 15);
+      return triangle(8192, 0, 8192, 8192, 0, 8192, 0, 0, 15, 15);
+    endfunction
+
+    // Window edges move the figure by a few updates, so 0.5% either side of the bound passes
+    static function automatic void check_rate(string name, longint rate, longint bound);
+      longint low;
+      longint high;
+      low  = bound * 995 / 1000;
+      high = bound * 1005 / 1000;
+      if (rate < low || rate > high)
+        fail($sformatf("%s: %0d tile updates per 1000 cycles, bound %0d, accepted %0d to %0d",
+                       name, rate, bound, low, high));
+    endfunction
+
+    // Banks 0 and 3 take one update every two cycles and two of every six updates, so the
+    // block can apply at most 1,500 updates per 1,000 cycles, and the specification states it reaches that.
+    static task automatic test_mesh();
+      prim_t primitives[$];
+      longint rate;
+      real    appends_per_write;
+      int     crossings;
+
+      for (int i = 0; i < 4000; i++)
+        primitives.push_back(mesh_triangle(i));
+
+      window_done = 0;
+      fork
+        measure_window(1000, 3000);
+      join_none
+      send_frame(region_setup(0, 0, 64), primitives);
+      wait_idle();
+      window_figures("mesh", 1000, 3000, rate, appends_per_write, crossings);
+      check_rate("mesh", rate, 1500);
+      check_counters("mesh");
+      check_status("mesh");
+    endtask
+
+    // Each bin is hit once by a triangle and its line leaves before the next hit, so every append is
+    // a line write. The port writes one line a cycle, which bounds the block at 1,000 updates per 1,000
+    // cycles, and the specification states it runs at that rate.
+    static task automatic test_large();
+      prim_t primitives[$];
+      longint rate;
+      real    appends_per_write;
+      int     crossings;
+
+      response_latency   = 32;
+      response_delay_max = 0;
+      for (int i = 0; i < 48; i++)
+        primitives.push_back(half_square(i));
+
+      window_done = 0;
+      fork
+        measure_window(8, 40);
+      join_none
+      send_frame(region_setup(0, 64, 4096), primitives);
+      wait_idle();
+      window_figures("large", 8, 40, rate, appends_per_write, crossings);
+      check_rate("large", rate, 1000);
+      check_counters("large");
+      check_status("large");
     endtask
 
     // -----------------------------------------------------------------------
@@ -1025,6 +1125,7 @@ package tegu_bin_tb_tests;
       primitive_queue.push_back(token(KIND_END));
       wait_idle();
       ready_skip_period = 0;
+
       check_counters("backpressure");
       check_status("backpressure");
     endtask
@@ -1731,6 +1832,8 @@ package tegu_bin_tb_tests;
 
       case (test)
         "workload":     test_workload();
+        "mesh":         test_mesh();
+        "large":        test_large();
         "crossings":    test_crossings();
         "thresholds":   test_thresholds();
         "chunks":       test_chunks();
