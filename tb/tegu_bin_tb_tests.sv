@@ -5,6 +5,9 @@
 package tegu_bin_tb_tests;
   import tegu_bin_tb_pkg::*;
 
+  // Entries of each bank queue, as specified
+  localparam int BANK_QUEUE_DEPTH = 8;
+
   // Static class methods are compiled once, not copied into every caller
   class tests;
 
@@ -1126,8 +1129,61 @@ package tegu_bin_tb_tests;
       wait_idle();
       ready_skip_period = 0;
 
+      walker_past_full_queue();
       check_counters("backpressure");
       check_status("backpressure");
+    endtask
+
+    // Updates that bank 0 applies, and that wait in its queue, while the direct stream is held
+    static task automatic stall_bank_zero(input int primitives, output int unsigned applied);
+      logic [31:0] updates_before;
+      logic [31:0] updates_after;
+      reg_read(REG_TILE_UPDATES, updates_before);
+      direct_stall_until = cycle + 100000;
+      for (int i = 0; i < primitives; i++)
+        primitive_queue.push_back(single_tile(2 * (i % 4), 0));
+      wait_cycles(300);
+      reg_read(REG_TILE_UPDATES, updates_after);
+      applied = updates_after - updates_before;
+    endtask
+
+    // A window that has left the walker holds back no other bank. With the direct stream held, bank 0
+    // applies a few updates and its queue then takes 8 more. An update of bank 1 sent after a gap must
+    // still be applied, because its own queue and output FIFOs have room.
+    static task automatic walker_past_full_queue();
+      int unsigned capacity;
+      int unsigned applied;
+      logic [31:0] updates_before;
+      logic [31:0] updates_after;
+
+      note("A full bank queue holds back no other bank");
+      direct_ready_percent  = 100;
+      direct_stall_percent  = 0;
+      primitive_gap_percent = 0;
+      open_frame_with(region_setup(0, 0, 64));
+      wait_starts_taken();
+      wait_cycles(40);
+
+      stall_bank_zero(40, capacity);
+      direct_stall_until = cycle;
+      wait_cycles(400);
+
+      stall_bank_zero(capacity + BANK_QUEUE_DEPTH, applied);
+      if (applied != capacity)
+        fail($sformatf("backpressure: bank 0 applied %0d updates with the stream held, and %0d the first time",
+                       applied, capacity));
+      reg_read(REG_TILE_UPDATES, updates_before);
+      primitive_queue.push_back(single_tile(1, 0));
+      wait_cycles(300);
+      reg_read(REG_TILE_UPDATES, updates_after);
+      note($sformatf("bank 0 applies %0d updates with the stream held, then %0d, then %0d of bank 1",
+                     capacity, applied, updates_after - updates_before));
+      if (updates_after - updates_before != 1)
+        fail($sformatf("backpressure: update of bank 1 not applied behind %0d updates of bank 0 (%0d applied, %0d queued)",
+                       capacity + BANK_QUEUE_DEPTH, applied, BANK_QUEUE_DEPTH));
+      direct_stall_until = cycle;
+      primitive_queue.push_back(token(KIND_END));
+      wait_idle();
     endtask
 
     // -----------------------------------------------------------------------
