@@ -184,7 +184,7 @@ bench:
 # in full. Each step runs even if an earlier check failed, and the target fails if any did.
 SIGNOFF_THREADS := 8
 OWN_CHECKS := check-rules check-rules-fault clock-report clock-report-fault design-figures design-figures-fault \
-  scan-flush scan-flush-fault four-state four-state-fault
+  scan-flush scan-flush-fault four-state four-state-fault core-status core-status-fault
 signoff:
 	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_THREADS)
 	@mkdir -p build/checks; failed=""; \

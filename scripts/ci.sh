@@ -31,6 +31,10 @@ step() {
 # Reference model
 step reference_model python3 model/reference.py selftest
 
+# Event over clear in core_status, and its failure on a copy where the clear wins
+step core_status make --no-print-directory core-status
+step core_status_fault make --no-print-directory core-status-fault
+
 # Function: lock, design, bench, coverage and mutants on the RTL
 step signoff_function signoff run signoff/tegu_bin.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
