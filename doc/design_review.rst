@@ -34,10 +34,8 @@ do not exist yet.
        is stated as min(2, appends per line write). The list writer evicts
        early and keeps a free line for each lane, so misses reach one
        write a cycle.
-     - workload (2.49 appends a write). The large-triangle case has no
-       testbench run yet and is covered only by the reference model's
-       prediction of 1,003 updates per 1,000 cycles, which the model makes
-       for the planned list writer.
+     - workload (2.49 appends a write); large (1,001 updates per 1,000
+       cycles at 1.00 appends a write, against the bound of 1,000)
    * - DR-2
      - Quads of 64 pixels on even tiles load the banks 2, 1, 1, 2 (1.5 a
        cycle), and the walker spends a cycle on every empty window.
@@ -47,10 +45,8 @@ do not exist yet.
      - workload, with 1,904 updates per 1,000 cycles against the goal of
        1,990. This is a listed miss. The reference model predicted 1,910
        to 1,938, and the cause is uneven bank load over short stretches
-       while the walker waits for a full bank queue. The unbalanced-mesh
-       case has no testbench run yet and is covered only by the reference
-       model's prediction of 1,500, which the model makes for the planned
-       list writer and mode unit.
+       while the walker waits for a full bank queue. The mesh run reaches
+       the bound of 1,500 updates per 1,000 cycles.
    * - DR-3
      - At threshold 6 only the close line is written, and its response
        releases the tail token before the earlier line is written.

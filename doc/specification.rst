@@ -774,11 +774,9 @@ the window runs from primitive 8 to primitive 40.
 
 The reference model's predictions (``python3 model/reference.py workload
 --seed N`` and the ``mesh`` and ``large`` commands) and the testbench's
-workload figures are given in the following table. The model keeps the
-planned list writer and mode unit, with a write queue of 4 lines, eviction
-on demand and an output queue of 16 records. The testbench has no run of
-the unbalanced mesh or the large triangle yet, so those two cases rest on
-the model alone.
+figures are given in the following table. The model keeps the planned
+list writer and mode unit, with a write queue of 4 lines, eviction on
+demand and an output queue of 16 records.
 
 ============================ ================ ============== ============
 Case                         updates_per      appends_per    crossings
@@ -788,8 +786,14 @@ workload, seed 1             1,932            2.50           110
 workload, seeds 1 to 10      1,910 to 1,938   2.49 to 2.50   109 to 115
 workload, testbench, seed 1  1,904            2.49           120
 unbalanced mesh              1,500            -              0
+mesh, testbench, seed 13     1,500            -              0
 large triangle               1,003            1.00           0
+large, testbench, seed 14    1,001            1.00           0
 ============================ ================ ============== ============
+
+The testbench reaches the bound of section 13.1 in both further cases,
+1,500 updates per 1,000 cycles on the unbalanced mesh and 1,000 on the
+large triangle, within the 0.5% that the window edges allow.
 
 The testbench measures 1,904 updates per 1,000 cycles, below the goal of
 1,990 and just below the model's range, which is a listed miss (DR-2 of
@@ -840,13 +844,16 @@ crossings      near-simultaneous crossings in several banks, one-bin ordering
 thresholds     thresholds 0, 1, 2, 6 and 15, and lines left partly full
 chunks         chunk links, pool exhaustion at the 15th entry, address wrap
 tokens         misordered frame tokens, frame start waiting for ARMED
-backpressure   long ``direct_ready`` and AWREADY/WREADY stalls, random latency
+backpressure   long ``direct_ready`` and AWREADY/WREADY stalls, random latency,
+               a held bank that holds back no other bank
 errors         SLVERR and DECERR responses, ERROR_INJECT, disabled bins
 registers      register map, commit and arm, status clear, counter clear
 reset_core     core reset in each cycle of an AXI4 write and in mid-frame
 reset_reg      register reset in each cycle of a command crossing
 reset_all      all resets together from a random state, at minimum length
 random         random primitives, tokens and stalls against the model
+mesh           unbalanced mesh of section 13.3, bound of section 13.1
+large          large triangle of section 13.3, bound of section 13.1
 ============== ===================================================================
 
 Sign-off runs the testbench on RTL and netlists, coverage and mutants, and

@@ -27,7 +27,7 @@ File                     Contents
 ``tegu_bin_tb_pkg.sv``   coverage formula, primitive builders, link model
                          with the expected entries of every bin, memory
                          contents, model counters and sticky bits
-``tegu_bin_tb_tests.sv`` the twelve test sequences and the register model
+``tegu_bin_tb_tests.sv`` the test sequences and the register model
 ``prim_driver.sv``       primitive link driver and link rules
 ``raster_model.sv``      rasterizer: direct stream, list reads, frame checks
 ``axi_memory.sv``        protocol-checking AXI4 write slave with memory
@@ -137,7 +137,11 @@ the link, the frames and the memory.
 ======
 
 The runs are listed in the following table with what each one covers.
-Findings are those of the Tegu-BIN design review.
+Findings are those of the Tegu-BIN design review. The first twelve are
+the runs of design.json. A bench may have twelve runs at most, so mesh and
+large run as a second bench of the same top (``[[extra_bench]]`` in the
+sign-off configuration), which the coverage and mutant checks run and
+the bench check does not.
 
 ============== ============================================================= ==============
 Run            Checks                                                        Covers
@@ -166,7 +170,8 @@ tokens         transfers outside a frame, a start and reserved kind inside   DR-
 backpressure   random and long stalls on the direct stream, AWREADY and      DR-11
                WREADY, responses held for 1,000 cycles, random gaps on the
                link; at least 360 writes in 600 cycles with both readies
-               high on 400 of them
+               high on 400 of them; an update of bank 1 applied while bank
+               0 is held with a full queue (section 4.3)
 errors         SLVERR and DECERR (WRITE_ERROR, first ERROR_ADDR, ``irq``,    DR-10,
                tail tokens still sent); ERROR_ADDR of an error on each of    section 5.5
                48 successive writes with about 32 outstanding; parity
@@ -192,6 +197,10 @@ reset_all      both resets together from a random state in each cycle of a   sec
 random         eight frames of random thresholds, pool sizes, triangles,     section 6.3
                coefficients and rectangles, list reads delayed up to 3,000
                cycles, so that the next frame waits for the release
+mesh           4,000 triangles of the unbalanced mesh, threshold 0; window   DR-2
+               figures and the bound of section 4.2
+large          48 halves of a 16 x 16-tile square, threshold 64; window      DR-1
+               figures and the bound of section 4.2
 ============== ============================================================= ==============
 
 A sweep against an unknown latency (the commit race and the two clear
@@ -212,51 +221,121 @@ low on every third cycle. The port must then write on each cycle in which
 both are high, which is 400 writes in 600 cycles, and the check fails
 below 360.
 
-4 Workload measurement
-======================
+4 Throughput measurement
+========================
 
-The steady window runs from the acceptance of primitive 1,000 to that of
-primitive 5,000. At each end the bench reads TILE_UPDATES, LIST_APPENDS
-and LINE_WRITES over AXI4-Lite, in the same order and from an idle
-register port. The reads at both ends have the same latency, so the window
-length is taken between the AR handshakes of the two TILE_UPDATES reads.
-Crossings inside the window are counted from the model, which records the
-primitive that brings each bin to the threshold.
+4.1 Window
+----------
 
-The workload figures are given in the following table.
+The workload, mesh and large runs measure a steady window between the
+acceptances of two primitives, as the Tegu-BIN specification defines for
+each case in section 13 (primitives 1,000 and 5,000 of the workload, 1,000
+and 3,000 of the mesh, 8 and 40 of the large triangle). At each end the
+bench reads TILE_UPDATES, LIST_APPENDS and LINE_WRITES over AXI4-Lite, in
+the same order and from an idle register port. The reads at both ends have
+the same latency, so the window length is taken between the AR handshakes
+of the two TILE_UPDATES reads. Crossings inside the window are counted
+from the model, which records the primitive that brings each bin to the
+threshold. Each run prints ``updates_per_kcycle``, ``appends_per_write``
+(when the window has line writes) and ``crossings_in_window`` as FIGURE
+lines. Sign-off records the workload's figures, and it keeps the lowest
+and highest of each over the runs.
 
-========================== ========== ===============================
-Figure                     Value      Note
-========================== ========== ===============================
-``updates_per_kcycle``     1904       goal 1990 or more, missed
-``appends_per_write``      2.49
-``crossings_in_window``    120
-``cycles``                 10,457     whole run
-========================== ========== ===============================
+4.2 Bounds
+----------
+
+The mesh and large runs fail when their figure lies more than 0.5% from
+the bound of the specification's section 13.1 that the case reaches. The
+margin covers the window edges, as in the workload goal. The bounds are
+derived as follows.
+
+* Unbalanced mesh, 1,500. A quad gives six updates, two each to banks 0
+  and 3 and one each to banks 1 and 2. A bank takes one update every two
+  cycles, so banks 0 and 3 need four cycles for each quad, which is 1.5
+  updates a cycle. The walker needs one window a triangle, and the direct
+  stream carries two records a beat, so neither limits the case.
+* Large triangle, 1,000. Each triangle touches each bin once and combines
+  nothing, so every append is a line write of its own. The AXI4 port
+  writes one line a cycle, and list-mode throughput is min(2, appends per
+  line write), which is one update a cycle.
+
+Both checks were seen to fail once on a damaged copy of the RTL outside
+the repository. With one record in every direct-stream beat, the mesh run
+measured 937 and failed. With the AXI4 port taking a new write only after
+a cycle with nothing presented, the large run measured 501 and failed.
+
+4.3 A full bank queue
+---------------------
+
+A stall of one bank must not hold back the others once its windows have
+left the walker. The Tegu-BIN specification has the walker stall a whole
+window while any of its queues is full (section 13.4), and a bank read
+whenever its own append and record FIFOs have room (section 3.2). It does
+not state as a rule that the walker waits for no other queue, and the
+check takes that reading. The backpressure run holds ``direct_ready`` low in a frame
+with threshold 0 and sends single tiles of bank 0 until the bank stops.
+TILE_UPDATES then gives the updates that bank 0 applied (7 in the current
+RTL). After the stream has drained, the run sends that number plus the 8
+entries of the bank queue, waits 300 cycles with the walker idle, and
+sends one tile of bank 1. That update must be applied while
+``direct_ready`` is still low. The test depends on the specified queue
+depth (``BANK_QUEUE_DEPTH`` in the bench), not on cycle counts.
+
+4.4 Figures
+-----------
+
+The figures of the three runs are given in the following table.
+
+============ ========================== ========== ========== ========== ==============
+Run          Figure                     Value      Bound      Model      Note
+============ ========================== ========== ========== ========== ==============
+workload     ``updates_per_kcycle``     1,904      2,000      1,932      goal 1,990 or
+                                                                         more, missed
+workload     ``appends_per_write``      2.49                  2.50
+workload     ``crossings_in_window``    120                   110
+mesh         ``updates_per_kcycle``     1,500      1,500      1,500      4,000 cycles
+mesh         ``crossings_in_window``    0                     0
+large        ``updates_per_kcycle``     1,001      1,000      1,003      4,340 cycles
+large        ``appends_per_write``      1.00                  1.00
+large        ``crossings_in_window``    0                     0
+============ ========================== ========== ========== ========== ==============
+
+The workload run takes 10,457 cycles in all. The model column gives
+``python3 model/reference.py workload``, ``mesh`` and ``large``.
 
 5 Results
 =========
 
-The runs of ``signoff run --only design,bench`` gave the results in the
-following table. All twelve runs pass, and they take 5.8 s of simulation
-together.
+The runs of ``signoff run -j 2 --only lock,design,bench`` gave the
+results in the following table, with the seconds of each run as Verilator
+reports them. All twelve runs pass, and they take 5.8 s of simulation
+together. The mesh and large runs were run alone with the same build
+command, and they pass in the coverage and mutant checks too.
 
-============== ==== ======== ===========================================
-Run            Seed Cycles   Result
-============== ==== ======== ===========================================
-workload       1    10,457   pass
-crossings      2    9,829    pass
-thresholds     3    6,595    pass
-chunks         4    8,837    pass
-tokens         5    30,787   pass
-backpressure   6    31,501   pass
-errors         7    13,565   pass
-registers      8    8,943    pass
-reset_core     9    17,957   pass
-reset_reg      10   10,369   pass
-reset_all      11   23,827   pass
-random         12   16,637   pass
-============== ==== ======== ===========================================
+============== ==== ======== ======= ===================================
+Run            Seed Cycles   Seconds Result
+============== ==== ======== ======= ===================================
+workload       1    10,457   0.27    pass
+crossings      2    9,829    0.32    pass
+thresholds     3    6,595    0.17    pass
+chunks         4    8,837    0.26    pass
+tokens         5    30,787   0.75    pass
+backpressure   6    33,559   1.04    pass
+errors         7    13,565   0.47    pass
+registers      8    8,943    0.34    pass
+reset_core     9    17,957   0.40    pass
+reset_reg      10   10,369   0.35    pass
+reset_all      11   23,827   0.81    pass
+random         12   16,637   0.61    pass
+mesh           13   9,097    0.22    pass
+large          14   7,745    0.24    pass
+============== ==== ======== ======= ===================================
+
+Each run stays well inside the 10 s that design.json allows a run, so the
+time budget does not keep the mesh and large runs out of design.json. The
+limit of twelve runs does. Moving them there needs a free place, for
+instance with reset_reg merged into reset_all and the two further cases
+run as one run.
 
 The tokens run first failed. A frame start presented while nothing was
 armed was taken by a handshake two cycles later, into the input register
@@ -288,19 +367,22 @@ and the runs must catch 26 and 14 of them. The first mutant run caught 25
 of 30 and 14 of 20. Checks were then added to the crossings, thresholds,
 chunks, backpressure, errors and reset_all runs, as the runs table shows,
 and the memory model now checks ``m_axi_bready`` during
-``m_axi_aresetn``. With the runs of section 5, ``signoff run
-signoff/tegu_bin.toml --only mutants`` reported the following::
+``m_axi_aresetn``. The full bank queue check of section 4.3 was added
+later for the walker survivor. With the runs of section 5, the mesh and
+large runs included, ``signoff run signoff/tegu_bin.toml -j 2 --only
+mutants`` reported the following::
 
-    PASS  mutants      2 of 2 items passed, 355 s
+    PASS  mutants      2 of 2 items passed, 575 s
 
-The counts before and after are given in the following table.
+The counts of the first run, of the run before the walker check and of
+the last run are given in the following table.
 
-======= ======== ====== =====
-Draw    Bar      Before After
-======= ======== ====== =====
-all     26 of 30 25     28
-control 14 of 20 14     18
-======= ======== ====== =====
+======= ======== ===== ====== =====
+Draw    Bar      First Before Last
+======= ======== ===== ====== =====
+all     26 of 30 25    28     28
+control 14 of 20 14    18     19
+======= ======== ===== ====== =====
 
 The survivors of the first run are listed in the following table with the
 run that now catches each one.
@@ -318,14 +400,14 @@ mode_unit.sv:408       a frame marker granted as a third record of a beat       
 axi_write_port.sv:203  one entry of the address store loaded in every cycle     errors
 list_writer.sv:445     bit 3 of the write sequence flipped in every cycle       backpressure
                        without a write
-cov_walk.sv:107        the walker steps only with ``window_ready``, even with   survives
+cov_walk.sv:107        the walker steps only with ``window_ready``, even with   backpressure
                        its output register empty
 edge_setup.sv:217      the product stage not clocked in a core reset            survives
 mode_unit.sv:305       no room in the hold buffer of lane 1                     crossings
 axi_write_port.sv:127  ``m_axi_bready`` held high                               every run
 ====================== ======================================================== ============
 
-No stimulus at the ports shows the four that survive. The STATUS clear
+No stimulus at the ports shows the three that survive. The STATUS clear
 acts in the first ``clk`` cycle after its write, before a later register
 write can reach the mask, and the chunks run sees POOL_EXHAUSTED cleared
 alone. A frame-start marker is sent only after the previous frame has
@@ -334,9 +416,17 @@ other record ever competes with a marker. The crossings run does reach
 beats for which a tail token, held records and records of both lanes
 compete, and the records that they carry are all checked. The product
 stage of edge setup is loaded only from a valid input stage and read only
-with its own valid bit, which the reset clears. The walker mutant stalls
-behind a full bank queue one window earlier than the design, which changes
-only timing that the specification does not fix to the cycle.
+with its own valid bit, which the reset clears.
+
+The walker mutant waits on the bank queue of the window that it has
+already sent, whenever its output register is empty. In the backpressure
+run that queue is full and held, so the update of bank 1 stays in the
+walker and the run fails with::
+
+    BENCH FAIL cycle 32760: backpressure: update of bank 1 not applied behind 15 updates of bank 0 (7 applied, 8 queued)
+
+The same run passes on the RTL. In the last mutant run the walker mutant
+(number 98) is caught by the backpressure run.
 
 7 Gate-level runs
 =================
@@ -420,14 +510,58 @@ masked once traffic starts. Registers without a reset (840 of them, such
 as the banks' result registers) stay unknown through the run, and none
 reaches a checked signal.
 
-8 Limits
-========
+8 Unit run of core_status
+=========================
+
+The top-level bench cannot tell at the ports whether an event or a clear
+wins in the same core cycle. ``make core-status`` therefore simulates
+``core_status`` alone in Icarus (``tests/status/core_status_tb.sv``), with
+the kit's clock gate model read in place. The bench drives the command
+toggles on every second ``clk`` edge, as ``reg_clk`` would. It checks the
+following rules of the Tegu-BIN interface (section 6.4) and the Tegu-BIN
+specification (section 8.2):
+
+* a status clear acts at the first ``clk`` edge after its toggle changes,
+  and clears only the bits of its mask,
+* each sticky event (WRITE_ERROR, POOL_EXHAUSTED and PARITY_ERROR from
+  each bank, TOKEN_ERROR, FRAME_DONE) given one cycle before the clear is
+  cleared, and given in the clear's cycle or one cycle after it stays set,
+* each counter event given one cycle before a counter clear is cleared,
+  and given in the clear's cycle or one cycle after it is counted after the
+  clear,
+* a register reset that drops the toggles clears no status bit or counter
+  and arms no configuration.
+
+The run makes 142 checks and ends with ``STATUS PASS``. ``make
+core-status-fault`` copies ``core_status.sv`` under build/, makes the clear
+win over an event of the same cycle, and passes only when the run then
+fails on that rule. It reported::
+
+    STATUS FAIL cycle 29: STATUS bit 8 reads 0 after an event 0 cycles from its clear, expected 1 (the clear won over the event)
+
+9 Continuous integration
+========================
+
+``make ci`` runs ``scripts/ci.sh``. The steps that concern verification
+are the following:
+
+* the reference model's self-test,
+* ``make core-status`` and ``make core-status-fault`` (section 8),
+* ``signoff run --only lock,design,bench,coverage,mutants``, which runs
+  the twelve runs of design.json in the bench check and adds the mesh and
+  large runs in the coverage and mutant checks,
+* the scan flush, the four-state run and its damaged copy on the placed
+  netlist (section 7).
+
+The gate-level checks of sign-off run only in ``make signoff``.
+
+10 Limits
+=========
 
 The bench cannot see the core cycle in which a status clear or a counter
 clear takes effect, so it checks that the outcome changes once across the
 sweep, that an event before the write is cleared and that an event after
-its response is kept. Whether the event or the clear wins in the same
-cycle is not told apart at the ports.
+its response is kept. The unit run of section 8 decides the cycle itself.
 
 The interface does not say whether a tile update dropped for a disabled
 bin counts in TILE_UPDATES, so both readings pass. It also leaves open

@@ -59,8 +59,11 @@ Closed:
   crossbar, the list writer with 8 write-combining lines and its AXI4 port,
   the mode unit with an 8-bin pending table and a 96-record hold buffer,
   frame control, and the register file (rtl/).
-- Self-checking testbench with twelve runs, all passing; mutants and
-  coverage pass, both in CI (tb/, doc/verification.rst). Gate-level runs
+- Self-checking testbench with twelve runs and two further throughput
+  runs (unbalanced mesh at 1,500 and large triangle at 1,001 updates per
+  1,000 cycles, each at its bound), all passing; mutants and coverage
+  pass, both in CI (tb/, doc/verification.rst). A unit run of core_status
+  checks that an event wins over a clear in the same cycle. Gate-level runs
   from random starts pass on the synthesis and routed netlists.
 - Scan: 20 chains stitched by location and reordered by clock leaf after
   the clock trees. A scan flush through every chain and a four-state reset
@@ -115,7 +118,8 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only
+It runs the reference model's self-test, the core_status unit run and its
+damaged copy, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
@@ -131,6 +135,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in build/tegu_bin (`THREADS=8` by default); `final` runs the ECO and writes final.odb, final.def, final.v, final.gds and the pictures |
 | `make signoff` | from a clean checkout: the flow to GDS, every own check, then `signoff run signoff/tegu_bin.toml`, all at eight threads (outside CI, several hours) |
 | `make check-rules`, `clock-report`, `design-figures`, `scan-flush`, `four-state` | own checks of the final views; each has a `-fault` target that must see it fail on damaged copies |
+| `make core-status`, `make core-status-fault` | unit run of core_status in Icarus, and the same run on a copy where the clear wins, which must fail |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make model` | both Murphi models (installs rumur), outside CI |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
