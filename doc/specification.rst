@@ -722,7 +722,9 @@ updates a cycle when the updates are spread evenly over the four banks. The
 walker covers one window a cycle, which holds at most one tile of each
 bank. It spends a cycle on each window it evaluates, sends only windows
 with a covered tile, and ends a row after a window that one edge with
-A at most 0 rejects by itself.
+A at most 0 rejects by itself. The walker holds a window only while the
+queue of a bank that the window covers is full, so a window that has
+left the walker never holds back the next one.
 
 In list mode the AXI4 port writes one line a cycle, so list-mode throughput
 is min(2, appends per line write) updates a cycle. A large triangle whose
