@@ -42,11 +42,12 @@ SHIFT_SDC := constraints/tegu_bin.shift.sdc
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
-place:     $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/place.png
+place:     $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/place.png $(BUILD_DIR)/density.png
 cts:       $(BUILD_DIR)/6_cts.odb
 grt:       $(BUILD_DIR)/7_grt.odb
 route:     $(BUILD_DIR)/8_drt.odb
-final:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png $(BUILD_DIR)/congestion.png
+final:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png $(BUILD_DIR)/congestion.png $(BUILD_DIR)/layout.png \
+  $(BUILD_DIR)/density.png
 
 $(BUILD_DIR)/1_synth.v: $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/tegu_bin/setup.tcl)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
@@ -121,16 +122,31 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/lib/stream_gds.py
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.odb flow/lib/write_def.tcl flow/lib/layout_image.py
-	IMAGE_DB=$< IMAGE_DEF=$(BUILD_DIR)/5_place.def $(OPENROAD) flow/lib/write_def.tcl > $(LOGS)/place_image.log 2>&1 \
-	  || { tail -20 $(LOGS)/place_image.log; exit 1; }
-	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD_DIR)/5_place.def -rd lefs="$(PICTURE_LEFS)" \
-	  -rd image=$@ >> $(LOGS)/place_image.log 2>&1 || { tail -20 $(LOGS)/place_image.log; exit 1; }
+$(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb flow/lib/write_def.tcl
+	IMAGE_DB=$< IMAGE_DEF=$@ $(OPENROAD) flow/lib/write_def.tcl > $(LOGS)/5_place_def.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_place_def.log; exit 1; }
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.def flow/lib/layout_image.py
+	klayout -zz -r flow/lib/layout_image.py -rd def_file=$< -rd lefs="$(PICTURE_LEFS)" \
+	  -rd image=$@ > $(LOGS)/place_image.log 2>&1 || { tail -20 $(LOGS)/place_image.log; exit 1; }
 	@test -s $@
 
 $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb flow/lib/layout_image.py
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(PICTURE_LEFS)" \
 	  -rd layers="M2 M3 M4 M5 M6 M7" -rd image=$@ > $(LOGS)/route_image.log 2>&1 || { tail -20 $(LOGS)/route_image.log; exit 1; }
+	@test -s $@
+
+# README picture: cell density, macros, M8/M9 straps, clock trunks and pins
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/lib/overview_image.py
+	klayout -zz -r flow/lib/overview_image.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(PICTURE_LEFS)" \
+	  -rd image=$@ > $(LOGS)/layout_image.log 2>&1 || { tail -20 $(LOGS)/layout_image.log; exit 1; }
+	@tail -1 $(LOGS)/layout_image.log
+	@test -s $@
+
+$(BUILD_DIR)/density.png: $(BUILD_DIR)/5_place.def flow/lib/density_image.py
+	klayout -zz -r flow/lib/density_image.py -rd def_file=$< -rd lefs="$(PICTURE_LEFS)" \
+	  -rd image=$@ > $(LOGS)/density_image.log 2>&1 || { tail -20 $(LOGS)/density_image.log; exit 1; }
+	@tail -1 $(LOGS)/density_image.log
 	@test -s $@
 
 $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/7_grt.odb flow/lib/congestion_image.py
