@@ -10,7 +10,7 @@ stream. Four bin banks, each with a 256x64 and a 256x128 SRAM macro, take two
 tile updates per cycle between them. It is one flat block on ASAP7 with an
 800 MHz core clock and a 400 MHz register clock (AXI4-Lite).
 
-![Routed layout, M4 to M7, run r07](runs/route.png)
+![Layout of run r07 at detailed route, before the ECO: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins](runs/layout_r07.png)
 
 The design is **not signed off**. The RTL is frozen (commit 089ab0a). The
 flow runs from RTL through detailed route, fill and GDS from a clean clone
