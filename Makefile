@@ -184,12 +184,14 @@ bench:
 # in full. Each step runs even if an earlier check failed, and the target fails if any did.
 SIGNOFF_THREADS := 8
 OWN_CHECKS := check-rules check-rules-fault clock-report clock-report-fault design-figures design-figures-fault \
-  scan-flush scan-flush-fault four-state four-state-fault
+  scan-flush scan-flush-fault four-state four-state-fault check-handoff check-handoff-fault check-rules-handoff \
+  check-rules-handoff-fault
 signoff:
 	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory -j2 handoff
 	@mkdir -p build/checks; failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check THREADS=$(SIGNOFF_THREADS) > build/checks/$$check.log 2>&1; \
+	  if $(MAKE) --no-print-directory -j2 $$check THREADS=$(SIGNOFF_THREADS) > build/checks/$$check.log 2>&1; \
 	  then echo "$$check: pass"; else echo "$$check: FAIL (build/checks/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
 	signoff run signoff/tegu_bin.toml > build/checks/signoff.log 2>&1; status=$$?; tail -3 build/checks/signoff.log; \
@@ -198,6 +200,7 @@ signoff:
 # Own checks of the final views
 include scripts/sims.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # Murphi models, outside CI
 model:

@@ -6,10 +6,23 @@ source flow/tegu_bin/setup.tcl
 source flow/lib/flow.tcl
 source scripts/check_lib.tcl
 
-set checked_db    $::env(CHECK_DB)
+set checked_def   [env_or CHECK_DEF ""]
 set unrouted      [env_or CHECK_UNROUTED 0]
 set pin_window_um 0.5
-read_db $checked_db
+
+# A delivered DEF is read with the kit's LEFs into a fresh database.
+if {$checked_def ne ""} {
+  set checked_db $checked_def
+  read_lef $tech_lef
+  foreach file [concat $cell_lef [lmap vt $repair_flavors {
+      expr {"$lef_dir/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef"}}] $macro_lef] {
+    read_lef $file
+  }
+  read_def $checked_def
+} else {
+  set checked_db $::env(CHECK_DB)
+  read_db $checked_db
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
