@@ -136,14 +136,13 @@ mode_of   = $(word 1,$(subst ., ,$(1)))
 corner_of = $(word 2,$(subst ., ,$(1)))
 
 # The project's own SDC at each mode and corner gives the reference endpoint list for the resolved one.
+.PRECIOUS: $(READBACK_DIR)/original.%.txt
 .SECONDEXPANSION:
 $(READBACK_DIR)/original.%.txt: $(VIEW).v $(VIEW).$$(call corner_of,$$*).spef scripts/readback_timing.tcl
-	@$(call readback,original.$*,$(call readback_timing,$(call corner_of,$*),$(VIEW).v,$(VIEW).$(call corner_of,$*).spef,\
-	  constraints/$(DESIGN).$(call mode_of,$*).sdc,$@.part)) && mv $@.part $@
+	@$(call readback,original.$*,$(call readback_timing,$(call corner_of,$*),$(VIEW).v,$(VIEW).$(call corner_of,$*).spef,constraints/$(DESIGN).$(call mode_of,$*).sdc,$@.part)) && mv $@.part $@
 
 $(READBACK_DIR)/resolved.%.pass: $(READBACK_DIR)/original.%.txt $(VIEW).%.sdc
-	@$(call readback,resolved.$*,$(call readback_timing,$(call corner_of,$*),$(VIEW).v,$(VIEW).$(call corner_of,$*).spef,\
-	  $(VIEW).$*.sdc,$(READBACK_DIR)/resolved.$*.txt,$<)) && touch $@
+	@$(call readback,resolved.$*,$(call readback_timing,$(call corner_of,$*),$(VIEW).v,$(VIEW).$(call corner_of,$*).spef,$(VIEW).$*.sdc,$(READBACK_DIR)/resolved.$*.txt,$<)) && touch $@
 
 READBACK_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/resolved.$(mode).$(corner).pass))
 
@@ -159,6 +158,9 @@ check-handoff: $(HANDOFF_VIEWS) $(READBACK_TIMING)
 # ---------------------------------------------------------------------------
 
 FAULT_DIR := build/checks/handoff_faults
+SS_SPEF   := $(VIEW).SS.spef
+SS_SDC    := $(VIEW).func.SS.sdc
+SS_LIST   := $(READBACK_DIR)/original.func.SS.txt
 
 # $(call expect_fail,NAME,CHECK,COMMAND) passes only if the read-back fails with a FAIL line under CHECK.
 expect_fail = mkdir -p $(FAULT_DIR); log=$(FAULT_DIR)/$(1).log; \
@@ -167,7 +169,7 @@ expect_fail = mkdir -p $(FAULT_DIR); log=$(FAULT_DIR)/$(1).log; \
   echo "$(1): caught by $(2)"; awk '/^FAIL/ { inside = ($$2 == "$(2)") } /^(pass|note)/ { inside = 0 } inside' $$log | head -4
 
 # Each damage is made on a copy under build/, and each copy is read by the same script as the view.
-check-handoff-fault: $(HANDOFF_VIEWS) $(READBACK_DIR)/original.func.SS.txt
+check-handoff-fault: $(HANDOFF_VIEWS) $(SS_LIST)
 	@mkdir -p $(FAULT_DIR)
 	@awk '/^  OBS/ { obs = 1 } obs && /LAYER/ { m7 = ($$2 == "M7") } \
 	  m7 && /RECT/ { if (!done) print "     RECT  0 0 214.272 181.44 ;"; done = 1; next } { print }' \
@@ -182,15 +184,13 @@ check-handoff-fault: $(HANDOFF_VIEWS) $(READBACK_DIR)/original.func.SS.txt
 	  $(VIEW).scan.def > $(FAULT_DIR)/swapped.scan.def
 	@$(call expect_fail,scan_swapped,netlist-order,$(call readback_scan,$(FAULT_DIR)/swapped.scan.def))
 	@sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_Q /' $(VIEW).v > $(FAULT_DIR)/unknown_cell.v
-	@$(call expect_fail,netlist_unknown_cell,netlist,$(call readback_timing,SS,$(FAULT_DIR)/unknown_cell.v,\
-	  $(VIEW).SS.spef,$(VIEW).func.SS.sdc,$(FAULT_DIR)/unknown_cell.txt))
+	@$(call expect_fail,netlist_unknown_cell,netlist,$(call readback_timing,SS,$(FAULT_DIR)/unknown_cell.v,$(SS_SPEF),$(SS_SDC),$(FAULT_DIR)/cell.txt))
 	@awk '/^\*D_NET/ && !dropped && $$3 + 0 > 0.001 { skip = 1; dropped = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
 	  $(VIEW).SS.spef > $(FAULT_DIR)/dropped_net.spef
-	@$(call expect_fail,spef_dropped_net,spef,$(call readback_timing,SS,$(VIEW).v,$(FAULT_DIR)/dropped_net.spef,\
-	  $(VIEW).func.SS.sdc,$(FAULT_DIR)/dropped_net.txt))
-	@sed '0,/^set_input_delay 560.0000 /s//set_input_delay 900.0000 /' $(VIEW).func.SS.sdc > $(FAULT_DIR)/prim_budget.sdc
-	@$(call expect_fail,sdc_prim_budget,endpoints,$(call readback_timing,SS,$(VIEW).v,$(VIEW).SS.spef,\
-	  $(FAULT_DIR)/prim_budget.sdc,$(FAULT_DIR)/prim_budget.txt,$(READBACK_DIR)/original.func.SS.txt))
+	@$(call expect_fail,spef_dropped_net,spef,$(call readback_timing,SS,$(VIEW).v,$(FAULT_DIR)/dropped_net.spef,$(SS_SDC),$(FAULT_DIR)/net.txt))
+	@sed '/-max .*{prim_valid}/s/^set_input_delay 560.0000 /set_input_delay 900.0000 /' $(SS_SDC) > $(FAULT_DIR)/prim_budget.sdc
+	@! cmp -s $(SS_SDC) $(FAULT_DIR)/prim_budget.sdc || { echo "sdc_prim_budget: no prim_valid budget to raise"; exit 1; }
+	@$(call expect_fail,sdc_prim_budget,endpoints,$(call readback_timing,SS,$(VIEW).v,$(SS_SPEF),$(FAULT_DIR)/prim_budget.sdc,$(FAULT_DIR)/budget.txt,$(SS_LIST)))
 
 # ---------------------------------------------------------------------------
 # Manufacturability rules on the delivered DEF

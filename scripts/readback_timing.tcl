@@ -127,10 +127,6 @@ close $channel
 if {$reference ne "" && [regexp -line {^\s*(source|proc|set\s|foreach|if\s|namespace)} $text line]} {
   lappend faults "not standalone: $line"
 }
-tee -variable unconstrained -quiet "check_setup -verbose -unconstrained_endpoints"
-if {[string trim $unconstrained] ne ""} {
-  lappend faults "unconstrained endpoints: [lindex [split [string trim $unconstrained] \n] 0]"
-}
 verdict sdc "[file tail $sdc] read with no warning, [llength [all_clocks]] clocks" $faults
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,209 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst    Tegu-BIN views and rules for chip integration
+.. ---------------------------------------------------------------------------
+
+==============================
+Tegu-BIN integration notes
+==============================
+
+1 Views
+=======
+
+The block is delivered as one flat hard macro, ``tegu_bin``, with its views
+in ``build/tegu_bin/handoff/``. ``make -j2 handoff`` writes them from the
+final database of the flow (``final.odb``, with the ``final.def``,
+``final.v`` and ``final.gds`` written beside it), and ``make signoff`` runs
+it after the final stage. Every OpenROAD session of the target holds one
+thread and at most 1.5 GB. The views are given in the following table.
+
+============================== ============================================ ===================================
+File                           Contents                                     Made by
+============================== ============================================ ===================================
+``tegu_bin.gds``               layout with fill, kit layer map              KLayout, ``flow/lib/stream_gds.py``
+``tegu_bin.def``               placed and routed block                      OpenROAD ``write_def``
+``tegu_bin.lef``               abstract: pins, obstructions by layer        ``flow/tegu_bin/abstract.tcl``
+``tegu_bin.v``                 scan-inserted netlist, no physical cells     OpenROAD ``write_verilog``
+``tegu_bin.scan.def``          scan chains as a DEF SCANCHAINS section      ``flow/tegu_bin/scan_views.tcl``
+``tegu_bin.scan_chains.txt``   the same chains as a plain table             ``flow/tegu_bin/scan_views.tcl``
+``tegu_bin.CORNER.spef``       parasitics at SS, TT and FF                  ``flow/tegu_bin/extract.tcl``
+``tegu_bin.MODE.CORNER.sdc``   standalone constraints, func and shift       ``flow/tegu_bin/timing_views.tcl``
+``tegu_bin_CORNER.lib``        timing model of the functional mode          ``flow/tegu_bin/timing_views.tcl``
+``manifest.txt``               size and SHA-256 of each view, rule scripts  ``scripts/handoff.mk``
+============================== ============================================ ===================================
+
+1.1 Layout
+----------
+
+The GDS is the final database with fill, streamed from its DEF with the
+kit's layer map and the kit's cell layouts. The kit has no layout for the
+SRAMs, so ``fakeram_256x64`` and ``fakeram_256x128`` are empty cells (black
+boxes) at their eight placements. Chip integration must merge their layout
+before DRC and LVS of the chip, and the block's own DRC and LVS figures
+leave them out.
+
+1.2 Abstract
+------------
+
+The abstract has a pin for every port and one for each supply. Signal pins
+are on M4 and M6 (west and east edges) and M5 (north and south edges). The
+supply pins ``VDD`` and ``VSS`` are the block's M9 straps. M1 to M6, M8 and
+M9 are obstructed over the whole block.
+
+M7 is obstructed except for a corridor around every fourth M7 track, the
+tracks reserved for the chip's routes (Tegu-BIN specification, section
+9.5). The M7 pitch is 64 nm and the wire 32 nm wide, so a corridor reaches
+64 - 16 = 48 nm each side of the track centre, which ends at the edge of a
+wire on either neighbouring track. A chip wire on the reserved track then
+keeps the 32 nm spacing to every block shape. The die holds 837 reserved
+tracks, counted from the M7 track origin of the DEF (x = 16 nm). The
+abstract script stops if any M7 wire, via, patch, supply shape or pin of
+the block lies within a corridor.
+
+1.3 Timing views
+----------------
+
+Parasitics are extracted in a fresh OpenROAD session for each corner,
+as sign-off extracts them: the database is read, the cut resistances of
+the kit's ``setRC.tcl`` are set on the via layers, and the platform's
+``rcx_patterns.rules`` is used with model index 0. The kit has one rule
+set, so the three SPEF files differ only in their date line. The SS file of
+run r07's routed database is the same as sign-off's, apart from that line.
+
+The project's SDC sets the port budgets against the mean clock arrival at
+the registers, through a reference register that the sign-off helper
+chooses at each corner. The resolved SDC is therefore written for each
+mode and corner, from the delivered netlist and SPEF, with every value and
+reference pin written out and no file sourced. It reads the same set of
+constraints as the project's SDC and declares its units (ps, fF).
+
+The resolved SDC gives the same worst setup and hold slack at every
+endpoint as the project's SDC, at each mode and corner. On run r07's routed
+database the functional figures are those of sign-off (-20.6 ps setup and
+-1.5 ps hold at SS). In shift mode the worst hold at SS is +13.4 ps here and
+-1.5 ps in sign-off. Sign-off reads its own copy of the kit's sequential
+Liberty, in which the clock-gate arcs have no ``when`` condition, while the
+views are made with the installed files. The cause of the difference is not
+yet confirmed, so the shift-mode hold figures of the views must not be
+taken as sign-off figures.
+
+The Liberty models are written by OpenSTA (``write_timing_model``) from the
+delivered netlist, that corner's SPEF and the resolved functional SDC, in
+one session for each corner. The model's SDC leaves out
+``set_driving_cell``, because the timer would add the clock port's driver
+to every arc. The models carry the block's derates (5% on cells and wires,
+10% on the SRAMs) and no clock uncertainty, which the chip adds at the
+ports. The SRAMs have a typical view only, used at every corner, so every
+figure that rests on an SRAM arc is an estimate. The 48 ports that have no
+arc in the functional mode are the unread inputs, the constant outputs,
+``scan_en`` and the scan inputs.
+
+1.4 Scan chains
+---------------
+
+The 20 chains are traced in the final database from each scan input,
+through the hold buffers of the shift paths, to its scan output. Each flop
+takes scan data on SI and passes it on QN, so the data inverts at every
+flop. The chains are given in the following table.
+
+========= =========== ===================================== ===============
+Chains    Clock       Ports                                 Flops per chain
+========= =========== ===================================== ===============
+0 to 17   ``clk``     ``scan_in[n]``, ``scan_out[n]``       822
+18        ``clk``     ``scan_in[18]``, ``scan_out[18]``     813
+19        ``reg_clk`` ``scan_in[19]``, ``scan_out[19]``     264
+========= =========== ===================================== ===============
+
+Shift runs with ``scan_en`` high and both clocks at 100 MHz
+(``tegu_bin.shift.CORNER.sdc``).
+
+1.5 Read-back
+-------------
+
+``make check-handoff`` reads each view with the tool that consumes it, and
+``make check-handoff-fault`` shows that each read-back fails on a damaged
+copy under ``build/checks/handoff_faults/``. A read-back passes only on its
+own pass line with exit status 0 and no warning or error line from the
+tool. The checks are given in the following table.
+
+============= ================================ ================================================= ===========================
+View          Reader                           Checked                                           Damaged copy
+============= ================================ ================================================= ===========================
+LEF           OpenROAD ``read_lef``, fresh     size against the DEF die, pins and directions     M7 fully obstructed
+              database                         against the netlist, pin layers, full
+                                               obstruction of M1 to M6, M8, M9, every reserved
+                                               M7 track open and every other one obstructed
+GDS           KLayout                          one top cell, extent against the DEF die,         file cut in half
+                                               instances against the DEF components, no empty
+                                               cell but the two SRAMs, M1 to M9 and V1 to V8,
+                                               a label for every DEF pin
+netlist       OpenROAD's OpenSTA,              links with the kit's Liberty at each corner,       one unknown cell
+              ``link_design``                  every instance bound
+SPEF          OpenSTA ``read_spef``            every driver annotated, except drivers without a  one net removed
+                                               load (17 unread inputs, 56 dummy clock loads)
+SDC           OpenSTA ``read_sdc``             no warning, no Tcl beyond constraints, every      ``prim_valid`` budget
+                                               endpoint's worst setup and hold slack equal to    raised to 900 ps
+                                               the project's SDC at the same mode and corner
+Liberty       OpenSTA ``read_liberty``,        pins and directions against the netlist, clock    ``irq`` removed
+              a wrapper with the block as      pins with clock-tree arcs, setup and hold on
+              one cell                         each timed input, the same arc-free ports at
+                                               every corner, timed paths in the wrapper
+scan chains   DEF SCANCHAINS parser,           order of every chain against a fresh trace of     two flops swapped
+              netlist trace                    the netlist, ports, lengths, clocks and table
+============= ================================ ================================================= ===========================
+
+The views of run r07 were made from its routed database before the ECO
+stage (``8_drt.odb`` as ``final.odb``), because that stage is still open.
+``make -j2 handoff`` took 9 min 37 s on it. Every read-back passed, and
+every damaged copy was caught under the check named in the table.
+
+The netlist, SPEF and SDC are read in OpenROAD with the kit's LEFs first,
+so that the helper of the project's SDC finds the SRAMs as blocks and
+leaves their clock pins out of the mean arrival, as sign-off does. No
+test tool for the scan DEF is installed, so its reader is the project's own
+parser in ``scripts/readback_scan.py``, and the chains are checked against
+the netlist rather than by a test tool.
+
+2 Manufacturability rules
+=========================
+
+The rules are made from the installed kit by ``flow/tegu_bin/rules.tcl``
+and checked on a routed block by ``scripts/check_rules.tcl`` (Tegu-BIN
+specification, section 11). Both are handed over from the repository,
+with the shared files they source, and ``manifest.txt`` names each with
+its size and SHA-256. The scripts are given in the following table.
+
+=============================== ==============================================
+Script                          Use
+=============================== ==============================================
+``flow/tegu_bin/rules.tcl``     padding of pin-dense cells from the kit's LEF,
+                                reserved M7 tracks, clock layers M5 and M6
+``scripts/check_rules.tcl``     trunk layers, padding overlaps, wires and
+                                supply shapes on reserved tracks
+``scripts/check_lib.tcl``       shared procedures of the check
+``flow/tegu_bin/setup.tcl``     layer, period and kit file settings
+``flow/lib/flow.tcl``           shared flow procedures
+=============================== ==============================================
+
+On the delivered views the check reads ``tegu_bin.def`` with the kit's
+technology, cell and SRAM LEFs into a fresh database, and then runs the
+same script as on the project's database::
+
+    make check-rules-handoff
+    CHECK_DEF=path/to/tegu_bin.def openroad -exit -no_init scripts/check_rules.tcl
+
+On run r07's DEF the check gives the figures that it gives on the
+database, as the following table shows. The trunk-layer miss is open and
+stands in the pending list.
+
+==================== =========================================================
+Check                r07, delivered DEF
+==================== =========================================================
+trunk-layers         FAIL, 665 wire shapes below M5 away from pins
+padding              pass, 32 pin-dense cells
+reserved-wires       pass, 837 reserved tracks, 608 M7 signal shapes
+reserved-supply      pass, 3,485 M7 supply shapes
+==================== =========================================================
+
+``make check-rules-handoff-fault`` adds an M7 signal wire on a reserved
+track to a copy of the final database, writes it as DEF and runs the same
+check on that DEF, which must fail under ``reserved-wires``.
