@@ -6,7 +6,131 @@
 Tegu-BIN integration notes
 ==============================
 
-1 Views
+Tegu-BIN is the primitive binner of one geometry pipe, delivered as one
+flat hard macro (``tegu_bin``) on ASAP7. It takes primitives from triangle
+setup on the west edge, writes bin lists to L2 through an AXI4 write master
+on the north edge and sends direct-mode records to the rasterizer on the
+east edge. Its registers sit behind AXI4-Lite on the south edge. The
+figures below are from run r07 (the routed database before the ECO stage)
+unless a table names another run.
+
+1 Outline and pins
+==================
+
+The outline is a rectangle of 214.272 x 181.440 um (38,878 um2), fixed at
+RTL freeze. The core is inset by 1.728 um in x and 2.16 um in y. The pins
+are given by edge in the following table.
+
+====== ============================================================= ====== ========
+Edge   Ports                                                         Pins   Layers
+====== ============================================================= ====== ========
+west   primitive link (``prim_*``)                                   290    M4, M6
+east   direct stream (``direct_*``)                                  98     M4, M6
+north  AXI4 write master (``m_axi_*``, ``m_axi_aresetn``)            215    M5
+south  ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, AXI4-Lite      158    M5
+       (``s_axil_*``), ``irq``, ``scan_en``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+====== ============================================================= ====== ========
+
+Every input port drives a buffer placed at its pin, and every output port
+is driven by one. Every input reaches a flop, and every output comes from
+a flop, within about 30 um of its pin. The I/O budgets of the Tegu-BIN
+specification count from the mean clock arrival at the registers: 560 ps
+on the primitive link, 500 ps on the direct stream, 690 ps on AXI4 and
+1.25 ns on AXI4-Lite, each way.
+
+2 Clocks
+========
+
+``clk`` (800 MHz) and ``reg_clk`` (400 MHz, divided at the SoC from the
+same source, each rising edge on a rising edge of ``clk``) enter on the
+south edge. Every path between them is timed as synchronous. Neighbours
+linked without synchronizers must match the insertion delay given in the
+following table, which was measured by ``make clock-report`` on sign-off's
+extracted wires. TT was not measured by that script.
+
+========== ======== ============= ============= =================================
+Clock      Corner   Mean (ps)     Max (ps)      Port-register skew (ps)
+========== ======== ============= ============= =================================
+clk        SS       277.6         323.1         57.5 over 698 port registers
+clk        FF       164.5         198.2         40.4
+reg_clk    SS       296.7         302.1         11.1 over 217 port registers
+reg_clk    FF       181.0         186.9         11.4
+========== ======== ============= ============= =================================
+
+The limit on insertion delay is 350 ps at SS at every sink. The two trees
+are built to the same mean within 20 ps at SS. The SRAM clock pins hang
+from buffers at the leaf level of the ``clk`` register tree.
+
+3 Resets
+========
+
+The three resets are active low, synchronous to their clock, and retimed by
+two flops inside the block. They may be asserted in any combination and at
+any time, and at power-on all three must be asserted together. They may be
+released in any order. The minimum lengths and effects are given in the
+following table, and the Tegu-BIN interface, section 7, gives the full
+behaviour.
+
+============== ===================== ===================================================
+Reset          Minimum length        Clears
+============== ===================== ===================================================
+rst_n          4 ``clk`` cycles      the core: pipelines, write-combining buffer, frame
+                                     state, committed configuration, status, counters
+reg_rst_n      4 ``reg_clk`` cycles  staged registers, IRQ_ENABLE, AXI4-Lite slave
+m_axi_aresetn  4 ``clk`` cycles      the AXI4 port and the core; assert it only with the
+                                     L2 side of the interface
+============== ===================== ===================================================
+
+After a core reset the block clears its eight SRAMs in 256 cycles, and
+``prim_ready`` rises only when that walk is done and no write is
+outstanding on the AXI4 port.
+
+4 Scan
+======
+
+Every flop is a scan flop and every clock gate an ICG cell with
+``scan_en`` as its test enable. There are 20 chains of at most 1,000 flops
+(section 7.4 gives ports and lengths). In the shift mode both clocks run at
+100 MHz. ``scan_en`` has no case value in that mode and is timed as a
+``clk`` input with 4,000 ps of external delay, so its tree to every scan
+flop and clock gate must settle within one shift cycle. Scan ports are
+timed against ``clk``, apart from chain 19 on ``reg_clk``.
+
+5 Power
+=======
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps (1.6 um wide
+at a 21.6 um pitch), over M8 straps of the same size. The grid below them
+has M1 and M2 rails, M5 and M6 straps, and one-track M7 straps that land
+only on free M7 tracks. The static drop limit of the block is 2% of the
+0.63 V supply per rail (12.6 mV), which is the block's share of the chip's
+budget, so the chip's own drop to the M9 pins adds to it. The drop was
+measured by sign-off at the slow corner on the sustained workload's
+activity, with the SRAM powers fixed at 5 mW per 256x64 and 8 mW per
+256x128 macro, as the following table shows.
+
+========== ========== ============ =====================================
+Run        Power      Drop VDD     Drop VSS
+========== ========== ============ =====================================
+r07        84.9 mW    2.37%        3.16% (worst at bank 1's 256x64 SRAM)
+========== ========== ============ =====================================
+
+Both drops are over the limit and stand in the pending list.
+
+6 Reserved tracks and keep-outs
+===============================
+
+Every fourth M7 track is reserved for the chip's routes over the block.
+The M7 pitch is 64 nm, and the reserved tracks are those whose index from
+the M7 track origin (x = 16 nm) is a multiple of four, one every 256 nm,
+837 over the die. The block places no signal, pin or supply shape on them,
+and the abstract leaves a corridor open around each (section 7.2). M1 to
+M6, M8 and M9 are fully obstructed, so the chip routes over the block only
+on the reserved M7 tracks. The block needs no keep-out around its outline
+beyond the usual spacing to its pins.
+
+7 Views
 =======
 
 The block is delivered as one flat hard macro, ``tegu_bin``, with its views
@@ -31,7 +155,7 @@ File                           Contents                                     Made
 ``manifest.txt``               size and SHA-256 of each view, rule scripts  ``scripts/handoff.mk``
 ============================== ============================================ ===================================
 
-1.1 Layout
+7.1 Layout
 ----------
 
 The GDS is the final database with fill, streamed from its DEF with the
@@ -41,7 +165,7 @@ boxes) at their eight placements. Chip integration must merge their layout
 before DRC and LVS of the chip, and the block's own DRC and LVS figures
 leave them out.
 
-1.2 Abstract
+7.2 Abstract
 ------------
 
 The abstract has a pin for every port and one for each supply. Signal pins
@@ -59,7 +183,7 @@ tracks, counted from the M7 track origin of the DEF (x = 16 nm). The
 abstract script stops if any M7 wire, via, patch, supply shape or pin of
 the block lies within a corridor.
 
-1.3 Timing views
+7.3 Timing views
 ----------------
 
 Parasitics are extracted in a fresh OpenROAD session for each corner,
@@ -97,7 +221,7 @@ figure that rests on an SRAM arc is an estimate. The 48 ports that have no
 arc in the functional mode are the unread inputs, the constant outputs,
 ``scan_en`` and the scan inputs.
 
-1.4 Scan chains
+7.4 Scan chains
 ---------------
 
 The 20 chains are traced in the final database from each scan input,
@@ -116,7 +240,7 @@ Chains    Clock       Ports                                 Flops per chain
 Shift runs with ``scan_en`` high and both clocks at 100 MHz
 (``tegu_bin.shift.CORNER.sdc``).
 
-1.5 Read-back
+7.5 Read-back
 -------------
 
 ``make check-handoff`` reads each view with the tool that consumes it, and
@@ -163,7 +287,7 @@ test tool for the scan DEF is installed, so its reader is the project's own
 parser in ``scripts/readback_scan.py``, and the chains are checked against
 the netlist rather than by a test tool.
 
-2 Manufacturability rules
+8 Manufacturability rules
 =========================
 
 The rules are made from the installed kit by ``flow/tegu_bin/rules.tcl``
@@ -207,3 +331,14 @@ reserved-supply      pass, 3,485 M7 supply shapes
 ``make check-rules-handoff-fault`` adds an M7 signal wire on a reserved
 track to a copy of the final database, writes it as DEF and runs the same
 check on that DEF, which must fail under ``reserved-wires``.
+
+9 Estimates and open misses
+===========================
+
+The SRAMs have a typical view only, used at every corner with 10% derates,
+so every timing figure through an SRAM pin, the SRAM share of the power and
+the drop at the SRAMs are estimates. The kit has no SRAM layout, so DRC and
+LVS of the block leave the SRAMs out.
+
+The block is not signed off. The misses that stand open are listed with
+their figures in ``signoff/pending`` and in the README.

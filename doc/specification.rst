@@ -554,12 +554,12 @@ Edge   Ports                                                        Pins
 west   ``prim_*``                                                   290
 east   ``direct_*``                                                 98
 north  ``m_axi_*`` and ``m_axi_aresetn``                            215
-south  clocks, ``rst_n``, ``reg_rst_n``, ``s_axil_*``, ``irq``,     150
+south  clocks, ``rst_n``, ``reg_rst_n``, ``s_axil_*``, ``irq``,     158
        ``scan_*``
 ====== ============================================================ ======
 
-West and east pins are placed on M4 and M6, north and south pins on M5 and
-M7. Every input goes to a flop and every output comes from a flop within
+West and east pins are placed on M4 and M6, north and south pins on M5,
+so M7 keeps its reserved tracks clear at the edges. Every input goes to a flop and every output comes from a flop within
 30 um of its pin.
 
 9.5 Reserved tracks
