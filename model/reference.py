@@ -141,6 +141,11 @@ def bank_of(tile_x, tile_y):
     return 2 * (tile_y % 2) + (tile_x % 2)
 
 
+def word_of(bin_index):
+    tile_y, tile_x = divmod(bin_index, GRID_TILES)
+    return (tile_y >> 1, tile_x >> 3)
+
+
 def edge_value(edge, tile_x, tile_y):
     a, b, c = edge
     x = TILE_UNITS * tile_x + (TILE_UNITS if a > 0 else 0)
@@ -481,6 +486,10 @@ class Sizes:
     hold_records:       int = 96
     output_records:     int = 16
     response_latency:   int = 32
+    merge:              bool = False    # two updates of one word per read-write pair
+    chain:              bool = False    # same-word update issued in the write slot
+    lane_rate:          int = 0         # appends and records a lane takes a cycle
+    split_window:       bool = False    # tiles with room leave, the walker holds the rest
 
 
 BANK_PHASE = (0, 0, 1, 1)
@@ -524,6 +533,12 @@ class ThroughputModel:
         self.bank_queues = [collections.deque() for _ in range(BANKS)]
         self.bank_reads = []
         self.bank_outputs = [collections.deque() for _ in range(BANKS)]
+        self.bank_records = [collections.deque() for _ in range(BANKS)]
+        self.last_issue = [None] * BANKS
+        self.in_flight = [0] * BANKS
+        self.pushes = [[0, 0] for _ in range(BANKS)]
+        self.append_high = [False, False]
+        self.record_high = [False, False]
 
         # list writer and port
         self.lines = {}
@@ -538,6 +553,7 @@ class ThroughputModel:
         self.pending_of_bin = {}
         self.held_records = 0
         self.output = collections.deque()
+        self.early_sequence = {}
 
         self.stalls = collections.Counter()
 
@@ -549,6 +565,8 @@ class ThroughputModel:
         self.bank_results()
         self.issue_write()
         self.write_combine()
+        if self.sizes.lane_rate:
+            self.take_records()
         self.release_pending()
         self.send_beat()
         self.read_banks()
@@ -568,23 +586,76 @@ class ThroughputModel:
                 pending.released = True
 
     def bank_results(self):
+        self.in_flight = [0] * BANKS
+        self.pushes = [[0, 0] for _ in range(BANKS)]
         for bank, bin_index in self.bank_reads:
+            self.in_flight[bank] += 1
             outcome = self.memory.update(bank, bin_index)
             self.counters["TILE_UPDATES"] += 1
             if outcome.kind == "drop":
                 self.counters["DISABLED_DROPS"] += 1
             elif outcome.kind == "direct":
                 self.counters["DIRECT_RECORDS"] += 1
-                self.direct_record(bin_index, "primitive")
+                if self.sizes.lane_rate:
+                    self.bank_records[bank].append((bin_index, "primitive"))
+                    self.pushes[bank][1] += 1
+                else:
+                    self.direct_record(bin_index, "primitive")
             else:
                 self.counters["LIST_APPENDS"] += 1
                 self.bank_outputs[bank].append((bin_index, outcome))
+                self.pushes[bank][0] += 1
                 if outcome.closing:
                     self.counters["CROSSINGS"] += 1
-                    pending = PendingBin(bin_index)
-                    self.pending.append(pending)
-                    self.pending_of_bin[bin_index] = pending
+                    if self.sizes.lane_rate:
+                        self.bank_records[bank].append((bin_index, "close"))
+                        self.pushes[bank][1] += 1
+                    else:
+                        self.open_pending(bin_index)
         self.bank_reads = []
+
+    def open_pending(self, bin_index):
+        pending = PendingBin(bin_index, self.early_sequence.pop(bin_index, None))
+        self.pending.append(pending)
+        self.pending_of_bin[bin_index] = pending
+
+    @staticmethod
+    def lane_pick(queues, lane, last_high):
+        # the two banks of a lane take turns when both have an entry
+        low, high = queues[lane], queues[lane + 2]
+        if not low and not high:
+            return None
+        from_high = bool(high) and (not low or not last_high[lane])
+        last_high[lane] = from_high
+        return lane + 2 if from_high else lane
+
+    def take_records(self):
+        for lane in range(2):
+            for _ in range(self.sizes.lane_rate):
+                last = self.record_high[lane]
+                bank = self.lane_pick(self.bank_records, lane, self.record_high)
+                if bank is None:
+                    break
+                bin_index, kind = self.bank_records[bank][0]
+                if kind == "close":
+                    blocked = len(self.pending) >= self.sizes.pending_bins
+                    reason = "pending table full"
+                elif bin_index in self.pending_of_bin:
+                    blocked = self.held_records >= self.sizes.hold_records
+                    reason = "hold buffer full"
+                else:
+                    blocked = len(self.output) >= self.sizes.output_records
+                    reason = "output queue full"
+                if blocked:
+                    self.record_high[lane] = last
+                    self.stalls["record lane: " + reason] += 1
+                    break
+
+                self.bank_records[bank].popleft()
+                if kind == "close":
+                    self.open_pending(bin_index)
+                else:
+                    self.direct_record(bin_index, kind)
 
     def direct_record(self, bin_index, kind):
         pending = self.pending_of_bin.get(bin_index)
@@ -604,42 +675,67 @@ class ThroughputModel:
         del self.lines[line.bin_index]
         self.write_queue.append(self.sequence)
         if closing:
-            self.pending_of_bin[line.bin_index].sequence = self.sequence
+            # the close line can be queued before its placeholder reaches the mode unit
+            pending = self.pending_of_bin.get(line.bin_index)
+            if pending is None:
+                self.early_sequence[line.bin_index] = self.sequence
+            else:
+                pending.sequence = self.sequence
         self.sequence += 1
 
     def write_combine(self):
         # two lookups a cycle, each waits until the write queue has room for its own lines
+        if self.sizes.lane_rate:
+            self.write_combine_lanes()
+            return
         served = 0
         for bank in range(BANKS):
             if not self.bank_outputs[bank] or served == 2:
                 continue
-            bin_index, outcome = self.bank_outputs[bank][0]
-            line_address = outcome.address // LINE_BYTES
-            line = self.lines.get(bin_index)
-            evict = line is None and len(self.lines) == self.sizes.line_buffer
-            offsets = {outcome.address % LINE_BYTES}
-            if outcome.link is not None:
-                offsets.add((outcome.address + 4) % LINE_BYTES)
-            completes = outcome.closing or 12 in offsets
-            if self.sizes.write_queue - len(self.write_queue) < evict + completes:
-                self.stalls["write queue full"] += 1
+            if not self.combine(bank):
                 return
-            self.bank_outputs[bank].popleft()
             served += 1
 
-            if line is None:
-                if evict:
-                    oldest = min(self.lines.values(), key=lambda item: item.opened)
-                    self.queue_line(oldest, False)
-                line = Line(bin_index, line_address, self.line_order)
-                self.line_order += 1
-                self.lines[bin_index] = line
-            assert line.address == line_address
+    def write_combine_lanes(self):
+        for lane in range(2):
+            for taken in range(self.sizes.lane_rate):
+                last = self.append_high[lane]
+                bank = self.lane_pick(self.bank_outputs, lane, self.append_high)
+                if bank is None:
+                    self.stalls["append lane %d idle" % lane] += taken == 0
+                    break
+                if not self.combine(bank):
+                    self.append_high[lane] = last
+                    return
 
-            for offset in offsets:
-                line.words[offset] = True
-            if completes:
-                self.queue_line(line, outcome.closing)
+    def combine(self, bank):
+        bin_index, outcome = self.bank_outputs[bank][0]
+        line_address = outcome.address // LINE_BYTES
+        line = self.lines.get(bin_index)
+        evict = line is None and len(self.lines) == self.sizes.line_buffer
+        offsets = {outcome.address % LINE_BYTES}
+        if outcome.link is not None:
+            offsets.add((outcome.address + 4) % LINE_BYTES)
+        completes = outcome.closing or 12 in offsets
+        if self.sizes.write_queue - len(self.write_queue) < evict + completes:
+            self.stalls["write queue full"] += 1
+            return False
+        self.bank_outputs[bank].popleft()
+
+        if line is None:
+            if evict:
+                oldest = min(self.lines.values(), key=lambda item: item.opened)
+                self.queue_line(oldest, False)
+            line = Line(bin_index, line_address, self.line_order)
+            self.line_order += 1
+            self.lines[bin_index] = line
+        assert line.address == line_address
+
+        for offset in offsets:
+            line.words[offset] = True
+        if completes:
+            self.queue_line(line, outcome.closing)
+        return True
 
     def release_pending(self):
         budget = 2
@@ -669,12 +765,23 @@ class ThroughputModel:
     def read_banks(self):
         granted = 0
         for bank in range(BANKS):
-            if (self.cycle + BANK_PHASE[bank]) % 2:
+            queue = self.bank_queues[bank]
+            read_slot = (self.cycle + BANK_PHASE[bank]) % 2 == 0
+            chained = (self.sizes.chain and queue
+                       and self.last_issue[bank] == (self.cycle - 1, word_of(queue[0][1])))
+            if not read_slot and not chained:
                 continue
-            if not self.bank_queues[bank]:
+            if not queue:
                 self.stalls["bank %d idle" % bank] += 1
                 continue
-            if len(self.bank_outputs[bank]) >= self.sizes.bank_output:
+            # An update issued in the last cycle counts against both output FIFOs,
+            # because its outcome is not known when the next one issues.
+            pushed = self.pushes[bank]
+            room = self.sizes.bank_output - len(self.bank_outputs[bank]) + pushed[0] - self.in_flight[bank]
+            if self.sizes.lane_rate:
+                room = min(room, self.sizes.bank_output - len(self.bank_records[bank]) + pushed[1]
+                           - self.in_flight[bank])
+            if room < 1:
                 self.stalls["bank output full"] += 1
                 continue
             if len(self.pending) + granted >= self.sizes.pending_bins:
@@ -686,8 +793,15 @@ class ThroughputModel:
             if len(self.output) + granted >= self.sizes.output_records:
                 self.stalls["output queue full"] += 1
                 continue
-            self.bank_reads.append(self.bank_queues[bank].popleft())
+            first = queue.popleft()
+            self.bank_reads.append(first)
             granted += 1
+            self.last_issue[bank] = (self.cycle, word_of(first[1]))
+
+            # the next queued update joins the pair when it falls in the word just read
+            if self.sizes.merge and room >= 2 and queue and word_of(queue[0][1]) == word_of(first[1]):
+                self.bank_reads.append(queue.popleft())
+                granted += 1
 
     def walk(self):
         if self.walk_primitive is None:
@@ -697,11 +811,20 @@ class ThroughputModel:
             self.walk_step = 0
 
         window = self.windows[self.walk_primitive][self.walk_step]
-        if any(len(self.bank_queues[bank]) >= self.sizes.bank_queue for bank, _ in window):
+        blocked = [(bank, bin_index) for bank, bin_index in window
+                   if len(self.bank_queues[bank]) >= self.sizes.bank_queue]
+        if blocked and not self.sizes.split_window:
             self.stalls["walker on full queue"] += 1
             return
         for bank, bin_index in window:
-            self.bank_queues[bank].append((bank, bin_index))
+            if (bank, bin_index) not in blocked:
+                self.bank_queues[bank].append((bank, bin_index))
+
+        # the window keeps only its blocked tiles and moves on once they are in
+        if blocked:
+            self.stalls["walker on full queue"] += 1
+            self.windows[self.walk_primitive][self.walk_step] = blocked
+            return
 
         self.walk_step += 1
         if self.walk_step == len(self.windows[self.walk_primitive]):
@@ -787,16 +910,16 @@ def large_triangle_workload(count=48):
     return primitives
 
 
-def predict(name, seed):
+def predict(name, seed, sizes=None):
     if name == "workload":
-        model = ThroughputModel(workload_configuration(), sustained_workload(seed))
+        model = ThroughputModel(workload_configuration(), sustained_workload(seed), sizes)
         return model.measure(1000, 5000)
     if name == "mesh":
         configuration = Configuration(threshold=0)
-        model = ThroughputModel(configuration, mesh_workload())
+        model = ThroughputModel(configuration, mesh_workload(), sizes)
         return model.measure(1000, 3000)
     if name == "large":
-        model = ThroughputModel(workload_configuration(), large_triangle_workload())
+        model = ThroughputModel(workload_configuration(), large_triangle_workload(), sizes)
         return model.measure(8, 40)
     raise ValueError(name)
 
@@ -886,6 +1009,12 @@ def selftest():
     rate = ThroughputModel(direct, repeated((0, 0), 600)).measure(100, 500)["updates_per_kcycle"]
     check(failures, "one bank rate", round(rate), 500)
 
+    # a run of one word chains or merges to one update a cycle
+    for option in ("chain", "merge"):
+        sizes = Sizes(lane_rate=1, **{option: True})
+        rate = ThroughputModel(direct, repeated((0, 0), 600), sizes).measure(100, 500)["updates_per_kcycle"]
+        check(failures, "one bank %s rate" % option, round(rate), 1000)
+
     # four tiles a window run at two updates a cycle
     square = [triangle(index, [(0, 0), (2048, 0), (0, 2048)], (0, 0, 1, 1)) for index in range(600)]
     rate = ThroughputModel(direct, square).measure(100, 500)["updates_per_kcycle"]
@@ -906,6 +1035,20 @@ def main():
     parser.add_argument("command", choices=("workload", "mesh", "large", "selftest"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stalls", action="store_true", help="print stall and idle counts")
+
+    # design options, all off by default
+    parser.add_argument("--merge", action="store_true",
+                        help="apply two updates of one SRAM word in one read-write pair")
+    parser.add_argument("--chain", action="store_true",
+                        help="issue a same-word update in the write slot from the result register")
+    parser.add_argument("--lane-rate", type=int, default=0,
+                        help="appends and records each lane takes a cycle (0: two lookups a cycle shared)")
+    parser.add_argument("--split-window", action="store_true",
+                        help="hand a window's tiles to the queues with room and hold only the blocked ones")
+    parser.add_argument("--bank-queue", type=int, default=Sizes.bank_queue)
+    parser.add_argument("--bank-output", type=int, default=Sizes.bank_output)
+    parser.add_argument("--pending-bins", type=int, default=Sizes.pending_bins)
+    parser.add_argument("--write-queue", type=int, default=Sizes.write_queue)
     arguments = parser.parse_args()
 
     if arguments.command == "selftest":
@@ -916,7 +1059,11 @@ def main():
             print("SELFTEST FAIL")
             return 1
 
-    figures = predict(arguments.command, arguments.seed)
+    sizes = Sizes(bank_queue=arguments.bank_queue, bank_output=arguments.bank_output,
+                  pending_bins=arguments.pending_bins, write_queue=arguments.write_queue,
+                  merge=arguments.merge, chain=arguments.chain, lane_rate=arguments.lane_rate,
+                  split_window=arguments.split_window)
+    figures = predict(arguments.command, arguments.seed, sizes)
     print("PREDICTED updates_per_kcycle %d" % round(figures["updates_per_kcycle"]))
     print("PREDICTED appends_per_write %.2f" % figures["appends_per_write"])
     print("PREDICTED crossings_in_window %d" % figures["crossings_in_window"])
