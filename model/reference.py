@@ -489,6 +489,7 @@ class Sizes:
     merge:              bool = False    # two updates of one word per read-write pair
     chain:              bool = False    # same-word update issued in the write slot
     lane_rate:          int = 0         # appends and records a lane takes a cycle
+    state_room:         bool = False    # room from FIFO state at the edge, no same-cycle pop
     split_window:       bool = False    # tiles with room leave, the walker holds the rest
 
 
@@ -560,13 +561,24 @@ class ThroughputModel:
     # per-cycle steps
 
     def step(self):
+        self.occupancy = [(len(self.bank_outputs[bank]), len(self.bank_records[bank]))
+                          for bank in range(BANKS)]
         self.mark_released()
         self.receive_responses()
-        self.bank_results()
-        self.issue_write()
-        self.write_combine()
-        if self.sizes.lane_rate:
+
+        # A bank result pushed at this edge reaches a lane register at the next
+        # edge at the earliest when the lanes take from the FIFO state alone.
+        if self.sizes.state_room:
+            self.issue_write()
+            self.write_combine()
             self.take_records()
+            self.bank_results()
+        else:
+            self.bank_results()
+            self.issue_write()
+            self.write_combine()
+            if self.sizes.lane_rate:
+                self.take_records()
         self.release_pending()
         self.send_beat()
         self.read_banks()
@@ -613,6 +625,10 @@ class ThroughputModel:
                     else:
                         self.open_pending(bin_index)
         self.bank_reads = []
+        if self.sizes.state_room:
+            for bank in range(BANKS):
+                assert len(self.bank_outputs[bank]) <= self.sizes.bank_output, "append FIFO overflow"
+                assert len(self.bank_records[bank]) <= self.sizes.bank_output, "record FIFO overflow"
 
     def open_pending(self, bin_index):
         pending = PendingBin(bin_index, self.early_sequence.pop(bin_index, None))
@@ -781,8 +797,19 @@ class ThroughputModel:
             if self.sizes.lane_rate:
                 room = min(room, self.sizes.bank_output - len(self.bank_records[bank]) + pushed[1]
                            - self.in_flight[bank])
+
+            # The specified rule sees only the FIFO contents before this edge and the
+            # read stage, and never the entry that a lane takes at the same edge.
+            if self.sizes.state_room:
+                appends, records = self.occupancy[bank]
+                room = self.sizes.bank_output - max(appends, records) - self.in_flight[bank]
             if room < 1:
                 self.stalls["bank output full"] += 1
+                continue
+            if self.sizes.state_room:
+                first = queue.popleft()
+                self.bank_reads.append(first)
+                self.last_issue[bank] = (self.cycle, word_of(first[1]))
                 continue
             if len(self.pending) + granted >= self.sizes.pending_bins:
                 self.stalls["pending table full"] += 1
@@ -1015,6 +1042,12 @@ def selftest():
         rate = ThroughputModel(direct, repeated((0, 0), 600), sizes).measure(100, 500)["updates_per_kcycle"]
         check(failures, "one bank %s rate" % option, round(rate), 1000)
 
+    # with the room rule on FIFO state, a run chains only when the FIFOs are 3 deep
+    for depth, expected in ((2, 500), (3, 1000)):
+        sizes = Sizes(lane_rate=1, chain=True, state_room=True, bank_output=depth)
+        rate = ThroughputModel(direct, repeated((0, 0), 600), sizes).measure(100, 500)["updates_per_kcycle"]
+        check(failures, "one bank chain rate, FIFOs of %d" % depth, round(rate), expected)
+
     # four tiles a window run at two updates a cycle
     square = [triangle(index, [(0, 0), (2048, 0), (0, 2048)], (0, 0, 1, 1)) for index in range(600)]
     rate = ThroughputModel(direct, square).measure(100, 500)["updates_per_kcycle"]
@@ -1043,6 +1076,8 @@ def main():
                         help="issue a same-word update in the write slot from the result register")
     parser.add_argument("--lane-rate", type=int, default=0,
                         help="appends and records each lane takes a cycle (0: two lookups a cycle shared)")
+    parser.add_argument("--state-room", action="store_true",
+                        help="issue on FIFO state and read stage only, banks see the mode unit through their FIFOs")
     parser.add_argument("--split-window", action="store_true",
                         help="hand a window's tiles to the queues with room and hold only the blocked ones")
     parser.add_argument("--bank-queue", type=int, default=Sizes.bank_queue)
@@ -1059,10 +1094,12 @@ def main():
             print("SELFTEST FAIL")
             return 1
 
+    if arguments.state_room and arguments.lane_rate != 1:
+        parser.error("--state-room models the built lanes and needs --lane-rate 1")
     sizes = Sizes(bank_queue=arguments.bank_queue, bank_output=arguments.bank_output,
                   pending_bins=arguments.pending_bins, write_queue=arguments.write_queue,
                   merge=arguments.merge, chain=arguments.chain, lane_rate=arguments.lane_rate,
-                  split_window=arguments.split_window)
+                  split_window=arguments.split_window, state_room=arguments.state_room)
     figures = predict(arguments.command, arguments.seed, sizes)
     print("PREDICTED updates_per_kcycle %d" % round(figures["updates_per_kcycle"]))
     print("PREDICTED appends_per_write %.2f" % figures["appends_per_write"])
