@@ -11,8 +11,10 @@ Tegu-BIN design review
 
 The plan was reviewed before any design work, each finding with a concrete
 failing case. A second review of the fixed plan found the cases S-1 to
-S-6. The Tegu-BIN specification carries every
-fix in the form that the RTL has. The findings are listed in the following
+S-6. The Tegu-BIN specification carries every fix in the form that the RTL
+has. The review of the chained-issue attempt (Tegu-BIN specification,
+section 13.5) found the cases C-1 to C-5, whose fixes went into that
+attempt only, since it is not part of the design. The findings are listed in the following
 table, with the testbench runs, Murphi models and flow runs that cover
 them. Every testbench run named in the table passes, and runs marked later
 do not exist yet.
@@ -197,3 +199,56 @@ do not exist yet.
        PARITY_BIN, drops counted, no tail token). The frame-end walk
        reports such a bin and clears it.
      - errors (ERROR_INJECT)
+   * - C-1
+     - A run of updates to one word, with the lane serving only its bank.
+       The room rule of FIFO occupancy plus read stage at most 1, with
+       FIFOs of 2, holds n+2 at e2 behind chained n+1, so the bank still
+       takes two updates in four cycles and the mesh case stays at 1.5 a
+       cycle. The model's 2,021 to 2,055 counted the lane's take at the
+       same edge.
+     - serious
+     - Append and record FIFOs of 3 entries, rule of occupancy plus read
+       stage at most 2 on registered state only. The number FIFO of 4 of
+       each bank is then exactly full in the worst case. The model option
+       ``--state-room`` follows the rule and predicts 2,020 to 2,052 on
+       seeds 1 to 10 and 2,000 on the mesh.
+     - reference model self-test (one-bank chain rate 500 with FIFOs of 2
+       and 1,000 with FIFOs of 3); the attempt's workload run measured
+       1,980 (specification, section 13.5)
+   * - C-2
+     - n issues at e0 and chained n+1 at e1. The write rule had its edges
+       the wrong way round, and without a chain the next result comes at
+       e3 in any word, so the stated reason for keeping the result was
+       false.
+     - serious
+     - The write rule is stated for results registered at read and write
+       edges, and the forward takes the newest result, which is that of
+       the update in the read stage when there is one.
+     - none: chained issue is not part of the design
+   * - C-3
+     - Frame 1 with SLICE_CHUNKS 1,000, frame 2 with 1. Bin a's 15th
+       entry takes chunk 0 and a chained 15th entry of bin b of the same
+       word sees the stale one-left flag and takes a chunk of the next
+       bank's slice. A following-chunk register loaded a cycle late gives
+       chunk j + 1 twice in a run of three allocations.
+     - serious
+     - Following-chunk and one-left registers loaded at the same edge as
+       ``next_chunk`` and at every frame start from the frame shadow.
+       Runs of three and four allocations are specified.
+     - none: chained issue is not part of the design
+   * - C-4
+     - The 8-bit word compare and its gating ahead of ``update_ready`` take
+       135 to 210 ps at the slow corner, not 60, on a path that crosses
+       from the queue heads to bank column B and back.
+     - moderate
+     - ``tile_xbar`` sets a same-word bit at enqueue against a register of
+       the last queued word of each bank. The issue budget has a
+       breakdown of 500 ps against 700.
+     - none: chained issue is not part of the design
+   * - C-5
+     - The hold buffer of 96 records was given as 3,360 flops beside a
+       4-bit entry index (96 x 36 = 3,456), and the mode unit's row gave a
+       table of 12 bins with the figures of 8.
+     - minor
+     - Both figures were given in the attempt's specification.
+     - synthesis count of the attempt (+1,224 flops)

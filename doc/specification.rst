@@ -812,6 +812,55 @@ model's write queue at 8 lines to about 1,980. The write-combining depth
 does not matter here in the model (2.3 appends a write at 4 lines, 2.5 at
 8 or 12).
 
+13.5 Throughput attempts
+------------------------
+
+Three changes were predicted with the reference model on seeds 1 to 10 of
+the sustained workload, with the same triangles, window and response
+latency. The model options are ``--merge`` (write merge: one read-write
+pair applies the queue head and the next update of the same word),
+``--bank-queue`` and ``--pending-bins`` (deeper queues), and ``--chain``
+(chained issue: an update of the word just read issues in the write slot
+from the result register). With ``--state-room`` a bank issues on the
+state of its output FIFOs and read stage only, as the RTL must, and the
+lanes take one append and one record a cycle (``--lane-rate 1``). The
+predictions under that rule are given in the following table.
+
+=================================== ============================== ============ =======================
+Change                              Options                        Seeds 1-10   Flops (estimate)
+=================================== ============================== ============ =======================
+frozen design                       (none)                         1,918-1,948  0
+write merge                         ``--merge``                    1,918-1,948  +480
+write merge, output FIFOs of 3      ``--merge --bank-output 3``    1,919-1,948  +1,070
+queues of 54, pending table of 12   ``--bank-queue 54``            1,990-2,000  +8,550
+                                    ``--pending-bins 12``
+chained issue, FIFOs of 3, table 8  ``--chain --bank-output 3``    2,017-2,049  about +900
+chained issue, FIFOs of 3, table 12 ``... --pending-bins 12``      2,020-2,052  +1,224 (synthesis)
+=================================== ============================== ============ =======================
+
+Write merge gains nothing in the model once a bank issues on registered
+state, and its second update path would lengthen the bank loop by an
+estimated 100 ps. Deeper
+queues reach 2,000 at most, because each bank still takes one update every
+two cycles, and cost about 17,500 cells. Chained issue lets a bank take one
+update a cycle through a run of one word, and the mesh case then reaches
+2,000. A review of chained issue found that output FIFOs of 2 remove its
+gain, and four more faults (cases C-1 to C-5 of the Tegu-BIN design review).
+
+Chained issue was built with those fixes, as RTL outside the frozen design.
+It passed the bench, the mutant draw (28 of 30 and 18 of 20) and coverage
+(99.5% of lines, 98.6% of branches), and the workload run measured 1,980
+updates per 1,000 cycles on seed 1. The remaining loss is in
+``list_writer``: its append lanes were idle in 7.4% of cycles, stalled
+mostly with both lanes missing and one free line. Synthesis gave 1,224 more
+flops and 3,761 more cells (+664 um2). In the frozen outline that raises the
+starting utilization by about 2 points, outside the 52% target and its 1%
+margin, and the goal would still be missed. The change is therefore not
+part of the design, and the workload goal stands as a listed miss at 1,904.
+Reaching 1,990 needs chained issue at a lower area (a pending table of 8
+costs about 300 flops less and predicts 2,017 to 2,049) together with a
+list writer that takes both lanes' misses in one cycle.
+
 14 Verification
 ===============
 
