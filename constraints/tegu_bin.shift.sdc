@@ -23,8 +23,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 # Mode
 # ---------------------------------------------------------------------------
 
-# Scan enable is high while shifting; every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable has no case value here. It is timed as an input of the core clock, so its tree to every scan
+# flop and clock gate must settle within the shift cycle, capture and shift paths alike.
 
 # ---------------------------------------------------------------------------
 # Ports

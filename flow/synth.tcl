@@ -26,6 +26,13 @@ hierarchy -check -top $design
 # Generic synthesis
 # ---------------------------------------------------------------------------
 
+# Each bank keeps its own copy of the threshold registers, placed by the bank. Merged into one flop,
+# as opt_merge does with equal registers, it drove all four banks and set the worst path of run r07.
+yosys proc
+yosys flatten
+setattr -set keep 1 w:u_bank*.threshold_* %ci1 t:\$*dff* %i
+select -assert-count 8 w:u_bank*.threshold_* %ci1 t:\$*dff* %i
+
 # ABC runs once, on cells; no adder map, so carry chains are mapped for delay.
 synth -flatten -top $design -noabc
 opt_clean -purge

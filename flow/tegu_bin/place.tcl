@@ -38,14 +38,19 @@ if {$place_step eq "global"} {
 # ---------------------------------------------------------------------------
 
 if {$place_step eq "detail"} {
+  # Every port that switches gets a buffer at its pin, scan enable included, so its case value is lifted.
+  source flow/tegu_bin/flow_constraints.tcl
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+  detailed_placement
+
   estimate_parasitics -placement
   repair_design
   detailed_placement
   estimate_parasitics -placement
   report_corners repair_design
 
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin_ps
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin_ps -skip_buffer_removal
   detailed_placement
   optimize_mirroring
   check_placement -verbose

@@ -22,9 +22,14 @@ source flow/tegu_bin/rules.tcl
 # ---------------------------------------------------------------------------
 
 if {$route_step eq "global"} {
-  set_global_routing_layer_adjustment M2-M7 0.25
+  # With one flat adjustment the router filled M2 and M3 and left M7 almost empty (run r07: M7 0.9% used,
+  # 19,353 markers in the first detailed-route pass). The lower layers, crowded by pin access, are held back
+  # harder, and the resistance-aware mode moves long nets up to M6 and M7.
+  foreach {layer adjustment} {M2 0.50 M3 0.45 M4 0.30 M5 0.20 M6 0.15 M7 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $build_dir/grt.congestion.rpt -verbose
+  global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $build_dir/grt.congestion.rpt -verbose
 
   estimate_parasitics -global_routing
   report_corners grt_first
@@ -35,8 +40,8 @@ if {$route_step eq "global"} {
   global_route -end_incremental -congestion_report_file $build_dir/grt.repair_design.congestion.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin_ps
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin_ps -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/grt.repair_timing.congestion.rpt

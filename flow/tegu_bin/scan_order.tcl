@@ -136,8 +136,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
   }
 
-  # Rewire SI, then move the scan output buffer to the new last flop.
+  # Rewire SI from the port buffer, then move the scan output buffer to the new last flop.
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set loads [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    error "scan_in\[$chain\] has no port buffer"
+  }
+  set previous [[[lindex $loads 0] findITerm Y] getNet]
   set clock [expr {$chain == $scan_reg_chain ? "reg_clk" : "clk"}]
   set position 0
   foreach inst $ordered {

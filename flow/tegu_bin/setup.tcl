@@ -121,9 +121,16 @@ set repair_flavors      {SLVT}
 set repair_dont_use     {*x1p*_ASAP7* *xp*_ASAP7* XOR2*_ASAP7_75t_SL XNOR2*_ASAP7_75t_SL HAxp5_ASAP7_75t_SL}
 
 set place_density       0.62
+
+# Margins over the global-route and placement estimates, from run r07: of the 200 worst endpoints at the
+# slow corner, extraction took setup slack down by 10.6 ps on average and by 22 ps at the tenth percentile,
+# and hold slack by 8.8 ps at the tenth percentile. What remains is left to the ECO stage.
+set setup_margin_ps     20
 set hold_margin_ps      10
-set setup_margin_ps     0
 set repair_buffer_cell  BUFx2_ASAP7_75t_$primary_suffix
+
+# Port buffers stay in place through every repair, which therefore runs without buffer removal.
+set port_buffer_cell    BUFx4_ASAP7_75t_$primary_suffix
 
 # ---------------------------------------------------------------------------
 # Scan
