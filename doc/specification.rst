@@ -601,6 +601,49 @@ about 5.2 A/mm2 at 0.63 V (about 160 mA in all). The macros draw about half
 of the power through their M4 pins, so the M5 straps over the bank tiles
 carry the largest currents.
 
+10.1 Drop by layer in run r07
+-----------------------------
+
+The drop of run r07 was split by layer along the path of largest current
+from the worst pin to an M9 strap. The node voltages were solved again
+from the resistor network of sign-off's grid and its power per instance,
+and they match sign-off's pin voltages within 0.003 mV. Sign-off's solver
+joins the supply pin of a macro to one node at the middle of each of its
+M4 bars, so the current of an SRAM runs along its bars from the middle to
+the nearest M5 strap of its net. At bank 1's 256x64 SRAM those straps were
+1.6 um (VDD) and 1.8 um (VSS) from the middle.
+
+The split at the worst SRAM pin and at the worst standard-cell pin is given
+in the following table, in mV.
+
+=================================== ======= ======= ======== ========
+Part of the path                    SRAM    SRAM    Cell     Cell
+                                    VDD     VSS     VDD      VSS
+=================================== ======= ======= ======== ========
+M1 and M2 rails                     0       0       1.07     0.67
+M2 to M5 via stacks                 0       0       0.31     0.24
+SRAM M4 bars                        4.10    3.57    0        0
+M4 to M5 vias at the SRAM           2.32    1.78    0        0
+M5 straps                           0.43    3.85    6.79     3.25
+M5 to M6 vias                       0.89    0.16    0.24     0.12
+M6 straps                           1.40    0.66    0.91     0.66
+M6 to M8 through M7                 4.61    8.42    2.24     8.43
+M8 straps                           1.11    1.32    1.12     0.10
+M8 to M9 vias                       0.09    0.12    0.05     0.08
+Total                               14.94   19.88   12.74    13.56
+=================================== ======= ======= ======== ========
+
+The cell pins are in bank 1's channel, at (172.1, 179.0) um for VDD and
+(177.2, 148.0) um for VSS. The M9 straps are sign-off's sources, so the
+drop starts at the M8 to M9 vias.
+
+Two parts dominate. The M6 and M8 straps both run east and west, every
+5.4 um and every 21.6 um, and were not aligned, so current climbed from M6
+to M8 along 32 nm M7 straps for up to 10.8 um. A 2.7 um run of such a
+strap is about 34 ohm, which gave 7.6 mV on VSS alone. The SRAM connection
+through the bars and their vias took another 5.4 to 6.4 mV, because only
+three M5 straps of each net cross a macro.
+
 11 Manufacturability rules
 ==========================
 
