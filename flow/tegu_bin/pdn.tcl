@@ -37,14 +37,23 @@ set first     [expr {ceil(($core_west + 2.0 - $m7_origin - 2 * $m7_pitch) / $gro
 set m7_centre [expr {$m7_origin + ($first * $reserved_period + 2) * $m7_pitch}]
 set m7_offset [expr {$m7_centre - $core_west}]
 
+# Each M8 strap lies over the M6 strap of its net, so the M7 straps only carry the via stacks between
+# them. With the two layers out of step, current climbed along 32 nm of M7 for up to 10.8 um.
+set pair_pitch  5.4
+set net_step    2.7
+set m6_width    0.288
+set m8_width    1.6
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $pair_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$net_step - $m6_width}] \
+  -pitch $pair_pitch -offset 1.0 -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing [expr {$group - 0.032}] -pitch [expr {20 * $group}] \
   -offset [format %.3f $m7_offset]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$net_step - $m8_width}] \
+  -pitch $pair_pitch -offset 1.0 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -58,9 +67,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # ---------------------------------------------------------------------------
 
-# The SRAM supply pins are M4 bars across the macro; the core grid's M5 straps run over them.
+# The SRAM supply pins are M4 bars across the macro. Over each macro the core's M5 straps give way to
+# the macro grid's, VDD and VSS in turn every 1.08 um, which reach the core's M6 directly.
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
