@@ -16,7 +16,7 @@ STAMPS    := $(BUILD_DIR)/stamps
 export BUILD_DIR THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan pdn place cts grt route final ci-flow check-floorplan check-floorplan-fault clean
+.PHONY: all synth floorplan pdn place cts grt route final ir-image ci-flow check-floorplan check-floorplan-fault clean
 
 all: place
 
@@ -136,6 +136,14 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb flow/lib/layout_image.py
 $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/7_grt.odb flow/lib/congestion_image.py
 	openroad -python -exit flow/lib/congestion_image.py $< $@ 2>&1 | grep -E "^congestion" | tee $(LOGS)/congestion_image.log
 	@test -s $@
+
+# Drop map of both rails from sign-off's ir files (IR_DIR), with the SRAMs outlined
+IR_DIR   ?= build/signoff/$(DESIGN)/ir
+IR_IMAGE ?= build/ir_map.png
+IR_TITLE ?=
+ir-image:
+	openroad -python -exit flow/lib/ir_image.py $(BUILD_DIR)/2_floorplan.odb $(IR_DIR) $(IR_IMAGE) "$(IR_TITLE)" 2>&1 \
+	  | grep -E "^ir_image"; exit $${PIPESTATUS[0]}
 
 # ---------------------------------------------------------------------------
 # Checks
