@@ -574,75 +574,177 @@ pitch. No signal, pin or supply shape of the block is placed on them.
 ========
 
 Signals use M1 to M7, and M8 and M9 carry power only. The grid has rails
-on M1 and M2, straps on M5 and M6, and straps on M8 and M9. The M9 straps
-are the block's power pins. The macros connect through their M4 pins to
-the M5 straps over them. The via stacks from M6 to M8 land their M7 shapes
-only on free M7 tracks.
+on M1 and M2 and straps on M5 to M9, and the M9 straps are the block's
+power pins. M6 and M8 both run east and west, and each M8 strap lies over
+the M6 strap of its net, so the M7 straps between them only carry the via
+stacks from one to the other. Each SRAM has a grid of its own on M5, whose
+straps cross its M4 supply bars and reach the core's M6 straps directly.
+The M7 straps are one track wide, on the middle track of a free group of
+three, because a wider M7 shape needs 72 nm of space, which no free group
+has. They leave every reserved track empty (section 9.5).
+
+10.1 Grid
+---------
+
+The straps are given in the following table. Offsets are those of the
+strap centres, from the core's south-west corner for the core grid and
+from the middle of each macro for the SRAM grid.
+
+====== =========== ========== ========== ============ ============ ======================
+Layer  Direction   Width (um) Pitch (um) VDD (um)     VSS (um)     Grid
+====== =========== ========== ========== ============ ============ ======================
+M1     east-west   0.018      0.54       cell rails   cell rails   core, follows the rows
+M2     east-west   0.018      0.54       over M1      over M1      core, follows the rows
+M5     north-south 0.12       5.4        0.492        0.3          core, outside the SRAMs
+M5     north-south 0.12       2.16       -0.50        +0.58        SRAM, over each macro
+M6     east-west   0.288      5.4        1.0          3.7          core
+M7     north-south 0.032      5.12       2.256        2.0          core, free tracks
+M8     east-west   1.6        5.4        1.0          3.7          core, over M6
+M9     north-south 1.6        21.6       7.2          4.0          core, block pins
+====== =========== ========== ========== ============ ============ ======================
+
+The SRAM straps fall in the same place on every macro, whatever its
+orientation. The core's M5 straps stop at the 2 um halo of each macro.
+The via arrays are the kit's, with the cut pitches that the DRC deck
+accepts, as the following table gives.
+
+=========== ================================ =================================
+Vias        Array at one crossing            Note
+=========== ================================ =================================
+M1 to M2    along the rail
+M2 to M5    one stack at each M5 crossing
+M4 to M5    2 cuts                           SRAM bars under SRAM M5 straps
+M5 to M6    2 cuts
+M6 to M7    3 cuts, 80 nm apart              cut pitch set, since the deck
+                                             wants 45 nm between V6 cuts
+M7 to M8    21 cuts
+M8 to M9    14 x 14 cuts, 114 nm apart       cut pitch set for the deck
+=========== ================================ =================================
+
+The share of the core area that the grid takes on each layer is given in
+the following table, for the grid of run r07 and the present one (run r08).
+
+====== ========== ========== ==================
+Layer  r07 (%)    r08 (%)    r08 over SRAMs (%)
+====== ========== ========== ==================
+M1     4.8        4.8        0
+M2     4.8        4.8        0
+M3     0.2        0.2        0
+M5     4.4        5.8        11.1
+M6     10.5       10.5       10.7
+M7     1.2        1.2        1.3
+M8     14.7       57.8       59.7
+M9     15.2       15.2       14.5
+====== ========== ========== ==================
+
+The signal layers keep their share outside the SRAMs. Over the SRAMs M5
+rises from 4.3% to 11.1%, and only signals that cross the banks use it
+there, since each macro has its pins on M4 at its channel edge. M8
+carries power only.
+
+10.2 Load
+---------
 
 The static drop limit is 2% of the supply on each rail, which is this
-block's share, at the slow corner (0.63 V, so 12.6 mV). The power that the
-grid is checked with is given in the following table.
+block's share, at the slow corner (0.63 V, so 12.6 mV). Sign-off adds
+5 mW to every 256x64 macro and 8 mW to every 256x128 macro, on top of the
+2.3 mW that each draws by its Liberty view on the sustained workload. The
+power that the grid is checked with is given in the following table
+(run r08).
 
 =================================== ==========
 Load                                mW
 =================================== ==========
-fakeram_256x64, 4 at 5 mW           20
-fakeram_256x128, 4 at 8 mW          32
-logic and clock, sustained workload about 50
-Total                               about 100
+fakeram_256x64, 4 at 7.3 mW         29.2
+fakeram_256x128, 4 at 10.3 mW       41.2
+logic and clock, sustained workload 14.5
+Total                               84.9
 =================================== ==========
 
-Sign-off measured 84.9 mW on the sustained workload at the slow corner in
-run r07, 70.4 mW of it in the SRAMs, with a static drop of 2.37% on VDD and
-3.16% on VSS, both worst at bank 1's 256x64 SRAM.
+The macros draw 83% of the power through their M4 bars, so the grid over
+the bank tiles carries the largest currents. A 256x64 macro draws 11.6 mA
+and a 256x128 macro 16.4 mA from each rail.
 
-About 100 mW over the core of about 0.0304 mm2 is about 3.3 W/mm2, or
-about 5.2 A/mm2 at 0.63 V (about 160 mA in all). The macros draw about half
-of the power through their M4 pins, so the M5 straps over the bank tiles
-carry the largest currents.
+10.3 Static drop
+----------------
 
-10.1 Drop by layer in run r07
------------------------------
+Sign-off gives the drop in the following table. Run r07 is the routed
+block with the former grid. Run r08 is the same routed block with its
+supply wires rebuilt by the present grid script, so that sign-off's power
+and ir items could run on it, since both need extracted wires and fail on
+a placed database.
 
-The drop of run r07 was split by layer along the path of largest current
-from the worst pin to an M9 strap. The node voltages were solved again
-from the resistor network of sign-off's grid and its power per instance,
-and they match sign-off's pin voltages within 0.003 mV. Sign-off's solver
-joins the supply pin of a macro to one node at the middle of each of its
-M4 bars, so the current of an SRAM runs along its bars from the middle to
-the nearest M5 strap of its net. At bank 1's 256x64 SRAM those straps were
-1.6 um (VDD) and 1.8 um (VSS) from the middle.
+====== =============== ====================== =======================
+Net    Limit           r07                    r08
+====== =============== ====================== =======================
+VDD    2% (12.6 mV)    2.37% (14.9 mV)        0.64% (4.06 mV)
+VSS    2% (12.6 mV)    3.16% (19.9 mV)        0.67% (4.20 mV)
+====== =============== ====================== =======================
 
-The split at the worst SRAM pin and at the worst standard-cell pin is given
-in the following table, in mV.
+The worst pin was bank 1's 256x64 SRAM in run r07 and is bank 2's 256x64
+SRAM in run r08, on both nets. The SRAM power rests on the limits' fixed
+figures and a typical-only view, so these drops are estimates.
 
-=================================== ======= ======= ======== ========
-Part of the path                    SRAM    SRAM    Cell     Cell
-                                    VDD     VSS     VDD      VSS
-=================================== ======= ======= ======== ========
-M1 and M2 rails                     0       0       1.07     0.67
-M2 to M5 via stacks                 0       0       0.31     0.24
-SRAM M4 bars                        4.10    3.57    0        0
-M4 to M5 vias at the SRAM           2.32    1.78    0        0
-M5 straps                           0.43    3.85    6.79     3.25
-M5 to M6 vias                       0.89    0.16    0.24     0.12
-M6 straps                           1.40    0.66    0.91     0.66
-M6 to M8 through M7                 4.61    8.42    2.24     8.43
-M8 straps                           1.11    1.32    1.12     0.10
-M8 to M9 vias                       0.09    0.12    0.05     0.08
-Total                               14.94   19.88   12.74    13.56
-=================================== ======= ======= ======== ========
+The drop was split by layer along the path of largest current from the
+worst pin to an M9 strap. The node voltages were solved again from the
+resistor network of sign-off's grid and its power per instance, and they
+match sign-off's pin voltages within 0.003 mV. Sign-off's solver joins the
+supply pin of a macro to one node at the middle of each of its M4 bars,
+so the current of an SRAM runs along its bars from the middle to the
+nearest M5 strap of its net. The M9 straps are sign-off's sources, so the
+drop starts at the M8 to M9 vias. The split at the worst SRAM pin is given
+in the following table, in mV. Parts are rounded.
 
-The cell pins are in bank 1's channel, at (172.1, 179.0) um for VDD and
-(177.2, 148.0) um for VSS. The M9 straps are sign-off's sources, so the
-drop starts at the M8 to M9 vias.
+=================================== ======= ======= ======= =======
+Part of the path                    r07     r07     r08     r08
+                                    VDD     VSS     VDD     VSS
+=================================== ======= ======= ======= =======
+SRAM M4 bars                        4.10    3.57    0.59    0.64
+M4 to M5 vias at the SRAM           2.32    1.78    0.85    0.80
+M5 straps                           0.43    3.85    0       0
+M5 to M6 vias                       0.89    0.16    0.31    0.23
+M6 straps                           1.40    0.66    0       0.42
+M6 to M8 through M7                 4.61    8.42    1.75    1.38
+M8 straps                           1.11    1.32    0.55    0.72
+M8 to M9 vias                       0.09    0.12    0.02    0.02
+Total                               14.94   19.88   4.06    4.20
+=================================== ======= ======= ======= =======
 
-Two parts dominate. The M6 and M8 straps both run east and west, every
-5.4 um and every 21.6 um, and were not aligned, so current climbed from M6
-to M8 along 32 nm M7 straps for up to 10.8 um. A 2.7 um run of such a
-strap is about 34 ohm, which gave 7.6 mV on VSS alone. The SRAM connection
-through the bars and their vias took another 5.4 to 6.4 mV, because only
-three M5 straps of each net cross a macro.
+The split at the worst standard-cell pin is given in the following table,
+in mV. In run r07 those pins lay in bank 1's channel, at (172.1, 179.0) um
+for VDD and (177.2, 148.0) um for VSS. In run r08 they lie at
+(172.1, 179.0) um and (124.1, 66.4) um.
+
+=================================== ======= ======= ======= =======
+Part of the path                    r07     r07     r08     r08
+                                    VDD     VSS     VDD     VSS
+=================================== ======= ======= ======= =======
+M1 and M2 rails                     1.07    0.67    1.07    1.15
+M2 to M5 via stacks                 0.31    0.24    0.36    0.48
+M5 straps                           6.79    3.25    0.25    0.17
+M5 to M6 vias                       0.24    0.12    0.01    0.04
+M6 straps                           0.91    0.66    0.17    0.04
+M6 to M8 through M7                 2.24    8.43    0.38    0.24
+M8 straps                           1.12    0.10    0.23    0.26
+M8 to M9 vias                       0.05    0.08    0.01    0.01
+Total                               12.74   13.56   2.48    2.37
+=================================== ======= ======= ======= =======
+
+In run r07 two parts dominated. The M6 straps, every 5.4 um, and the M8
+straps, every 21.6 um, were out of step, so current climbed from M6 to M8
+along 32 nm M7 straps for up to 10.8 um. A 2.7 um run of such a strap is
+about 34 ohm, which gave 7.6 mV on VSS alone. The SRAM connection through
+the bars and their vias took another 5.4 to 6.4 mV, because only three M5
+straps of each net crossed a macro, and in the mirrored macros the nearest
+ones lay 1.6 to 2.0 um from the middle. Laying M8 over M6 removes the M7
+runs, and the SRAM grid brings a strap of each net within 0.6 um of the
+middle of every macro. More M7 straps, or two tracks a group, would save
+at most the 1.4 to 1.8 mV that the M6 to M8 stacks still take, at the cost
+of M7 signal tracks, so M7 is unchanged.
+
+Maps of both rails, with the SRAMs outlined, are in runs/ir_map.png
+(run r08) and runs/ir_map_r07.png (run r07), made by ``make ir-image``
+from sign-off's ir files.
 
 11 Manufacturability rules
 ==========================
@@ -994,5 +1096,4 @@ The following points are known and not yet resolved.
 * The routed clock trunks hold 665 wire shapes below M5 away from pins
   (run r07). The router applies the M5 and M6 range only to clock nets
   without a register pin, and moves runs to M4 where M6 is full.
-* Clock pins reach 102 ps of slew at the typical corner, and the static
-  drop at the SRAMs is 3.16% against 2% (run r07).
+* Clock pins reach 102 ps of slew at the typical corner (run r07).

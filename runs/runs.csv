@@ -11,3 +11,5 @@ r07,2026-12-23,a7d6a18,detailed route,,,,,0,82652,12318.8,0 router violations af
 r07,2026-12-23,32c9291,ECO,72.9,0.0,-53.2,,,,,own extraction; 344 hold cells then GRT-0116 in the incremental route; stage open
 r07,2026-12-23,a7d6a18,sign-off,-20.6,-294.3,-1.5,,0,76702,12145.3,signoff run -D stage=8_drt: FAIL on slack electrical clocks ir (listed) and record; drc lvs routing gatesim power pass; 84.9 mW; IR 3.16%
 r07,2026-12-23,536359d,sign-off record,-20.6,-294.3,-1.5,,0,76702,12145.3,same run with the pending list and --record: SIGNOFF OPEN; runs/signoff.csv written
+r08,2026-12-23,7dcd15f,detailed placement,-20.1,-45.3,8.7,,,75271,11355.0,new power grid (M8 over M6 and an M5 grid over each SRAM) on r07's floorplan with THREADS=2; placement and timing as in r07
+r08,2026-12-23,7dcd15f,sign-off power ir,,,,,,,,signoff run -D stage=r08_grid --only power ir on r07's routed database with its supply wires rebuilt: 84.9 mW; IR 0.64% VDD and 0.67% VSS

@@ -18,6 +18,8 @@ flow runs from RTL through detailed route, fill and GDS from a clean clone
 SIGNOFF OPEN: every failed item is listed in signoff/pending, setup by
 20.6 ps, hold by 1.5 ps at one scan input, slew at 167 pins, clock slew at
 the typical corner, 14 unbuffered ports and IR drop of 3.16% against 2%.
+The power grid has since been redesigned (run r08), and sign-off's power
+and ir items give 0.64% and 0.67% on r07's routed block with the new grid.
 The ECO stage that should mend the timing misses stops in its incremental
 route, so `make signoff` ends before the final database.
 
@@ -41,7 +43,7 @@ stage=8_drt` on the routed and filled database of a7d6a18.
 | Clock insertion delay | at most 350 ps at every sink | 323.1 ps (clk), 302.1 ps (reg_clk), extracted | own checks of r07, a7d6a18 |
 | reg_clk mean insertion | within 20 ps of clk | +19.1 ps | own checks of r07, a7d6a18 |
 | Power | sustained workload at SS | 84.9 mW (70.4 mW in the SRAMs) | r07 sign-off, a7d6a18 |
-| Static IR drop | at most 2% per rail | 2.37% VDD, 3.16% VSS at one SRAM (miss) | r07 sign-off, a7d6a18 |
+| Static IR drop | at most 2% per rail | 0.64% VDD, 0.67% VSS at one SRAM, estimate (2.37% and 3.16% in r07) | r08 sign-off power and ir on r07's routed block with the new grid |
 | Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | padding and reserved tracks clean; 665 trunk shapes below M5 (miss) | own checks of r07, a7d6a18 |
 | Routing, DRC, LVS | no marker | 0 router violations; drc, lvs and routing pass | r07 sign-off, a7d6a18 |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | r07 sign-off, a7d6a18 |
@@ -94,8 +96,9 @@ Open (each is a row in signoff/pending):
   final.odb; the full sign-off run used the routed database.
 - Clock slew at the typical corner is up to 102 ps at 2,080 clock pins
   against sign-off's 60 ps.
-- Static IR drop is 2.37% on VDD and 3.16% on VSS against 2%, at an SRAM
-  that reaches the grid only where the M5 straps cross its supply bars.
+- The power grid of run r08 (0.64% and 0.67% static drop) has not yet
+  been through detailed routing, DRC and LVS. It was measured on r07's
+  routed block with its supply wires rebuilt.
 - 665 clock-trunk wire shapes lie below M5 away from pins, on 154 of 226
   trunk nets. The router keeps only clock nets without a register pin on
   M5 and M6, and moves runs to M4 where signal wires fill M6.
