@@ -44,29 +44,28 @@ puts "took [llength $sram_pins] SRAM clock pins off the tree"
 
 # The tree builder puts a subtree of two or three buffer levels below each gate, which puts the gated
 # registers up to 60 ps beyond the 350 ps cap. Each gate is cloned so that no copy drives more than
-# 16 nearby registers, and only the root nets get a tree, so every gate drives its registers itself.
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_$primary_suffix]
+# 16 registers, and only the root nets get a tree, so every gate drives its registers itself. A copy's
+# registers also span at most 20 um (half perimeter), because a wider group gives over 60 ps of clock
+# slew at the typical corner.
+set gate_master  [[ord::get_db] findMaster ICGx3_ASAP7_75t_$primary_suffix]
 set gate_cluster 16
+set gate_span    [expr {20 * $dbu}]
 
-proc split_by_location {iterms groups} {
-  set located {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend located [list $x $y $iterm]
+proc split_group {located size span} {
+  set xs     [lmap item $located {lindex $item 0}]
+  set ys     [lmap item $located {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count  [llength $located]
+  set parts  [expr {int(ceil(double($count) / $size))}]
+  if {$parts <= 1 && $width + $height <= $span} {
+    return [list $located]
   }
-  set strips [expr {int(ceil(sqrt($groups)))}]
-  set located [lsort -integer -index 0 $located]
-  set per_strip [expr {int(ceil(double([llength $located]) / $strips))}]
-  set clusters {}
-  for {set start 0} {$start < [llength $located]} {incr start $per_strip} {
-    set strip [lsort -integer -index 1 [lrange $located $start [expr {$start + $per_strip - 1}]]]
-    set strip_groups [expr {max(1, int(round(double($groups) * [llength $strip] / [llength $located])))}]
-    set size [expr {int(ceil(double([llength $strip]) / $strip_groups))}]
-    for {set first 0} {$first < [llength $strip]} {incr first $size} {
-      lappend clusters [lrange $strip $first [expr {$first + $size - 1}]]
-    }
-  }
-  return $clusters
+  set parts  [expr {max($parts, 2)}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $located]
+  set cut    [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [split_group [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_group [lrange $sorted $cut end] $size $span]]
 }
 
 set gates 0
@@ -78,18 +77,19 @@ foreach inst [$block getInsts] {
   $inst swapMaster $gate_master
   incr gates
   set gated [[$inst findITerm GCLK] getNet]
-  set sinks {}
+  set located {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend located [list $x $y $iterm]
     }
   }
-  if {[llength $sinks] <= $gate_cluster} {
+  set clusters [split_group $located $gate_cluster $gate_span]
+  if {[llength $clusters] == 1} {
     continue
   }
-  set groups [expr {int(ceil(double([llength $sinks]) / $gate_cluster))}]
   set index 0
-  foreach cluster [split_by_location $sinks $groups] {
+  foreach cluster $clusters {
     set sum_x 0
     set sum_y 0
     foreach sink $cluster {
@@ -132,16 +132,72 @@ detailed_placement
 # Trees
 # ---------------------------------------------------------------------------
 
+# Dummy loads are left out, because each one would sit on a leaf net and make it drive a buffer
+# as well as registers.
 clock_tree_synthesis \
   -clk_nets                     {clk reg_clk} \
   -root_buf                     BUFx16f_ASAP7_75t_$primary_suffix \
   -buf_list                     [list BUFx8_ASAP7_75t_$primary_suffix BUFx12f_ASAP7_75t_$primary_suffix] \
   -sink_clustering_enable \
-  -sink_clustering_size         24 \
+  -sink_clustering_size         20 \
   -sink_clustering_max_diameter 20 \
   -macro_clustering_size        8 \
   -macro_clustering_max_diameter 30 \
+  -dont_use_dummy_load \
   -repair_clock_nets
+
+# ---------------------------------------------------------------------------
+# Registers off the trunk nets
+# ---------------------------------------------------------------------------
+
+# A tree net that drives buffers or gates as well as registers hands its registers to a buffer of
+# their own, so that only the last buffer level and the gates drive sinks.
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_suffix]
+set rehung 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree_loads 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || ([string match ICG* [$master getName]]
+        && [[$iterm getMTerm] getName] eq "CLK")} {
+      incr tree_loads
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {!$tree_loads || ![llength $sinks]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clock_leaf_buffer_$rehung]
+  set leaf   [odb::dbNet_create $block clock_leaf_$rehung]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $leaf
+  }
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  puts "[$net getName] drives [llength $sinks] sinks and $tree_loads tree loads, sinks moved to [$buffer getName]"
+  incr rehung
+}
+global_connect
+puts "clock leaves: $rehung buffers added for registers on trunk nets"
 
 # ---------------------------------------------------------------------------
 # SRAM clock hookup
@@ -226,30 +282,56 @@ source flow/tegu_bin/scan_order.tcl
 # ---------------------------------------------------------------------------
 
 # reg_clk has a few hundred sinks and a shallow tree, so buffers are added at its root until its mean
-# insertion at the slow corner lies within a few ps of clk's.
+# insertion at the slow corner lies within half a step of clk's. The first buffer drives the long run
+# to the tree roots and is a strong one, to keep the edge sharp there.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set delay_buffer BUFx4_ASAP7_75t_$primary_suffix
-set balance_step 24
-set reg_port     [$block findBTerm reg_clk]
-lassign [$reg_port getFirstPinLocation] found reg_x reg_y
-set reg_x    [expr {$reg_x / double($dbu)}]
-set reg_y    [expr {$reg_y / double($dbu) + 2.0}]
-for {set added 0} {$added < 24} {incr added} {
+proc clock_gap {} {
   set core_mean [mean_clock_arrival clk slow]
   set reg_mean  [mean_clock_arrival reg_clk slow]
   set gap       [expr {$core_mean - $reg_mean}]
   puts [format "clock balance: clk %.1f ps, reg_clk %.1f ps, gap %.1f ps" $core_mean $reg_mean $gap]
-  if {$gap < $balance_step / 2.0} {
-    break
-  }
+  return $gap
+}
+
+set first_delay_buffer BUFx12f_ASAP7_75t_$primary_suffix
+set delay_buffer       BUFx4_ASAP7_75t_$primary_suffix
+set balance_step       24
+set reg_port           [$block findBTerm reg_clk]
+lassign [$reg_port getFirstPinLocation] found reg_x reg_y
+set reg_x [expr {$reg_x / double($dbu)}]
+set reg_y [expr {$reg_y / double($dbu) + 2.0}]
+set gap   [clock_gap]
+for {set added 0} {$added < 24 && $gap >= $balance_step / 2.0} {incr added} {
   set root [$reg_port getNet]
-  insert_buffer -buffer_cell $delay_buffer -net [get_nets [$root getName]] -location [list $reg_x $reg_y] \
+  insert_buffer -buffer_cell [expr {$added ? $delay_buffer : $first_delay_buffer}] \
+    -net [get_nets [$root getName]] -location [list $reg_x $reg_y] \
     -buffer_name reg_clk_delay_$added -net_name reg_clk_delayed_$added
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  set gap [clock_gap]
+}
+
+# Fine step: the newest buffer, which drives only its neighbour in the chain, takes the size that brings
+# the two means closest.
+if {$added > 1} {
+  set newest [[lindex [[$reg_port getNet] getITerms] 0] getInst]
+  set best_master [$newest getMaster]
+  set best_gap    $gap
+  foreach size {2 3 5 6f} {
+    $newest swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$primary_suffix]
+    estimate_parasitics -placement
+    set gap [clock_gap]
+    if {abs($gap) < abs($best_gap)} {
+      set best_master [$newest getMaster]
+      set best_gap    $gap
+    }
+  }
+  $newest swapMaster $best_master
+  estimate_parasitics -placement
+  puts [format "clock balance: %s is %s, gap %.1f ps" [$newest getName] [$best_master getName] [clock_gap]]
 }
 detailed_placement
 
@@ -271,6 +353,50 @@ repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Trunk routes
+# ---------------------------------------------------------------------------
+
+# The global router keeps its clock layers only for nets without a register or clock gate pin, and
+# otherwise gives clock nets no claim on M6 ahead of signals. The trunk nets (root to the last buffer
+# level and the gate inputs) are therefore routed here on their own, on M5 and M6 alone. Their guides
+# go into the database for the global route stage, and the tree cells are made FIRM so that later
+# placement cannot move them off their routes.
+set trunk_nets  {}
+set tree_cells  {}
+set queue {}
+foreach port {clk reg_clk} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set next {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      dict set tree_cells [$inst getName] $inst
+    } elseif {[string match BUF* $name]} {
+      lappend next [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend next [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {[llength $next]} {
+    lappend trunk_nets [$net getName]
+    lappend queue {*}$next
+  }
+}
+foreach inst [dict values $tree_cells] {
+  $inst setPlacementStatus FIRM
+}
+
+set_routing_layers -signal $clock_layers -clock $clock_layers
+set_nets_to_route $trunk_nets
+global_route -congestion_iterations 100
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts "trunk routes: [llength $trunk_nets] nets on $clock_layers, [dict size $tree_cells] tree cells FIRM"
 
 estimate_parasitics -placement
 report_corners cts
