@@ -23,6 +23,35 @@ source flow/tegu_bin/rules.tcl
 
 if {$route_step eq "global"} {
   set_global_routing_layer_adjustment M2-M7 0.25
+
+  # -------------------------------------------------------------------------
+  # Clock trunk tracks
+  # -------------------------------------------------------------------------
+
+  # The clock stage routed the trunk nets on M5 and M6 alone, ahead of every signal net, and left their
+  # guides in the database, because this router gives its clock layers only to nets without a register
+  # or clock gate pin. Those guides replace the router's own for these nets before the database is
+  # written. Region adjustments along the trunks are not used: each took a fixed 4 to 8 tracks from its
+  # cell whatever the value given, and the route still had overflow after 196 iterations.
+  set block [ord::get_db_block]
+  set trunk_guides {}
+  foreach net [$block getNets] {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      continue
+    }
+    dict set trunk_guides [$net getName] pins [llength [$net getITerms]]
+    dict set trunk_guides [$net getName] guides [lmap guide $guides {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
+    }]
+  }
+  if {![dict size $trunk_guides]} {
+    error "6_cts.odb holds no trunk guides"
+  }
+  puts "grt trunks: guides of [dict size $trunk_guides] nets from the clock stage"
+
   pin_access
   global_route -congestion_iterations 100 -congestion_report_file $build_dir/grt.congestion.rpt -verbose
 
@@ -44,6 +73,22 @@ if {$route_step eq "global"} {
   repair_antennas -ratio_margin 30
   check_antennas -report_file $build_dir/grt.antenna.rpt
   check_placement -verbose
+
+  # Trunk guides of the clock stage
+  dict for {name entry} $trunk_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != [dict get $entry pins]} {
+      error "trunk net $name changed after the clock stage"
+    }
+    $net clearGuides
+    foreach guide [dict get $entry guides] {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested terminal jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $restored setIsConnectedToTerm $terminal
+      $restored setIsJumper $jumper
+    }
+  }
+  puts "grt trunks: guides of [dict size $trunk_guides] nets restored"
 
   estimate_parasitics -global_routing
   report_corners grt
