@@ -339,8 +339,7 @@ detailed_placement
 # Repair against the built tree
 # ---------------------------------------------------------------------------
 
-# The SLVT views are read only now, because the tree builder picks its dummy loads from every library
-# read and finds no layout for them in a database made without SLVT (CTS-0118).
+# The SLVT views are read only after the trees, so that no clock cell is taken from them.
 read_repair_libraries
 source flow/tegu_bin/rules.tcl
 read_sdc_strict constraints/tegu_bin.func.sdc
