@@ -88,9 +88,12 @@ $(BUILD_DIR)/8_drt.odb: $(BUILD_DIR)/7_grt.odb $(call stamp,drt,flow/tegu_bin/ro
 	ROUTE_STEP=detail $(OPENROAD) flow/tegu_bin/route.tcl > $(LOGS)/8_drt.log 2>&1 || { tail -30 $(LOGS)/8_drt.log; exit 1; }
 	@grep -E "^drt" $(LOGS)/8_drt.log
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl \
+# The stage extracts each corner in an openroad session of its own (flow/lib/extract.tcl).
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl flow/lib/extract.tcl \
     flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
-	$(OPENROAD) flow/tegu_bin/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; rm -f $@ $(BUILD_DIR)/final.def; exit 1; }
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/tegu_bin/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; \
+	  rm -f $@ $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def; exit 1; }
 	@grep -E "^(eco|final)" $(LOGS)/9_eco.log
 
 KIT_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \

@@ -6,19 +6,99 @@ source flow/tegu_bin/setup.tcl
 source flow/lib/flow.tcl
 set_thread_count $thread_count
 
+# A failed run must leave no final view behind.
+foreach view {final.odb final.def final.v} {
+  file delete -force $build_dir/$view
+}
+
 read_libraries
 read_db $build_dir/8_drt.odb
 set_dont_use $dont_use_cells
 read_repair_libraries
 set ::clock_tree_built 1
-read_sdc_strict constraints/tegu_bin.func.sdc
-source flow/tegu_bin/flow_constraints.tcl
-set_wire_parasitics
-source flow/tegu_bin/rules.tcl
 
 set block [ord::get_db_block]
-set rc_rules $platform_dir/rcx_patterns.rules
 
+# ---------------------------------------------------------------------------
+# Procedures
+# ---------------------------------------------------------------------------
+
+proc log_step {name} {
+  global step_start
+  set now [clock milliseconds]
+  set peak [lindex [regexp -inline -line {^VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status]] 1]
+  puts [format "eco step %-18s %7.1f min  peak %5.1f GB" $name [expr {($now - $step_start) / 60000.0}] \
+    [expr {$peak / 1048576.0}]]
+  set step_start $now
+}
+set step_start [clock milliseconds]
+
+# Each corner is extracted from the written database in a session of its own, both at once, and read back.
+proc extract_corners {database stage} {
+  global build_dir corner_names corner_code platform_dir
+  set jobs {}
+  foreach corner $corner_names {
+    set code [dict get $corner_code $corner]
+    set spef $build_dir/$stage.$code.spef
+    set log  $build_dir/$stage.extract.$code.log
+    set ::env(EXTRACT_DB)    $database
+    set ::env(EXTRACT_RULES) $platform_dir/rcx_patterns.rules
+    set ::env(EXTRACT_SPEF)  $spef
+    set ::env(THREADS)       1
+    # The kit's rule file holds a single model, which serves the slow and the fast corner alike.
+    set ::env(EXTRACT_MODEL) 0
+    file delete -force $spef
+    lappend jobs [open "|openroad -exit -no_init flow/lib/extract.tcl >& $log" w] $corner $spef $log
+  }
+  foreach {job corner spef log} $jobs {
+    if {[catch {close $job} message]} {
+      error "extraction of the $corner corner failed ($log): $message"
+    }
+  }
+  foreach {job corner spef log} $jobs {
+    read_spef -corner $corner $spef
+  }
+
+  # Unread inputs and the tree's dummy loads drive nothing and carry no parasitics.
+  set block [ord::get_db_block]
+  tee -variable annotation -quiet "report_parasitic_annotation -report_unannotated"
+  set missing {}
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+      set term [$block findITerm $name]
+    }
+    if {$term eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    puts $annotation
+    error "$stage: [llength $missing] loaded nets without extracted parasitics"
+  }
+}
+
+proc report_electrical {stage} {
+  global build_dir
+  set slew [sta::max_slew_violation_count]
+  set cap  [sta::max_capacitance_violation_count]
+  set line [format "%-12s slew %5d  cap %5d" $stage $slew $cap]
+  puts $line
+  set channel [open $build_dir/$stage.electrical.rpt w]
+  puts $channel $line
+  close $channel
+  return [expr {$slew + $cap}]
+}
+
+# Pins of each signal net with their cell, master, place and orientation
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -28,47 +108,117 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[join [$inst getLocation] ,][$inst getOrient]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
 }
 
-# extract_parasitics drops the router's patches from the database, so every view of the layout is
-# written before it: here for the routed database as it stands, again below after a repair round.
-proc write_layout_views {} {
-  global build_dir
-  write_db  $build_dir/final.odb
-  write_def $build_dir/final.def
+# New cells by the repair that made them, hold buffers by the pin their chain ends on
+proc report_new_cells {round masters} {
+  set block [ord::get_db_block]
+  set counts [dict create resized 0 removed 0]
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      dict incr counts removed
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      dict incr counts resized
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]} {
+      continue
+    }
+    if {![regexp {^hold} $name]} {
+      if {![regexp {^[a-z_]+} $name kind]} {
+        set kind other
+      }
+      dict incr counts $kind
+      continue
+    }
+    set kind hold_functional
+    set chain [list $inst]
+    while {[llength $chain]} {
+      set chain [lassign $chain buffer]
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^hold} [$load getName]]} {
+          lappend chain $load
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+          set kind hold_scan
+        }
+      }
+    }
+    dict incr counts $kind
+  }
+  dict for {kind count} $counts {
+    puts [format "eco round %d cells %-16s %5d" $round $kind $count]
+  }
 }
-write_layout_views
+
+proc write_views {} {
+  global build_dir
+  write_db  $build_dir/eco.odb
+  write_def $build_dir/eco.def
+}
 
 # ---------------------------------------------------------------------------
 # Slack on extracted wires
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rc_rules
+# The SPEF is read before the SDC, since the port delays take their reference register from the
+# clock arrivals at read time.
+extract_corners $build_dir/8_drt.odb eco_before
+read_sdc_strict constraints/tegu_bin.func.sdc
 report_corners eco_before
-set setup_slack [sta::worst_slack_scene slow max]
-set hold_slack  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
+report_electrical eco_before
+log_step extraction
+
+source flow/tegu_bin/flow_constraints.tcl
+set_wire_parasitics
+source flow/tegu_bin/rules.tcl
+report_corners eco_flow
 
 # ---------------------------------------------------------------------------
-# Repair round
+# Repair rounds
 # ---------------------------------------------------------------------------
 
-# Only new and resized cells move; every net whose pins changed is routed again.
-if {$setup_slack < 0 || $hold_slack < 0} {
+set eco_rounds      2
+set eco_hold_margin 10
+set eco_setup_margin 5
+set eco_slew_margin 5
+
+proc timing_misses {} {
+  global corner_names
+  set misses 0
+  foreach corner $corner_names {
+    if {[sta::worst_slack_scene $corner max] < 0 || [sta::worst_slack_scene $corner min] < 0} {
+      incr misses
+    }
+  }
+  return [expr {$misses + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+set round 0
+while {[timing_misses] && $round < $eco_rounds} {
+  incr round
+  remove_fillers
   set before [net_signatures]
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin_ps
 
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin
+  log_step repair_$round
+
+  # Only new and resized cells move.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -82,6 +232,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  report_new_cells $round $masters
+  log_step place_$round
 
   set after [net_signatures]
   set changed 0
@@ -94,27 +246,67 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       incr changed
     }
   }
-  puts "eco: $changed nets to route again"
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+  puts "eco round $round: $changed nets to route again"
+  global_route -end_incremental -verbose
+  log_step global_route_$round
+
+  # The router can stop with DRT-1231 on a pin of a net that was not touched. That net's wires are
+  # destroyed too and the route runs again, at most twice.
+  set route_log $build_dir/eco.drt.log
+  set route_options [list -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
+  set retries 0
+  while {[catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
+    set channel [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$message ne "DRT-1231" || ![llength $pins] || [incr retries] > 2} {
+      error "ECO detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      set net  [[$inst findITerm [file tail $pin]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco round $round: no access point at $pin, net [$net getName] routed again"
+    }
+  }
   if {![design_is_routed]} {
     error "unrouted nets after the ECO route"
   }
+  set channel [open $build_dir/eco.drc.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  if {$markers} {
+    error "$markers violations after the ECO route"
+  }
+  log_step detailed_route_$round
 
   filler_placement [fill_masters]
   global_connect
   check_placement -verbose
-  write_layout_views
-  extract_parasitics -ext_model_file $rc_rules
-} else {
+  write_views
+  extract_corners $build_dir/eco.odb eco_round$round
+  report_corners eco_round$round
+  report_electrical eco_round$round
+  log_step extraction_$round
+}
+if {!$round} {
   puts "eco: nothing to repair"
+  write_views
+} elseif {[timing_misses]} {
+  puts "eco: misses left after $round rounds"
 }
 
 # ---------------------------------------------------------------------------
 # Final views
 # ---------------------------------------------------------------------------
 
+# Back to the functional mode as signed off, with scan enable held low
+set_case_analysis 0 [get_ports scan_en]
 report_corners final
+report_electrical final
 report_size final
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner slow \
   > $build_dir/final.setup_slow.rpt
@@ -131,4 +323,7 @@ foreach master [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $build_dir/final.v
+write_verilog -remove_cells $physical_only $build_dir/eco.v
+foreach view {odb def v} {
+  file rename -force $build_dir/eco.$view $build_dir/final.$view
+}
