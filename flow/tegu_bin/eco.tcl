@@ -214,8 +214,8 @@ while {[timing_misses] && $round < $eco_rounds} {
 
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
   log_step repair_$round
 
   # Only new and resized cells move.

@@ -36,10 +36,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core height in steps of 2.16 um (eight rows, 45 M4 tracks) and width in steps of 0.432 um (eight sites, nine M5 tracks).
-set core_area_um2 [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height   [expr {round(sqrt($core_area_um2 / $aspect_ratio) / 2.16) * 2.16}]
-set core_width    [expr {round($core_area_um2 / $core_height / 0.432) * 0.432}]
+# The outline is frozen, so utilization follows the netlist and is judged against its target.
+set core_width    $core_width_um
+set core_height   $core_height_um
 set die_width     [expr {$core_width + 2 * $core_margin_x_um}]
 set die_height    [expr {$core_height + 2 * $core_margin_y_um}]
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]

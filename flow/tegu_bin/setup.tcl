@@ -85,6 +85,10 @@ set utilization_margin  0.01
 set aspect_ratio        1.2
 # The core's west edge sits on the 64 nm M7 grid, so that the grid's M7 straps can be centred on tracks.
 set core_margin_x_um    1.728
+
+# Outline frozen at RTL freeze: die 214.272 x 181.440 um, sized from the first scan netlist at 52%.
+set core_width_um       210.816
+set core_height_um      177.120
 set core_margin_y_um    2.16
 set site_name           asap7sc7p5t
 set tap_master          TAPCELL_ASAP7_75t_$primary_suffix
