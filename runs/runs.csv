@@ -13,3 +13,6 @@ r07,2026-12-23,a7d6a18,sign-off,-20.6,-294.3,-1.5,,0,76702,12145.3,signoff run -
 r07,2026-12-23,536359d,sign-off record,-20.6,-294.3,-1.5,,0,76702,12145.3,same run with the pending list and --record: SIGNOFF OPEN; runs/signoff.csv written
 r08,2026-12-23,7dcd15f,detailed placement,-20.1,-45.3,8.7,,,75271,11355.0,new power grid (M8 over M6 and an M5 grid over each SRAM) on r07's floorplan with THREADS=2; placement and timing as in r07
 r08,2026-12-23,7dcd15f,sign-off power ir,,,,,,,,signoff run -D stage=r08_grid --only power ir on r07's routed database with its supply wires rebuilt: 84.9 mW; IR 0.64% VDD and 0.67% VSS
+r09,2026-12-23,d37f6aa,global route,16.5,0.0,14.6,0,,84404,12430.0,per-bank threshold registers; port buffers; setup margin 20 ps; graded layer adjustments and resistance-aware global route; M7 demand 6.2%
+r09,2026-12-23,d37f6aa,detailed route,,,,,0,84404,12430.0,markers 20003 1823 1060 23 1 1 0; 1 h 28 at 8 threads; 32.5 GB; M7 108368 um of 648525 um
+r09,2026-12-23,d37f6aa,sign-off,-3.3,-9.1,-11.3,,0,84404,12430.0,signoff run -D stage=8_drt: FAIL on slack clocks electrical goals record; ir open; port buffers pass; die 38956 um2 over the frozen outline
