@@ -247,7 +247,14 @@ while {[timing_misses] && $round < $eco_rounds} {
     }
   }
   puts "eco round $round: $changed nets to route again"
-  global_route -end_incremental -verbose
+  # Congestion is let through to the detailed route, which is the judge (0 violations or the stage fails);
+  # the global overflow is written to the log, and any overflow is a miss of the stage.
+  tee -variable grt_report "global_route -end_incremental -allow_congestion -verbose"
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $grt_report -> \
+        overflow_h overflow_v overflow]} {
+    error "no congestion report from the ECO global route"
+  }
+  puts "eco round $round global route overflow $overflow (H $overflow_h, V $overflow_v)"
   log_step global_route_$round
 
   # The router can stop with DRT-1231 on a pin of a net that was not touched. That net's wires are
@@ -272,6 +279,10 @@ while {[timing_misses] && $round < $eco_rounds} {
       puts "eco round $round: no access point at $pin, net [$net getName] routed again"
     }
   }
+  if {[repair_antennas -ratio_margin 30]} {
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $build_dir/eco.antenna.rpt
   if {![design_is_routed]} {
     error "unrouted nets after the ECO route"
   }
