@@ -11,8 +11,9 @@ flat hard macro (``tegu_bin``) on ASAP7. It takes primitives from triangle
 setup on the west edge, writes bin lists to L2 through an AXI4 write master
 on the north edge and sends direct-mode records to the rasterizer on the
 east edge. Its registers sit behind AXI4-Lite on the south edge. The
-figures below are from run r07 (the routed database before the ECO stage)
-unless a table names another run.
+figures below are from run r10 (the routed database after the first round
+of the ECO stage) unless a table names another run. The views of section 7
+were made from run r07.
 
 1 Outline and pins
 ==================
@@ -46,20 +47,24 @@ on the primitive link, 500 ps on the direct stream, 690 ps on AXI4 and
 same source, each rising edge on a rising edge of ``clk``) enter on the
 south edge. Every path between them is timed as synchronous. Neighbours
 linked without synchronizers must match the insertion delay given in the
-following table, which was measured by ``make clock-report`` on sign-off's
-extracted wires. TT was not measured by that script.
+following table, which was measured by ``make clock-report`` on the ECO
+stage's extracted wires of run r10 (within 0.3 ps of sign-off's slack). TT
+was not measured by that script.
 
 ========== ======== ============= ============= =================================
 Clock      Corner   Mean (ps)     Max (ps)      Port-register skew (ps)
 ========== ======== ============= ============= =================================
-clk        SS       277.6         323.1         57.5 over 698 port registers
-clk        FF       164.5         198.2         40.4
-reg_clk    SS       296.7         302.1         11.1 over 217 port registers
-reg_clk    FF       181.0         186.9         11.4
+clk        SS       274.6         315.6         53.9 over 698 port registers
+clk        FF       162.7         195.9         43.5
+reg_clk    SS       296.0         305.7         20.9 over 217 port registers
+reg_clk    FF       186.2         197.8         22.0
 ========== ======== ============= ============= =================================
 
 The limit on insertion delay is 350 ps at SS at every sink. The two trees
-are built to the same mean within 20 ps at SS. The SRAM clock pins hang
+are built to the same mean within 20 ps at SS. In run r10 reg_clk's mean
+was 21.3 ps after clk's, a miss that stands in the pending list. Sign-off
+measured 33.0 ps of port-register skew for ``clk`` at SS against its limit
+of 62.5 ps, and 49.2 ps of clock slew at TT. The SRAM clock pins hang
 from buffers at the leaf level of the ``clk`` register tree.
 
 3 Resets
@@ -101,9 +106,11 @@ timed against ``clk``, apart from chain 19 on ``reg_clk``.
 =======
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps (1.6 um wide
-at a 21.6 um pitch), over M8 straps of the same size. The grid below them
-has M1 and M2 rails, M5 and M6 straps, and one-track M7 straps that land
-only on free M7 tracks. The static drop limit of the block is 2% of the
+at a 21.6 um pitch). Below them, M8 straps 1.6 um wide lie over the M6
+straps of their net, one VDD and VSS pair every 5.4 um. The grid further
+has M1 and M2 rails, M5 straps, and one-track M7 straps that land only on
+free M7 tracks. Each SRAM has an M5 grid of its own, VDD and VSS in turn
+every 1.08 um, joined to its M4 bars and to the M6 straps. The static drop limit of the block is 2% of the
 0.63 V supply per rail (12.6 mV), which is the block's share of the chip's
 budget, so the chip's own drop to the M9 pins adds to it. The drop was
 measured by sign-off at the slow corner on the sustained workload's
@@ -114,9 +121,11 @@ activity, with the SRAM powers fixed at 5 mW per 256x64 and 8 mW per
 Run        Power      Drop VDD     Drop VSS
 ========== ========== ============ =====================================
 r07        84.9 mW    2.37%        3.16% (worst at bank 1's 256x64 SRAM)
+r10        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 ========== ========== ============ =====================================
 
-Both drops are over the limit and stand in the pending list.
+Run r07 had the earlier grid. The grid described above gives run r10's
+figures, both within the limit.
 
 6 Reserved tracks and keep-outs
 ===============================
@@ -327,6 +336,9 @@ padding              pass, 32 pin-dense cells
 reserved-wires       pass, 837 reserved tracks, 608 M7 signal shapes
 reserved-supply      pass, 3,485 M7 supply shapes
 ==================== =========================================================
+
+On run r10's database, whose views have not been written, the same check
+finds 652 trunk shapes below M5, with padding and reserved tracks clean.
 
 ``make check-rules-handoff-fault`` adds an M7 signal wire on a reserved
 track to a copy of the final database, writes it as DEF and runs the same

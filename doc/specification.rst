@@ -1141,17 +1141,17 @@ The following points are known and not yet resolved.
 * ``m_axi_awready``, ``m_axi_wready`` and ``direct_ready`` pass through two
   or three gates before their flops, because a valid/ready sender must see
   the handshake in the cycle it happens. In run r03 the path from
-  ``m_axi_awready`` to the AXI4 port's send counter misses by 2.1 ps at the
-  slow corner.
-* Flat synthesis merges equal registers of the four banks (the threshold
-  compare value), so one flop drives logic in banks across the die.
+  ``m_axi_awready`` to the AXI4 port's send counter missed by 2.1 ps at the
+  slow corner, and it met timing in run r10.
 * The sustained workload reaches 1,904 tile updates per 1,000 cycles
   against 1,990 (section 13).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
-* ``clk``'s port registers spread by 57.5 ps at the slow corner on
-  extracted wires (run r07).
-* The routed clock trunks hold 665 wire shapes below M5 away from pins
-  (run r07). The router applies the M5 and M6 range only to clock nets
-  without a register pin, and moves runs to M4 where M6 is full.
-* Clock pins reach 102 ps of slew at the typical corner (run r07).
+* ``clk``'s port registers spread by 53.9 ps at the slow corner on
+  extracted wires (run r10), within sign-off's port-register limit.
+* The routed clock trunks hold 652 wire shapes below M5 away from pins
+  (run r10). Their global-route guides stay on M5 and M6, and the detailed
+  router leaves them at pins and on detours.
+* Each cloned clock gate shares its original's scan enable net, so one
+  such net reaches up to 119 SE pins, and about 130 of them exceed the
+  0.32 ns slew limit on extracted wires (run r10).

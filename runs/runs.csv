@@ -16,3 +16,7 @@ r08,2026-12-23,7dcd15f,sign-off power ir,,,,,,,,signoff run -D stage=r08_grid --
 r09,2026-12-23,d37f6aa,global route,16.5,0.0,14.6,0,,84404,12430.0,per-bank threshold registers; port buffers; setup margin 20 ps; graded layer adjustments and resistance-aware global route; M7 demand 6.2%
 r09,2026-12-23,d37f6aa,detailed route,,,,,0,84404,12430.0,markers 20003 1823 1060 23 1 1 0; 1 h 28 at 8 threads; 32.5 GB; M7 108368 um of 648525 um
 r09,2026-12-23,d37f6aa,sign-off,-3.3,-9.1,-11.3,,0,84404,12430.0,signoff run -D stage=8_drt: FAIL on slack clocks electrical goals record; ir open; port buffers pass; die 38956 um2 over the frozen outline
+r10,2026-12-24,e50108e,global route,19.6,0.0,9.8,0,,85946,12880.5,clean clone at 8 threads; new clock trees (2164 gate clones) and power grid; frozen outline; hold cells 2554 scan and 3914 functional
+r10,2026-12-24,e50108e,detailed route,,,,,0,85946,12880.5,markers 13648 1892 1408 22 2 2 0; 1 h 22 at 8 threads; 32.5 GB; M7 12102 um of 634417 um
+r10,2026-12-24,f5ab6ee,eco round 1,10.7,0.0,7.7,0,0,,,own extraction; 292 hold and 36 slew cells; 644 nets rerouted clean after one DRT-1231 retry; round 2 stopped by hand after DRT-1231 restarted its route; no final.odb
+r10,2026-12-24,f5ab6ee,sign-off,10.7,0.0,7.7,,0,80324,12732.5,signoff run -D stage=eco_r1: FAIL on electrical (130 SE slew pins at SS) goals (bench) record and stale pending rows; slack clocks ir drc lvs routing pass; IR 0.67%; clock slew 49.2 ps

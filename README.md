@@ -10,45 +10,54 @@ stream. Four bin banks, each with a 256x64 and a 256x128 SRAM macro, take two
 tile updates per cycle between them. It is one flat block on ASAP7 with an
 800 MHz core clock and a 400 MHz register clock (AXI4-Lite).
 
-![Layout of run r07 at detailed route, before the ECO: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins](runs/layout_r07.png)
+![Layout of run r10 after the ECO's first round: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r10.png)
 
-The design is **not signed off**. The RTL is frozen (commit 089ab0a), with
-one threshold register per bank kept apart in synthesis. The flow runs from
-RTL through detailed route, fill and GDS, and the last full `signoff run` on
-a routed block (run r09, commit d37f6aa, routed database before the ECO
-stage) ends SIGNOFF FAIL with its misses listed in signoff/pending: setup by
-3.3 ps at three endpoints, hold by 11.3 ps on one scan input path, slew at
-92 pins, clock slew and one port register's skew, IR drop with the old
-grid, and a die grown past the frozen outline. The clock trees, the power
-grid, the floorplan (held to the frozen outline) and the ECO stage's
-extraction were changed after r09 and have not yet been through a routed
-run, so `make signoff` has not yet reached the final database.
+The design is **not signed off**, and release 1.0 has not been made. The
+RTL is frozen (commit 089ab0a), with one threshold register per bank kept
+apart in synthesis. The last build, run r10, is `make signoff` from a fresh
+clone at eight threads: it started at e50108e, was stopped by hand once
+the routed database was written, and resumed at f5ab6ee, which changes
+only the ECO stage. It routed the block with the new clock trees, power
+grid and frozen outline. The ECO stage's first round repaired setup and
+hold on extracted wires and routed clean, but its second round did not
+finish, so `make signoff` has not written final.odb.
+
+`signoff run` on the first round's database (`-D stage=eco_r1`) passes
+slack in both modes at every corner, clocks, IR drop, DRC, LVS and routing.
+Open are slew at about 130 scan-enable pins of cloned clock gates, the
+throughput goal, 652 clock-trunk shapes below M5, reg_clk's mean 1.3 ps
+over its 20 ps match, and the unfinished ECO stage, each listed in
+signoff/pending.
 
 ## Targets and results
 
 The figures below come from the runs named in the table; runs/runs.csv lists
-them with their commits, and runs/r09_route_headroom.rst describes the last.
-Sign-off figures of r09 are from `signoff run signoff/tegu_bin.toml -D
-stage=8_drt` on the routed and filled database of d37f6aa.
+them with their commits, and runs/r10_clean_build.rst describes the last.
+Sign-off figures of r10 are from `signoff run signoff/tegu_bin.toml -D
+stage=eco_r1` on the ECO's first-round database (routed and filled), made
+by the flow of e50108e with the ECO stage of f5ab6ee.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup -3.3 ps at SS (3 endpoints, miss) before the ECO stage | r09 sign-off, d37f6aa |
-| Hold | no negative slack at SS and FF, 8 ps uncertainty | -11.3 ps at SS, -11.1 ps at FF on one scan input path (miss) | r09 sign-off, d37f6aa |
+| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +10.7 ps at SS in both modes | r10 sign-off, f5ab6ee |
+| Hold | no negative slack at SS and FF, 8 ps uncertainty | +16.2 ps at SS, +13.8 ps at TT, +7.7 ps at FF in both modes | r10 sign-off, f5ab6ee |
 | Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 1,904 (miss); the chained-issue attempt measured 1,980 and is not part of the design (specification, section 13.5) | bench at 089ab0a RTL |
-| Size | about 50,000 placed cells and 8 macros | 84,404 cells with taps, clock and repair cells, and 8 macros | r09, d37f6aa |
-| Starting utilization | 52% | 52.6% at the floorplan with taps, r09's scan netlist in the frozen outline (own design-figures check not run on it) | floorplan of 4f1ec70 |
-| Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um held by the floorplan since 4f1ec70; r09 grew it to 38,956 um2 (miss) | r09, 4f1ec70 |
-| Scan chains | at most 1,000 flops | 20 chains, longest 822 flops | own checks of r07, a7d6a18 |
-| SLVT share | at most 25% of instances | 0.94% | own checks of r07, a7d6a18 |
-| Clock insertion delay | at most 350 ps at every sink | 323.1 ps (clk), 302.1 ps (reg_clk), extracted | own checks of r07, a7d6a18 |
-| reg_clk mean insertion | within 20 ps of clk | +19.1 ps | own checks of r07, a7d6a18 |
-| Power | sustained workload at SS | 84.9 mW (70.4 mW in the SRAMs) | r07 sign-off, a7d6a18 |
-| Static IR drop | at most 2% per rail | 2.42% VDD, 3.20% VSS with r07's grid (r09, miss); 0.64% and 0.67% with the new grid on r07's routed cells, estimate | r09 sign-off; r08 |
-| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | padding and reserved tracks clean; 622 trunk shapes below M5 (miss) | own rule check of r09 |
-| Routing, DRC, LVS | no marker | 0 router violations; drc, lvs and routing pass; M7 carries 108,368 of 648,525 um | r09 sign-off, d37f6aa |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (the walker mutant is caught) | signoff mutants at 128f2ba |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r07 sign-off, a7d6a18 |
+| Size | about 50,000 placed cells and 8 macros | 80,324 placed cells in sign-off's count (85,946 at global route with taps), 8 macros | r10 |
+| Starting utilization | 52% | 52.11% at the floorplan (own design-figures check) | r10, e50108e |
+| Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r10 sign-off |
+| Scan chains | at most 1,000 flops | 20 chains, 264 to 824 flops | own checks of r10 |
+| SLVT share | at most 25% of instances | 0.81% | own checks of r10 |
+| Clock insertion delay | at most 350 ps at every sink | 315.6 ps (clk), 305.7 ps (reg_clk), extracted at SS | own checks of r10 |
+| reg_clk mean insertion | within 20 ps of clk | +21.3 ps at SS (miss) | own checks of r10 |
+| Clock slew | at most 60 ps at TT | 49.2 ps | r10 sign-off |
+| Port-register skew | 62.5 ps for clk | 33.0 ps at SS | r10 sign-off |
+| Slew | 0.32 ns on extracted wires | 130 pins over at SS, worst 0.488 ns, all but two on SE pins of cloned clock gates (miss) | r10 sign-off |
+| Power | sustained workload at SS | 87.2 mW (70.4 mW in the SRAMs) | r10 sign-off |
+| Static IR drop | at most 2% per rail | 0.64% VDD, 0.67% VSS | r10 sign-off |
+| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | padding and reserved tracks clean; 652 trunk shapes below M5 (miss) | own rule check of r10 |
+| Routing, DRC, LVS | no marker | 0 router violations; drc, lvs and routing pass | r10 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | r10 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r10 sign-off |
 
 ## What is closed and what is open
 
@@ -74,39 +83,40 @@ Closed:
   the placed netlist and run on the routed one.
 - Clock trees of the project's own structure (cloned clock gates, SRAM
   clock buffers at the leaf level, reg_clk padded to clk's mean), within
-  the insertion and matching limits on extracted wires.
+  the insertion limit on extracted wires.
 - Global route without overflow, detailed route with no violation, fill,
   and the GDS streamed with the kit's layer map (flow/tegu_bin/).
-- Full `signoff run` in both modes at every corner on the routed block
-  (run r07), SIGNOFF OPEN with the pending list, recorded in
-  runs/signoff.csv. Drc, lvs, routing, placement, grid, equiv, gatesim,
-  power and crossings pass; every failure is listed in signoff/pending.
+- Full `signoff run` in both modes at every corner on a routed block
+  (runs r07, r09 and r10), with every failure listed in signoff/pending and
+  runs/signoff.csv recorded from r10. Drc, lvs, routing, placement, grid,
+  equiv, gatesim, power and crossings pass.
 - Own checks with damage scripts: routed rule check, clock insertion and
   port-register skew, SLVT share, scan chains and starting utilization
   (scripts/, tests/), each run on the routed block.
 
 Closed since r07, each measured on the run named:
 
-- One threshold register per bank (setup at SS from -20.6 ps at 70
-  endpoints to -3.3 ps at 3, r09) and a buffer at every port (sign-off's
-  port_buffers item passes, r09).
-- Route headroom: graded layer adjustments and resistance-aware global
-  route moved long nets to M6 and M7 (M7 from 2,788 to 108,368 um, M2 and
-  M3 from 57% to 30% of the wire, first detailed-route pass from 27,405 to
-  20,003 markers, r09). Congestion maps before and after are in runs/.
+- One threshold register per bank and a buffer at every port (sign-off's
+  port_buffers item passes, r09 and r10).
+- Setup and hold on extracted wires in both modes at every corner (r10:
+  setup +10.7 ps at SS, hold +7.7 ps at FF), from a 20 ps setup margin
+  before routing and the ECO stage's first round (292 hold and 36 slew
+  cells, 644 nets routed again with no violation). The stage's own
+  extraction agrees with sign-off's to within 0.3 ps.
+- Clock trees with no sink on a trunk net and gate clones spanning at most
+  20 um: clock slew 49.2 ps at TT, port-register skew 33.0 ps at SS, all
+  insertion under 350 ps (r10).
 - Power grid with M8 over M6 and an M5 grid over each SRAM: 0.64% and 0.67%
-  static drop in sign-off on r07's routed cells (r08, runs/ir_map.png).
-- Clock trees with no sink on a trunk net, gate clones spanning at most
-  20 um, trunks routed on M5 and M6 in the clock stage: at global route on
-  r07's placement no trunk guide below M5, TT clock slew at most 51.5 ps
-  and reg_clk's mean 1.5 ps from clk's (not yet routed).
-- ECO stage extraction in a session of its own for each corner, matching
-  sign-off's figures on r07.
+  static drop (r10), with DRC and LVS clean.
+- The floorplan holds the frozen outline (die 38,878 um2, r10).
+- Route headroom from graded layer adjustments and resistance-aware global
+  route (r09); the first detailed-route pass of r10 had 13,648 markers
+  against r07's 27,405. Congestion maps before and after are in runs/.
 - Hand-off views (`make handoff`): GDS, DEF, LEF abstract with the reserved
   M7 tracks open, Liberty and SPEF at SS, TT and FF, resolved SDC for each
   mode and corner, scan chains; each read back by its consumer and each
-  damaged copy caught (made on r07's routed database). doc/integration.rst
-  is the datasheet for chip integration.
+  damaged copy caught (made on r07's routed database, not yet on r10).
+  doc/integration.rst is the datasheet for chip integration.
 - Bench runs of the unbalanced mesh (1,500) and large triangle (1,001), a
   test that kills the walker mutant, and a core_status unit run in CI for
   an event against a clear in the same cycle.
@@ -114,28 +124,28 @@ Closed since r07, each measured on the run named:
 
 Open (each is a row in signoff/pending):
 
-- The flow changes made after r09 (clock trees, power grid, frozen
-  outline in the floorplan, ECO extraction) have not been through a routed
-  run, and `make signoff` has not yet reached final.odb: the ECO stage's
-  repair and incremental route are unproven in make.
-- Setup -3.3 ps, hold -11.3 ps on one scan input path, 92 slew pins at SS
-  and 4 at FF, all before the ECO stage (r09).
-- Clock slew at TT (133.6 ps, r09, old trees), port-register skew of one
-  clk register (80.9 ps against 62.5, r09), 622 clock-trunk shapes below
-  M5 (r09, old trees).
-- IR drop 2.42% and 3.20% in r09 with the old grid; the new grid is
-  unrouted.
-- The die of r09 grew to 38,956 um2 past the frozen 38,878; the floorplan
-  now holds the outline.
+- The ECO stage has not written final.odb in make: its second round's
+  detailed route stopped with DRT-1231 on an SI pin and restarted from its
+  first pass, which would not have ended in the session (r10). So there is
+  no full `make signoff` to final.odb, no hand-off views of r10 and no
+  release 1.0.
+- Slew: about 130 pins over 0.32 ns at SS, TT and FF, all but two the SE
+  pins of cloned clock gates. Each clone shares its original's scan enable
+  net, so one net reaches up to 119 SE pins, and the ECO's design repair
+  does not clear them.
+- 652 clock-trunk shapes below M5 (r10). The trunks' guides stay on M5 and
+  M6, but the detailed router leaves them at pins and on detours.
+- reg_clk's mean insertion is 21.3 ps after clk's at SS against 20 (r10).
+  The clock stage balanced them to 2.9 ps on its estimate, and routing
+  made clk 17 ps faster.
+- M7 carries 12,102 um of r10's wire against 108,368 um in r09, with the
+  same layer adjustments; the cause was not found.
 - The sustained workload reaches 1,904 tile updates per 1,000 cycles
   against 1,990. Of three attempts (specification, section 13.5), chained
   issue measured 1,980 on the bench, limited by the list writer's free
   lines, for 3,761 more cells that put starting utilization about 2 points
   over its margin in the frozen outline, so it is not part of the design.
-- The size is about 84,400 cells against the planned 50,000.
-- The record of runs/signoff.csv predates timing scan enable in the shift
-  mode (exceptions and timed endpoints changed), and is recorded again at
-  the next full run.
+- The size is about 80,300 placed cells against the planned 50,000.
 - `scripts/check_floorplan.tcl` reads wires through a call that this
   OpenROAD lacks, so it serves placed databases only.
 
