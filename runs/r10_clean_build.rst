@@ -131,8 +131,14 @@ design repair took the count only from 135 to 131.
 
 The record item failed on the figures that the changes since r07 moved
 (cell area 12,732 against 12,145 um2, power, setup slack, exceptions and
-timed endpoints). runs/signoff.csv was recorded again from this database
-with the updated pending list.
+timed endpoints). A second run on the same database with the updated
+pending list and ``--record`` (66cda7d, 29 minutes, sharing the machine
+with a CI check for part of it) wrote runs/signoff.csv and ended::
+
+    OPEN  electrical   7 of 13 items passed
+    OPEN  goals        1 of 2 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tegu_bin (not signed off): 26 passed; open: electrical, goals
 
 4 Own checks
 ============

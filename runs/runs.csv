@@ -20,3 +20,4 @@ r10,2026-12-24,e50108e,global route,19.6,0.0,9.8,0,,85946,12880.5,clean clone at
 r10,2026-12-24,e50108e,detailed route,,,,,0,85946,12880.5,markers 13648 1892 1408 22 2 2 0; 1 h 22 at 8 threads; 32.5 GB; M7 12102 um of 634417 um
 r10,2026-12-24,f5ab6ee,eco round 1,10.7,0.0,7.7,0,0,,,own extraction; 292 hold and 36 slew cells; 644 nets rerouted clean after one DRT-1231 retry; round 2 stopped by hand after DRT-1231 restarted its route; no final.odb
 r10,2026-12-24,f5ab6ee,sign-off,10.7,0.0,7.7,,0,80324,12732.5,signoff run -D stage=eco_r1: FAIL on electrical (130 SE slew pins at SS) goals (bench) record and stale pending rows; slack clocks ir drc lvs routing pass; IR 0.67%; clock slew 49.2 ps
+r10,2026-12-24,66cda7d,sign-off,10.7,0.0,7.7,,0,80324,12732.5,second run on eco_r1 with the updated pending list and --record: SIGNOFF OPEN (electrical slew on cloned clock gates SE pins; goals bench); runs/signoff.csv written

@@ -22,7 +22,8 @@ grid and frozen outline. The ECO stage's first round repaired setup and
 hold on extracted wires and routed clean, but its second round did not
 finish, so `make signoff` has not written final.odb.
 
-`signoff run` on the first round's database (`-D stage=eco_r1`) passes
+`signoff run` on the first round's database (`-D stage=eco_r1`) ends
+SIGNOFF OPEN with the pending list of 66cda7d. It passes
 slack in both modes at every corner, clocks, IR drop, DRC, LVS and routing.
 Open are slew at about 130 scan-enable pins of cloned clock gates, the
 throughput goal, 652 clock-trunk shapes below M5, reg_clk's mean 1.3 ps
@@ -163,7 +164,8 @@ supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
 tests/faults, and the scan flush, the four-state run and its damaged copy
 on the placed netlist. It ends with a line `ci: N passed, N failed`. On this
-machine it took about 17 minutes at 4f1ec70 (11 steps passed).
+machine it took about 22 minutes at 66cda7d (11 steps passed), beside a
+sign-off run.
 
 Other targets:
 
