@@ -79,7 +79,7 @@ fill.
 Because slew misses remained, a second round began (82 hold cells and 5
 slew cells, 171 nets). Its detailed route stopped with DRT-1231 at an SI pin
 in its third pass, and the stage restarted the route from its first pass.
-That restart would not have ended in the session, so the stage was stopped
+That restart would have taken about another hour, so the stage was stopped
 by hand and final.odb was not written (pending row eco_stage). The first
 round's database (eco.odb and eco.def, kept as eco_r1) was streamed to GDS
 with the flow's stream script and its netlist written with

@@ -127,9 +127,9 @@ Open (each is a row in signoff/pending):
 
 - The ECO stage has not written final.odb in make: its second round's
   detailed route stopped with DRT-1231 on an SI pin and restarted from its
-  first pass, which would not have ended in the session (r10). So there is
-  no full `make signoff` to final.odb, no hand-off views of r10 and no
-  release 1.0.
+  first pass, which takes about another hour, and the stage was stopped by
+  hand (r10). There is therefore no full `make signoff` to final.odb, no
+  hand-off views of r10 and no release 1.0.
 - Slew: about 130 pins over 0.32 ns at SS, TT and FF, all but two the SE
   pins of cloned clock gates. Each clone shares its original's scan enable
   net, so one net reaches up to 119 SE pins, and the ECO's design repair
