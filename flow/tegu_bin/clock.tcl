@@ -123,9 +123,16 @@ foreach inst [$block getInsts] {
 global_connect
 puts "clock gates: $gates, $clones clones added"
 
-# Scan enable is a constant in both signed-off modes, so placement left its 16,000 loads unbuffered.
+# Scan enable is a constant in both signed-off modes, so placement left its 16,000 loads unbuffered, and
+# its tree is built here. Its nets are held to 24 loads each: in run r10, built without a fanout limit,
+# nets of up to 128 scan enable pins spread over the cloned gates of the mode unit read 232 ps of slew at
+# the far pin on global-route estimates and up to 487 ps once extracted (the limit is 320), since the
+# estimate undercounts the resistance of long M2 and M3 runs. The limit is lifted again afterwards, so
+# that it binds no data net.
+set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
+set_max_fanout 100000 [current_design]
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -288,12 +295,19 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The balance aims reg_clk's mean 18 ps ahead of clk's on this estimate. In run r10, balanced to a gap of
+# -2.9 ps here, routing took 17.4 ps from clk's mean and left reg_clk's as it was, so that the extracted
+# gap was -21.3 ps against a limit of 20 either way; 18 ps ahead puts the extracted means near the middle.
+# The gap returned is measured from that aim.
+set balance_aim 18.0
+
 proc clock_gap {} {
+  global balance_aim
   set core_mean [mean_clock_arrival clk slow]
   set reg_mean  [mean_clock_arrival reg_clk slow]
   set gap       [expr {$core_mean - $reg_mean}]
-  puts [format "clock balance: clk %.1f ps, reg_clk %.1f ps, gap %.1f ps" $core_mean $reg_mean $gap]
-  return $gap
+  puts [format "clock balance: clk %.1f ps, reg_clk %.1f ps, gap %.1f ps (aim %.1f)" $core_mean $reg_mean $gap $balance_aim]
+  return [expr {$gap - $balance_aim}]
 }
 
 set first_delay_buffer BUFx12f_ASAP7_75t_$primary_suffix

@@ -218,15 +218,23 @@ while {[timing_misses] && $round < $eco_rounds} {
   repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
   log_step repair_$round
 
-  # Only new and resized cells move.
+  # Only new and resized cells move. New cells keep one site free on each side: in run r10 the detailed
+  # route stopped twice with DRT-1231 (no access point) at SE and SI pins of untouched flops beside new
+  # hold buffers, and each stop costs the route's passes up to it.
   set locked {}
+  set added {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
         && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {![dict exists $masters $name]} {
+      lappend added [sta::find_instance $name]
     }
+  }
+  if {[llength $added]} {
+    set_placement_padding -instances $added -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
