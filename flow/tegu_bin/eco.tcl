@@ -186,9 +186,12 @@ report_corners eco_flow
 # Repair rounds
 # ---------------------------------------------------------------------------
 
-set eco_rounds      2
+# Each round routes every net again (see below), which takes about as long as the routing stage, so the
+# stage makes one round. Setup is repaired to 10 ps of margin, since routing every net moves the slack of
+# paths that the repair did not touch; the size of that move has not been measured on this block.
+set eco_rounds      1
 set eco_hold_margin 10
-set eco_setup_margin 5
+set eco_setup_margin 10
 set eco_slew_margin 5
 
 proc timing_misses {} {
@@ -265,27 +268,29 @@ while {[timing_misses] && $round < $eco_rounds} {
   puts "eco round $round global route overflow $overflow (H $overflow_h, V $overflow_v)"
   log_step global_route_$round
 
-  # The router can stop with DRT-1231 on a pin of a net that was not touched. That net's wires are
-  # destroyed too and the route runs again, at most twice.
+  # Every net is routed again from its guides. Routing only the changed nets stopped with DRT-1231 (a pin
+  # without access point) at SE and SI pins of flops in both rounds of run r10 and in run r11, and in r11
+  # the route run again in the same session after that stop ended with 299 violations, so that make wrote
+  # no final.odb. The routing stage, which starts from guides alone, has not met DRT-1231.
   set route_log $build_dir/eco.drt.log
   set route_options [list -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
-  set retries 0
-  while {[catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
-    set channel [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr retries] > 2} {
-      error "ECO detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      set net  [[$inst findITerm [file tail $pin]] getNet]
+  proc destroy_signal_wires {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
       }
-      puts "eco round $round: no access point at $pin, net [$net getName] routed again"
     }
+    return $destroyed
+  }
+  puts "eco round $round: wires of [destroy_signal_wires] nets destroyed, every net routed from its guides"
+  if {[catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
+    error "ECO detailed route failed: $message"
   }
   if {[repair_antennas -ratio_margin 30]} {
     detailed_route {*}$route_options
