@@ -1152,6 +1152,15 @@ The following points are known and not yet resolved.
 * The routed clock trunks hold 652 wire shapes below M5 away from pins
   (run r10). Their global-route guides stay on M5 and M6, and the detailed
   router leaves them at pins and on detours.
-* Each cloned clock gate shares its original's scan enable net, so one
-  such net reaches up to 119 SE pins, and about 130 of them exceed the
-  0.32 ns slew limit on extracted wires (run r10).
+* Each cloned clock gate shares its original's scan enable net. Without a
+  fanout limit on the scan enable tree one such net reached 119 SE pins,
+  and about 130 of them exceeded the 0.32 ns slew limit on extracted wires
+  (run r10). The clock stage now builds that tree at 24 loads a net, and in
+  run r11 no SE pin exceeded the limit before the ECO; sign-off has not
+  judged it.
+* The ECO stage's detailed route of the changed nets alone stopped with
+  DRT-1231 (a pin without access point) at flops' SE and SI pins in runs
+  r10 and r11, and in r11 its rerun in the same session ended with 299
+  violations. The stage now routes every net again from its guides, which
+  costs about as long as the routing stage and has not yet finished in a
+  run.

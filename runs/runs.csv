@@ -21,3 +21,7 @@ r10,2026-12-24,e50108e,detailed route,,,,,0,85946,12880.5,markers 13648 1892 140
 r10,2026-12-24,f5ab6ee,eco round 1,10.7,0.0,7.7,0,0,,,own extraction; 292 hold and 36 slew cells; 644 nets rerouted clean after one DRT-1231 retry; round 2 stopped by hand after DRT-1231 restarted its route; no final.odb
 r10,2026-12-24,f5ab6ee,sign-off,10.7,0.0,7.7,,0,80324,12732.5,signoff run -D stage=eco_r1: FAIL on electrical (130 SE slew pins at SS) goals (bench) record and stale pending rows; slack clocks ir drc lvs routing pass; IR 0.67%; clock slew 49.2 ps
 r10,2026-12-24,66cda7d,sign-off,10.7,0.0,7.7,,0,80324,12732.5,second run on eco_r1 with the updated pending list and --record: SIGNOFF OPEN (electrical slew on cloned clock gates SE pins; goals bench); runs/signoff.csv written
+r11,2026-12-24,57a32b0,clock trees,21.4,0.0,8.3,,,86640,12914.6,fresh clone at 8 threads; scan enable tree at 24 loads a net (1166 buffers in 416 nets); reg_clk mean aimed 18 ps ahead of clk on the estimate (16.5 reached); 5932 hold buffers
+r11,2026-12-24,57a32b0,global route,20.2,0.0,9.2,0,,86912,12941.4,384 trunk nets on clock-stage guides
+r11,2026-12-24,57a32b0,detailed route,,,,,0,86912,12941.4,markers 12095 1666 973 24 2 2 0; 1 h 28 at 8 threads; 33.9 GB; M7 101285 um of 645143 um; extracted wns -15.6 hold FF -1.2; 48 slew misses all on data pins
+r11,2026-12-24,57a32b0,eco round 1,,,,0,299,,,135 scan and 45 functional hold cells; 436 changed nets; DRT-1231 at an SE pin; the retry in the same session ended at 299 violations; no final.odb; make signoff stopped

@@ -14,21 +14,27 @@ tile updates per cycle between them. It is one flat block on ASAP7 with an
 
 The design is **not signed off**, and release 1.0 has not been made. The
 RTL is frozen (commit 089ab0a), with one threshold register per bank kept
-apart in synthesis. The last build, run r10, is `make signoff` from a fresh
-clone at eight threads: it started at e50108e, was stopped by hand once
-the routed database was written, and resumed at f5ab6ee, which changes
-only the ECO stage. It routed the block with the new clock trees, power
-grid and frozen outline. The ECO stage's first round repaired setup and
-hold on extracted wires and routed clean, but its second round did not
-finish, so `make signoff` has not written final.odb.
+apart in synthesis.
 
-`signoff run` on the first round's database (`-D stage=eco_r1`) ends
-SIGNOFF OPEN with the pending list of 66cda7d. It passes
-slack in both modes at every corner, clocks, IR drop, DRC, LVS and routing.
-Open are slew at about 130 scan-enable pins of cloned clock gates, the
-throughput goal, 652 clock-trunk shapes below M5, reg_clk's mean 1.3 ps
-over its 20 ps match, and the unfinished ECO stage, each listed in
-signoff/pending.
+The last build, run r11 (runs/r11_release_build.rst), is `make signoff`
+from a fresh clone of 57a32b0 at eight threads. It routed the block with
+no violation, with the scan enable tree now built at 24 loads a net: no SE
+pin of a clock gate is over the slew limit on its extracted wires, where
+r10 had about 130. Its ECO stage then failed: the route of the changed
+nets stopped with DRT-1231, and its rerun in the same session ended with
+299 violations, so `make signoff` wrote no final.odb and ran neither the
+hand-off, the own checks nor `signoff run`. Since 381ef5b the ECO stage
+routes every net again from its guides; that stage has not yet finished in
+a run.
+
+The sign-off figures below are therefore still those of run r10, whose
+`signoff run` on the ECO's first-round database (`-D stage=eco_r1`) ended
+SIGNOFF OPEN with the pending list of 66cda7d: slack in both modes at every
+corner, clocks, IR drop, DRC, LVS and routing passed, and slew at about 130
+scan-enable pins of cloned clock gates, the throughput goal, 652
+clock-trunk shapes below M5, reg_clk's mean 1.3 ps over its 20 ps match
+and the unfinished ECO stage were open. The slew rows left signoff/pending
+at 57a32b0, ahead of r11, whose sign-off is to judge them.
 
 ## Targets and results
 
@@ -123,24 +129,29 @@ Closed since r07, each measured on the run named:
   an event against a clear in the same cycle.
 - Scan enable is timed in the shift mode as a core-clock input.
 
-Open (each is a row in signoff/pending):
+Open (each is a row in signoff/pending, apart from the M7 figure):
 
-- The ECO stage has not written final.odb in make: its second round's
-  detailed route stopped with DRT-1231 on an SI pin and restarted from its
-  first pass, which takes about another hour, and the stage was stopped by
-  hand (r10). There is therefore no full `make signoff` to final.odb, no
-  hand-off views of r10 and no release 1.0.
-- Slew: about 130 pins over 0.32 ns at SS, TT and FF, all but two the SE
-  pins of cloned clock gates. Each clone shares its original's scan enable
-  net, so one net reaches up to 119 SE pins, and the ECO's design repair
-  does not clear them.
+- The ECO stage has not written final.odb in make. In r10 its second
+  round's detailed route stopped with DRT-1231 and the stage was stopped by
+  hand; in r11 its first round's route stopped with DRT-1231 at an SE pin,
+  and the rerun in the same session ended with 299 violations. The stage of
+  381ef5b routes every net again from its guides and has not yet finished.
+  There is therefore no full `make signoff` to final.odb, no hand-off views
+  of r10 or r11 and no release 1.0.
+- Slew: in r10 about 130 pins over 0.32 ns at SS, TT and FF, all but two
+  SE pins of cloned clock gates, on nets of up to 119 SE pins. r11 builds
+  the scan enable tree at 24 loads a net, and its routed database has 48
+  pins over the limit on the flow's extraction, all data pins (worst 357
+  ps), for the ECO's repair; sign-off has not judged r11.
 - 652 clock-trunk shapes below M5 (r10). The trunks' guides stay on M5 and
   M6, but the detailed router leaves them at pins and on detours.
 - reg_clk's mean insertion is 21.3 ps after clk's at SS against 20 (r10).
   The clock stage balanced them to 2.9 ps on its estimate, and routing
-  made clk 17 ps faster.
-- M7 carries 12,102 um of r10's wire against 108,368 um in r09, with the
-  same layer adjustments; the cause was not found.
+  made clk 17 ps faster. r11 aims reg_clk 18 ps ahead of clk on the
+  estimate (16.5 ps reached); its extracted means are not yet measured.
+- M7 carried 12,102 um of r10's routed wire against 108,368 um in r09 and
+  101,285 um in r11, with the same route stage and nearly the same
+  global-route demand on M7 in r10 and r11; the cause was not found.
 - The sustained workload reaches 1,904 tile updates per 1,000 cycles
   against 1,990. Of three attempts (specification, section 13.5), chained
   issue measured 1,980 on the bench, limited by the list writer's free
@@ -164,8 +175,8 @@ supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
 tests/faults, and the scan flush, the four-state run and its damaged copy
 on the placed netlist. It ends with a line `ci: N passed, N failed`. On this
-machine it took about 22 minutes at 66cda7d (11 steps passed), beside a
-sign-off run.
+machine it passed at 57a32b0 (11 steps, `make ci THREADS=4` from a clean
+clone with an empty HOME, beside a detailed route).
 
 Other targets:
 
