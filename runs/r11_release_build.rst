@@ -95,3 +95,54 @@ is not reliable. 381ef5b therefore changes the ECO stage to route every net
 again from its guides after the repair (the routing stage, which starts
 from guides alone, has not met DRT-1231 in r06 to r11), in one round, with
 10 ps of setup margin in place of 5 since every net's wires change.
+
+3 ECO stage at 381ef5b and sign-off
+===================================
+
+The make was started again in the same clone at 381ef5b, which changes
+only the ECO stage; the content stamps of every earlier stage were
+unchanged, so make rebuilt none of them. The stage's log::
+
+    eco round 1: 452 nets to route again
+    eco round 1 global route overflow 0 (H 0, V 0)
+    eco round 1: wires of 81881 nets destroyed, every net routed from its guides
+    eco step detailed_route_1     103.3 min  peak  34.6 GB
+    eco_round1 slow  wns      7.3 ps  tns        0.0 ps  hold     -1.1 ps
+    eco_round1 fast  wns    240.5 ps  tns        0.0 ps  hold     -2.6 ps
+    eco_round1   slew     2  cap     0
+    eco: misses left after 1 rounds
+
+The route of every net went 11,895 markers in its first pass to 0, and make
+wrote final.odb, final.gds, the pictures and the hand-off views. The
+repair's 10 ps of hold margin did not survive the new route at one scan
+input, and two data drivers stayed over the slew limit.
+
+``signoff run signoff/tegu_bin.toml`` on stage final (27 minutes) ended
+SIGNOFF FAIL on slack and electrical with the pending list of 381ef5b::
+
+    fail hold/func/FF: -0.002645 ns, flush$_SDFFE_PP0P_/QN to u_bank0.append_data[39]$_DFF_P_/SI; 1 of 35121 endpoints miss
+    fail slew/func/SS: 2 pins over; worst _115294_/Y 0.3421 ns, _115296_/Y 0.3256 ns
+
+The same endpoint misses by 1.2, 0.9 and 2.6 ps at SS, TT and FF in both
+modes. Setup, clocks, IR drop, DRC, LVS, routing, equiv, gatesim, power and
+record passed. With those eight misses listed in signoff/pending, a second
+run on the same database ended::
+
+    SIGNOFF OPEN tegu_bin (not signed off): 26 passed; open: slack, electrical, goals
+
+The make's own ``signoff run``, which read the same updated pending list,
+ended SIGNOFF OPEN as well, and ``make signoff`` failed because the rule
+check failed.
+
+Own checks in ``make signoff``: check-rules FAIL (822 trunk shapes below
+M5; padding and reserved tracks clean) and check-rules-handoff FAIL (the
+same on the delivered DEF); every fault script, clock-report, design-figures
+(SLVT 0.91%, chains 264 to 824, utilization 52.11%), scan-flush,
+four-state, core-status, check-handoff and check-handoff-fault pass. The
+clock report in make reads estimated wires; run by hand on the hand-off
+SPEF it gives insertion at most 310.8 ps (clk) and 279.2 ps (reg_clk) at SS
+and reg_clk's mean 8.4 ps ahead of clk's (limit 20), which closes the mean
+difference.
+
+This run is not release 1.0: its ECO stage came from 381ef5b, not from the
+commit the clone started at, and the block is not signed off.

@@ -25,3 +25,5 @@ r11,2026-12-24,57a32b0,clock trees,21.4,0.0,8.3,,,86640,12914.6,fresh clone at 8
 r11,2026-12-24,57a32b0,global route,20.2,0.0,9.2,0,,86912,12941.4,384 trunk nets on clock-stage guides
 r11,2026-12-24,57a32b0,detailed route,,,,,0,86912,12941.4,markers 12095 1666 973 24 2 2 0; 1 h 28 at 8 threads; 33.9 GB; M7 101285 um of 645143 um; extracted wns -15.6 hold FF -1.2; 48 slew misses all on data pins
 r11,2026-12-24,57a32b0,eco round 1,,,,0,299,,,135 scan and 45 functional hold cells; 436 changed nets; DRT-1231 at an SE pin; the retry in the same session ended at 299 violations; no final.odb; make signoff stopped
+r11,2026-12-24,381ef5b,eco round 1,7.3,0.0,-2.6,0,0,87136,12957.8,every net routed again from its guides; 103 min; 34.6 GB; 1 hold endpoint and 2 slew pins left
+r11,2026-12-24,381ef5b,sign-off,7.3,0.0,-2.6,,0,,12784,signoff run on final: FAIL on slack (1 SI hold endpoint) and electrical (2 slew pins); with them pending SIGNOFF OPEN; record passes; rule check 822 trunk shapes

@@ -10,31 +10,26 @@ stream. Four bin banks, each with a 256x64 and a 256x128 SRAM macro, take two
 tile updates per cycle between them. It is one flat block on ASAP7 with an
 800 MHz core clock and a 400 MHz register clock (AXI4-Lite).
 
-![Layout of run r10 after the ECO's first round: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r10.png)
+![Layout of run r11's final database: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r11.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
 RTL is frozen (commit 089ab0a), with one threshold register per bank kept
 apart in synthesis.
 
 The last build, run r11 (runs/r11_release_build.rst), is `make signoff`
-from a fresh clone of 57a32b0 at eight threads. It routed the block with
-no violation, with the scan enable tree now built at 24 loads a net: no SE
-pin of a clock gate is over the slew limit on its extracted wires, where
-r10 had about 130. Its ECO stage then failed: the route of the changed
-nets stopped with DRT-1231, and its rerun in the same session ended with
-299 violations, so `make signoff` wrote no final.odb and ran neither the
-hand-off, the own checks nor `signoff run`. Since 381ef5b the ECO stage
-routes every net again from its guides; that stage has not yet finished in
-a run.
-
-The sign-off figures below are therefore still those of run r10, whose
-`signoff run` on the ECO's first-round database (`-D stage=eco_r1`) ended
-SIGNOFF OPEN with the pending list of 66cda7d: slack in both modes at every
-corner, clocks, IR drop, DRC, LVS and routing passed, and slew at about 130
-scan-enable pins of cloned clock gates, the throughput goal, 652
-clock-trunk shapes below M5, reg_clk's mean 1.3 ps over its 20 ps match
-and the unfinished ECO stage were open. The slew rows left signoff/pending
-at 57a32b0, ahead of r11, whose sign-off is to judge them.
+from a fresh clone of 57a32b0 at eight threads, whose ECO stage failed
+(DRT-1231, then 299 violations); it was started again in the same clone at
+381ef5b, which changes only the ECO stage (every net routed again from its
+guides), and reached final.odb, the GDS and the hand-off views. `signoff
+run` on that final database ends SIGNOFF OPEN with the pending list of this
+commit: one scan-input hold endpoint (-1.2 ps at SS, -2.6 ps at FF) and two
+data drivers over the slew limit (0.342 ns) are open after one attempt, and
+the throughput goal after three; setup (+7.3 ps at SS), clocks, IR drop,
+DRC, LVS, routing and record pass. The own rule check fails on 822 clock
+trunk shapes below M5. No SE pin of a clock gate is over the slew limit any
+more, and reg_clk's mean is 8.4 ps ahead of clk's on extracted wires. The
+table below still gives r10's figures where r11's were not carried over;
+runs/r11_release_build.rst gives r11's. Release 1.0 has not been made.
 
 ## Targets and results
 
