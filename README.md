@@ -126,13 +126,10 @@ Closed since r07, each measured on the run named:
 
 Open (each is a row in signoff/pending, apart from the M7 figure):
 
-- The ECO stage has not written final.odb in make. In r10 its second
-  round's detailed route stopped with DRT-1231 and the stage was stopped by
-  hand; in r11 its first round's route stopped with DRT-1231 at an SE pin,
-  and the rerun in the same session ended with 299 violations. The stage of
-  381ef5b routes every net again from its guides and has not yet finished.
-  There is therefore no full `make signoff` to final.odb, no hand-off views
-  of r10 or r11 and no release 1.0.
+- Hold at one scan input (flush to u_bank0.append_data[39] SI, -2.6 ps at
+  FF) and slew at two data drivers (0.342 ns) on r11's final database, one
+  attempt each; the ECO stage makes one round, each round routing every net
+  again (about 100 minutes). No release 1.0.
 - Slew: in r10 about 130 pins over 0.32 ns at SS, TT and FF, all but two
   SE pins of cloned clock gates, on nets of up to 119 SE pins. r11 builds
   the scan enable tree at 24 loads a net, and its routed database has 48
@@ -140,10 +137,7 @@ Open (each is a row in signoff/pending, apart from the M7 figure):
   ps), for the ECO's repair; sign-off has not judged r11.
 - 652 clock-trunk shapes below M5 (r10). The trunks' guides stay on M5 and
   M6, but the detailed router leaves them at pins and on detours.
-- reg_clk's mean insertion is 21.3 ps after clk's at SS against 20 (r10).
-  The clock stage balanced them to 2.9 ps on its estimate, and routing
-  made clk 17 ps faster. r11 aims reg_clk 18 ps ahead of clk on the
-  estimate (16.5 ps reached); its extracted means are not yet measured.
+- 822 clock-trunk shapes below M5 in r11 (652 in r10).
 - M7 carried 12,102 um of r10's routed wire against 108,368 um in r09 and
   101,285 um in r11, with the same route stage and nearly the same
   global-route demand on M7 in r10 and r11; the cause was not found.
