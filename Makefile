@@ -208,8 +208,9 @@ bench:
 	signoff run signoff/tegu_bin.toml --only lock,design,bench --out build/signoff-bench
 
 # Release build from a clean checkout, outside CI: the flow to GDS, the project's own checks, then sign-off
-# in full. Each step runs even if an earlier check failed, and the target fails if any did.
-SIGNOFF_THREADS := 8
+# in full. Each step runs even if an earlier check failed, and the target fails if any did. The clock report
+# reads the hand-off SPEF of the slow and fast corners; the other checks read the final database.
+SIGNOFF_THREADS := 12
 OWN_CHECKS := check-rules check-rules-fault clock-report clock-report-fault design-figures design-figures-fault \
   scan-flush scan-flush-fault four-state four-state-fault core-status core-status-fault check-handoff \
   check-handoff-fault check-rules-handoff check-rules-handoff-fault
@@ -218,7 +219,8 @@ signoff:
 	$(MAKE) --no-print-directory -j2 handoff
 	@mkdir -p build/checks; failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory -j2 $$check THREADS=$(SIGNOFF_THREADS) > build/checks/$$check.log 2>&1; \
+	  wires=""; test $$check = clock-report && wires="SPEF_SLOW=$(VIEW).SS.spef SPEF_FAST=$(VIEW).FF.spef"; \
+	  if $(MAKE) --no-print-directory -j2 $$check THREADS=$(SIGNOFF_THREADS) $$wires > build/checks/$$check.log 2>&1; \
 	  then echo "$$check: pass"; else echo "$$check: FAIL (build/checks/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
 	signoff run signoff/tegu_bin.toml > build/checks/signoff.log 2>&1; status=$$?; tail -3 build/checks/signoff.log; \

@@ -181,18 +181,26 @@ source flow/tegu_bin/flow_constraints.tcl
 set_wire_parasitics
 source flow/tegu_bin/rules.tcl
 report_corners eco_flow
+set spef_stage eco_before
 
 # ---------------------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------------------
 
 # Each round routes every net again (see below), which takes about as long as the routing stage, so the
-# stage makes one round. Setup is repaired to 10 ps of margin, since routing every net moves the slack of
-# paths that the repair did not touch; the size of that move has not been measured on this block.
+# stage makes one round. Setup and hold are repaired to 10 ps of margin, since routing every net moves the
+# slack of paths that the repair did not touch: in run r11 the worst setup slack at SS went from 9.5 ps
+# after the repair to 7.3 ps on the new extraction, and the second-worst hold slack at FF ended at 8.7 ps.
 set eco_rounds      1
 set eco_hold_margin 10
 set eco_setup_margin 10
 set eco_slew_margin 5
+
+proc corner_slacks {} {
+  global corner_names
+  return [lmap corner $corner_names {
+    list [sta::worst_slack_scene $corner max] [sta::worst_slack_scene $corner min]}]
+}
 
 proc timing_misses {} {
   global corner_names
@@ -209,6 +217,25 @@ set round 0
 while {[timing_misses] && $round < $eco_rounds} {
   incr round
   remove_fillers
+
+  # Nets that the repairs change must be estimated again from their placement. Without an estimate source
+  # the repairs kept the extracted parasitics of a net whose loads they had moved: in run r11, repair_design
+  # left flush's output net one SI pin but its 24 fF of extracted wire, so hold repair saw 36 ps of slack on
+  # that path, which missed by 2.6 ps at FF once routed. Placement estimates set the source, and the
+  # extracted parasitics are read again over them; the slack must then equal the extracted slack.
+  set extracted_slacks [corner_slacks]
+  estimate_parasitics -placement
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/$spef_stage.[dict get $corner_code $corner].spef
+  }
+  foreach extracted [concat {*}$extracted_slacks] again [concat {*}[corner_slacks]] {
+    if {abs($extracted - $again) > 1e-13} {
+      error "slack after the extracted parasitics were read again ([concat {*}[corner_slacks]]) is not the\
+        extracted slack ($extracted_slacks)"
+    }
+  }
+  report_corners eco_repair_view_$round
+
   set before [net_signatures]
   set masters {}
   foreach inst [$block getInsts] {
@@ -312,6 +339,7 @@ while {[timing_misses] && $round < $eco_rounds} {
   check_placement -verbose
   write_views
   extract_corners $build_dir/eco.odb eco_round$round
+  set spef_stage eco_round$round
   report_corners eco_round$round
   report_electrical eco_round$round
   log_step extraction_$round

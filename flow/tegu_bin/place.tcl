@@ -38,8 +38,64 @@ if {$place_step eq "global"} {
 # ---------------------------------------------------------------------------
 
 if {$place_step eq "detail"} {
-  # Every port that switches gets a buffer at its pin, scan enable included, so its case value is lifted.
   source flow/tegu_bin/flow_constraints.tcl
+
+  # Constant outputs
+  # Synthesis ties them through one tie cell and gives each port its own buffer (hilomap -singleton, then
+  # insbuf). buffer_ports leaves such ports alone, and global placement put the buffers beside the tie
+  # cell: in run r11 those of direct_data[46] and [94] stood 200 um from their pins and broke the slew
+  # limit at SS. Each such buffer gets a tie cell of its own, and both move to the port's pin.
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set tie   ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie     [$iterm getInst]
+        set tie_pin [[$iterm getMTerm] getName]
+      }
+    }
+    if {$tie eq ""} {
+      continue
+    }
+
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ stem
+    set new_tie [odb::dbInst_create $block [$tie getMaster] tie_$stem]
+    set new_net [odb::dbNet_create $block tie_${stem}_net]
+    $input disconnect
+    $input connect $new_net
+    [$new_tie findITerm $tie_pin] connect $new_net
+
+    set pin [$bterm getBBox]
+    foreach inst [list $buffer $new_tie] {
+      set master [$inst getMaster]
+      set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+
+    set old_net [[$tie findITerm $tie_pin] getNet]
+    if {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts "constant outputs: $moved buffers moved to their pins, each with its own tie cell"
+
+  # Port buffers
+  # Every port that switches gets a buffer at its pin, scan enable included, so its case value is lifted.
   buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
   detailed_placement
 
