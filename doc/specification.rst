@@ -1149,9 +1149,12 @@ The following points are known and not yet resolved.
   arrays by loop variables), so the four-state run uses the gate netlist.
 * ``clk``'s port registers spread by 53.9 ps at the slow corner on
   extracted wires (run r10), within sign-off's port-register limit.
-* The routed clock trunks hold 652 wire shapes below M5 away from pins
-  (run r10). Their global-route guides stay on M5 and M6, and the detailed
-  router leaves them at pins and on detours.
+* The routed clock trunks hold 818 wire shapes below M5 away from pins
+  (run r12). The detailed router joins close pins of one trunk net on M2
+  to M4, which costs less than a climb to M5. Routing the trunks first
+  with M2 to M4 fenced off between pins cut a 30 x 30 um window from 96 to
+  32 shapes (run r13), but that route has not been finished on the whole
+  block and is not in the flow.
 * Each cloned clock gate shares its original's scan enable net. Without a
   fanout limit on the scan enable tree one such net reached 119 SE pins,
   and about 130 of them exceeded the 0.32 ns slew limit on extracted wires
@@ -1160,7 +1163,6 @@ The following points are known and not yet resolved.
   judged it.
 * The ECO stage's detailed route of the changed nets alone stopped with
   DRT-1231 (a pin without access point) at flops' SE and SI pins in runs
-  r10 and r11, and in r11 its rerun in the same session ended with 299
-  violations. The stage now routes every net again from its guides, which
-  costs about as long as the routing stage and has not yet finished in a
-  run.
+  r10 and r11. The stage therefore routes every net again from its guides,
+  which took 103 minutes at 8 threads in r11 and 71 minutes at 12 threads
+  in r12, and moves the slack of paths that it did not repair by a few ps.
