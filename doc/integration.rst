@@ -11,9 +11,8 @@ flat hard macro (``tegu_bin``) on ASAP7. It takes primitives from triangle
 setup on the west edge, writes bin lists to L2 through an AXI4 write master
 on the north edge and sends direct-mode records to the rasterizer on the
 east edge. Its registers sit behind AXI4-Lite on the south edge. The
-figures below are from run r10 (the routed database after the first round
-of the ECO stage) unless a table names another run. The views of section 7
-were made from run r07.
+figures below are from run r12, the release build of 33d4042 (its final
+database and hand-off views), unless a table names another run.
 
 1 Outline and pins
 ==================
@@ -47,25 +46,25 @@ on the primitive link, 500 ps on the direct stream, 690 ps on AXI4 and
 same source, each rising edge on a rising edge of ``clk``) enter on the
 south edge. Every path between them is timed as synchronous. Neighbours
 linked without synchronizers must match the insertion delay given in the
-following table, which was measured by ``make clock-report`` on the ECO
-stage's extracted wires of run r10 (within 0.3 ps of sign-off's slack). TT
-was not measured by that script.
+following table, which was measured by ``make clock-report`` on the
+hand-off SPEF of run r12. TT was not measured by that script.
 
 ========== ======== ============= ============= =================================
 Clock      Corner   Mean (ps)     Max (ps)      Port-register skew (ps)
 ========== ======== ============= ============= =================================
-clk        SS       274.6         315.6         53.9 over 698 port registers
-clk        FF       162.7         195.9         43.5
-reg_clk    SS       296.0         305.7         20.9 over 217 port registers
-reg_clk    FF       186.2         197.8         22.0
+clk        SS       278.7         310.6         48.4 over 698 port registers
+clk        FF       165.0         192.5         34.5
+reg_clk    SS       271.3         280.7         20.1 over 217 port registers
+reg_clk    FF       170.5         181.7         20.8
 ========== ======== ============= ============= =================================
 
 The limit on insertion delay is 350 ps at SS at every sink. The two trees
-are built to the same mean within 20 ps at SS. In run r10 reg_clk's mean
-was 21.3 ps after clk's, a miss that stands in the pending list. Sign-off
-measured 33.0 ps of port-register skew for ``clk`` at SS against its limit
-of 62.5 ps, and 49.2 ps of clock slew at TT. The SRAM clock pins hang
-from buffers at the leaf level of the ``clk`` register tree.
+are built to the same mean within 20 ps at SS. In run r12 reg_clk's mean
+is 7.4 ps ahead of clk's at SS and 5.5 ps after it at FF. Sign-off
+measured 23.9 ps of port-register skew for ``clk`` at SS (the largest
+distance of a port register from the mean) against its limit of 62.5 ps,
+and 44.6 ps of clock slew at TT. The SRAM clock pins hang from buffers at
+the leaf level of the ``clk`` register tree.
 
 3 Resets
 ========
@@ -122,10 +121,11 @@ Run        Power      Drop VDD     Drop VSS
 ========== ========== ============ =====================================
 r07        84.9 mW    2.37%        3.16% (worst at bank 1's 256x64 SRAM)
 r10        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
+r12        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 ========== ========== ============ =====================================
 
-Run r07 had the earlier grid. The grid described above gives run r10's
-figures, both within the limit.
+Run r07 had the earlier grid. The grid described above gives the figures
+of runs r10 and r12, within the limit.
 
 6 Reserved tracks and keep-outs
 ===============================
@@ -200,7 +200,7 @@ as sign-off extracts them: the database is read, the cut resistances of
 the kit's ``setRC.tcl`` are set on the via layers, and the platform's
 ``rcx_patterns.rules`` is used with model index 0. The kit has one rule
 set, so the three SPEF files differ only in their date line. The SS file of
-run r07's routed database is the same as sign-off's, apart from that line.
+run r12's final database is the same as sign-off's, apart from that line.
 
 The project's SDC sets the port budgets against the mean clock arrival at
 the registers, through a reference register that the sign-off helper
@@ -210,14 +210,12 @@ reference pin written out and no file sourced. It reads the same set of
 constraints as the project's SDC and declares its units (ps, fF).
 
 The resolved SDC gives the same worst setup and hold slack at every
-endpoint as the project's SDC, at each mode and corner. On run r07's routed
-database the functional figures are those of sign-off (-20.6 ps setup and
--1.5 ps hold at SS). In shift mode the worst hold at SS is +13.4 ps here and
--1.5 ps in sign-off. Sign-off reads its own copy of the kit's sequential
-Liberty, in which the clock-gate arcs have no ``when`` condition, while the
-views are made with the installed files. The cause of the difference is not
-yet confirmed, so the shift-mode hold figures of the views must not be
-taken as sign-off figures.
+endpoint as the project's SDC, at each mode and corner. On run r12's final
+database the functional figures are those of sign-off (+8.55 ps setup at
+SS and +7.97 ps hold at FF), and so are the shift-mode hold figures
+(+14.23 ps at SS, +7.97 ps at FF). On run r07's database the shift-mode
+hold at SS differed (+13.4 ps here, -1.5 ps in sign-off), a difference
+whose cause was not confirmed and which did not recur in r12.
 
 The Liberty models are written by OpenSTA (``write_timing_model``) from the
 delivered netlist, that corner's SPEF and the resolved functional SDC, in
@@ -241,8 +239,8 @@ flop. The chains are given in the following table.
 ========= =========== ===================================== ===============
 Chains    Clock       Ports                                 Flops per chain
 ========= =========== ===================================== ===============
-0 to 17   ``clk``     ``scan_in[n]``, ``scan_out[n]``       822
-18        ``clk``     ``scan_in[18]``, ``scan_out[18]``     813
+0 to 17   ``clk``     ``scan_in[n]``, ``scan_out[n]``       824
+18        ``clk``     ``scan_in[18]``, ``scan_out[18]``     819
 19        ``reg_clk`` ``scan_in[19]``, ``scan_out[19]``     264
 ========= =========== ===================================== ===============
 
@@ -284,10 +282,10 @@ scan chains   DEF SCANCHAINS parser,           order of every chain against a fr
               netlist trace                    the netlist, ports, lengths, clocks and table
 ============= ================================ ================================================= ===========================
 
-The views of run r07 were made from its routed database before the ECO
-stage (``8_drt.odb`` as ``final.odb``), because that stage is still open.
-``make -j2 handoff`` took 9 min 37 s on it. Every read-back passed, and
-every damaged copy was caught under the check named in the table.
+The views of run r12 were made from its final database by ``make
+signoff``. ``make -j2 handoff`` took 13 minutes on it. Every read-back
+passed, and every damaged copy was caught under the check named in the
+table.
 
 The netlist, SPEF and SDC are read in OpenROAD with the kit's LEFs first,
 so that the helper of the project's SDC finds the SRAMs as blocks and
@@ -324,21 +322,18 @@ same script as on the project's database::
     make check-rules-handoff
     CHECK_DEF=path/to/tegu_bin.def openroad -exit -no_init scripts/check_rules.tcl
 
-On run r07's DEF the check gives the figures that it gives on the
-database, as the following table shows. The trunk-layer miss is open and
-stands in the pending list.
+On run r12's delivered DEF the check gives the figures that it gives on
+the final database, as the following table shows. The trunk-layer miss is
+open and stands in the pending list.
 
 ==================== =========================================================
-Check                r07, delivered DEF
+Check                r12, delivered DEF
 ==================== =========================================================
-trunk-layers         FAIL, 665 wire shapes below M5 away from pins
-padding              pass, 32 pin-dense cells
-reserved-wires       pass, 837 reserved tracks, 608 M7 signal shapes
-reserved-supply      pass, 3,485 M7 supply shapes
+trunk-layers         FAIL, 818 wire shapes below M5 away from pins
+padding              pass, 40 pin-dense cells
+reserved-wires       pass, 837 reserved tracks, 25,947 M7 wire shapes
+reserved-supply      pass, 5,494 M7 supply shapes
 ==================== =========================================================
-
-On run r10's database, whose views have not been written, the same check
-finds 652 trunk shapes below M5, with padding and reserved tracks clean.
 
 ``make check-rules-handoff-fault`` adds an M7 signal wire on a reserved
 track to a copy of the final database, writes it as DEF and runs the same

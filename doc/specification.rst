@@ -1147,8 +1147,8 @@ The following points are known and not yet resolved.
   against 1,990 (section 13).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
-* ``clk``'s port registers spread by 53.9 ps at the slow corner on
-  extracted wires (run r10), within sign-off's port-register limit.
+* ``clk``'s port registers spread by 48.4 ps at the slow corner on the
+  hand-off SPEF (run r12), within sign-off's port-register limit.
 * The routed clock trunks hold 818 wire shapes below M5 away from pins
   (run r12). The detailed router joins close pins of one trunk net on M2
   to M4, which costs less than a climb to M5. Routing the trunks first
@@ -1158,9 +1158,8 @@ The following points are known and not yet resolved.
 * Each cloned clock gate shares its original's scan enable net. Without a
   fanout limit on the scan enable tree one such net reached 119 SE pins,
   and about 130 of them exceeded the 0.32 ns slew limit on extracted wires
-  (run r10). The clock stage now builds that tree at 24 loads a net, and in
-  run r11 no SE pin exceeded the limit before the ECO; sign-off has not
-  judged it.
+  (run r10). The clock stage now builds that tree at 24 loads a net, and
+  sign-off found no SE pin over the limit in runs r11 and r12.
 * The ECO stage's detailed route of the changed nets alone stopped with
   DRT-1231 (a pin without access point) at flops' SE and SI pins in runs
   r10 and r11. The stage therefore routes every net again from its guides,

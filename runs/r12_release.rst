@@ -134,3 +134,58 @@ every net went from 20,410 markers in its first pass to 0 in its eighth.
 After the route the worst hold slack was 8.0 ps at FF against the repair's
 10 ps, and no pin was over the slew or capacitance limit. make wrote
 final.odb with 87,191 cells.
+
+4 Hand-off, own checks and sign-off
+===================================
+
+``make -j2 handoff`` wrote every view in 13 minutes. The own checks of
+``make signoff`` gave the following verdicts.
+
+======================================== =========================================
+Check                                    Result
+======================================== =========================================
+check-rules                              FAIL, 818 trunk shapes below M5; padding,
+                                         reserved wires and supply clean
+check-rules-handoff                      FAIL, the same on the delivered DEF
+clock-report (hand-off SPEF)             pass; clk max 310.6 ps, reg_clk max 280.7
+                                         ps at SS, reg_clk mean 7.4 ps ahead
+design-figures                           pass; SLVT 0.85%, chains 264 to 824,
+                                         utilization 52.11%
+scan-flush, four-state, core-status      pass
+check-handoff                            pass; every view read back by its consumer
+every -fault target                      pass (each damaged input caught)
+======================================== =========================================
+
+The clock report now reads the hand-off SPEF in ``make signoff``, where in
+r11 it read estimated wires.
+
+``signoff run signoff/tegu_bin.toml`` on stage final gave these figures
+(worst item of each)::
+
+    pass setup/func/SS: 0.008551 ns (at least 0), u_bank3.u_count_ram.u_macro/rd_out[35] to u_bank3.result_count[47]$_SDFFE_PP0P_/D
+    pass hold/func/FF: 0.00797 ns (at least 0), u_list_writer.u_port.address_store[78]$_DFF_P_/QN to u_list_writer.u_port.address_store[106]$_DFF_P_/SI
+    pass slew/func/SS: 0 pins over; worst _097950_/Y 0.3157 ns (at most 0.32)
+    pass slew/func/TT: 44.604 ps (at most 60), u_prim_in.skid_word[61]$_DFF_P_/CLK; 0 of 15915 pins over
+    pass port_skew/func/SS/clk: 0.02392 ns (at most 0.0625), u_mode_unit.g_queue[0].entry[68]$_DFF_P_/CLK at 0.2942, mean 0.2703; 0 of 698 port registers over
+    pass drop/VDD: 0.64429 % (at most 2), 4.06 mV at u_bank2.u_count_ram.u_macro (142.712, 23.328)
+    pass drop/VSS: 0.66619 % (at most 2), 4.2 mV at u_bank2.u_count_ram.u_macro (142.712, 22.944)
+    pass total: 87.23 mW on the run test=workload,seed=1, mode func, corner SS
+    pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN tegu_bin (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The one open group is the throughput goal (1,904 of 1,990), listed in
+signoff/pending after three attempts. Lock passed (2 of 2), since the clone
+stood beside the locked limits, and record passed. The figures above are
+from a second ``signoff run`` on the same final database, started by hand
+at four cores while ``make signoff`` ran its own checks, so that the
+records could be written sooner. ``make signoff``'s own run was still
+going (through drc and mutants, every earlier group passing) when this
+record was written.
+
+The block is not signed off: the goal is open, and the rule check fails on
+818 trunk shapes below M5 (run r13 gives their cause and the third attempt).
+This run is release 1.0.
+
+The hand-off SPEF at SS equals sign-off's apart from its date line, and the
+check-handoff endpoints (8.55 ps setup at SS, 7.97 ps hold at FF) equal
+sign-off's worst slack. The IR map of this run is runs/ir_map_r12.png.

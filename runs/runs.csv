@@ -27,3 +27,10 @@ r11,2026-12-24,57a32b0,detailed route,,,,,0,86912,12941.4,markers 12095 1666 973
 r11,2026-12-24,57a32b0,eco round 1,,,,0,299,,,135 scan and 45 functional hold cells; 436 changed nets; DRT-1231 at an SE pin; the retry in the same session ended at 299 violations; no final.odb; make signoff stopped
 r11,2026-12-24,381ef5b,eco round 1,7.3,0.0,-2.6,0,0,87136,12957.8,every net routed again from its guides; 103 min; 34.6 GB; 1 hold endpoint and 2 slew pins left
 r11,2026-12-24,381ef5b,sign-off,7.3,0.0,-2.6,,0,,12784,signoff run on final: FAIL on slack (1 SI hold endpoint) and electrical (2 slew pins); with them pending SIGNOFF OPEN; record passes; rule check 822 trunk shapes
+r12,2026-12-24,33d4042,placement,-2.6,-2.6,9.0,,,76932,11645.5,fresh clone at 12 threads; 30 constant-output buffers moved to their pins with own tie cells
+r12,2026-12-24,33d4042,clock trees,21.4,0.0,8.3,,,86668,12915.9,scan enable tree at 24 loads a net; reg_clk gap 16.5 ps (aim 18); 5932 hold buffers
+r12,2026-12-24,33d4042,global route,20.3,0.0,8.5,0,,86913,12941.2,384 trunk nets on clock-stage guides
+r12,2026-12-24,33d4042,detailed route,,,,,0,86913,12941.2,markers 20439 1949 1196 23 1 1 0; 1 h 02 at 12 threads; 35.6 GB; M7 101067 um of 640561 um; extracted wns -4.5 hold FF -2.1; 49 slew misses
+r12,2026-12-24,33d4042,eco round 1,8.6,0.0,8.0,0,0,87191,12964.6,changed nets estimated from placement; 146 scan and 85 functional hold cells; 603 nets changed; every net routed again in 71 min; 36.3 GB; slew 0
+r13,2026-12-24,7968d6d,trunk trial,,,,,0,,,r11 databases; trunks routed first with M2-M4 fenced between pins; 30 x 30 um window 96 to 32 trunk shapes below M5; whole block not finished
+r12,2026-12-24,33d4042,sign-off,8.6,0.0,8.0,,0,63302,,signoff run on final: SIGNOFF OPEN (28 passed; open goals bench 1904 of 1990); slack electrical clocks ir drc lvs routing equiv gatesim power record pass; IR 0.64/0.67%; clock slew 44.6 ps; rule check 818 trunk shapes
