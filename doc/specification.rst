@@ -742,9 +742,10 @@ middle of every macro. More M7 straps, or two tracks a group, would save
 at most the 1.4 to 1.8 mV that the M6 to M8 stacks still take, at the cost
 of M7 signal tracks, so M7 is unchanged.
 
-Maps of both rails, with the SRAMs outlined, are in runs/ir_map.png
-(run r08) and runs/ir_map_r07.png (run r07), made by ``make ir-image``
-from sign-off's ir files.
+Maps of both rails, with the SRAMs outlined, are in runs/ir_map_r12.png
+(run r12, the release build), runs/ir_map.png (run r08) and
+runs/ir_map_r07.png (run r07), made by ``make ir-image`` from sign-off's
+ir files.
 
 11 Manufacturability rules
 ==========================
