@@ -178,9 +178,12 @@ signoff/pending after three attempts. Lock passed (2 of 2), since the clone
 stood beside the locked limits, and record passed. The figures above are
 from a second ``signoff run`` on the same final database, started by hand
 at four cores while ``make signoff`` ran its own checks, so that the
-records could be written sooner. ``make signoff``'s own run was still
-going (through drc and mutants, every earlier group passing) when this
-record was written.
+records could be written sooner. ``make signoff``'s own run, which
+followed its own checks, ended with the same line, and its report gives
+the same status and text for all 271 items, apart from the paths of its
+output files. make then exited with an error, because the rule check
+failed and sign-off did not pass. From the clone's start to that line the
+run took 5 h 36.
 
 The block is not signed off: the goal is open, and the rule check fails on
 818 trunk shapes below M5 (run r13 gives their cause and the third attempt).

@@ -29,9 +29,10 @@ synthesis.
 ## Targets and results
 
 The figures below come from run r12 at 33d4042: sign-off from `signoff run
-signoff/tegu_bin.toml` on its final database (a second run started by hand
-beside the make's own, runs/r12_release.rst, section 4), the other figures
-from the own checks of the same `make signoff`. runs/runs.csv lists every
+signoff/tegu_bin.toml` on its final database, whose report in the make's
+own run and in a second run started by hand is the same item for item
+(runs/r12_release.rst, section 4), the other figures from the own checks of
+the same `make signoff`. runs/runs.csv lists every
 run with its commit.
 
 | Target | Specification | Measured | Run, commit |
