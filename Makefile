@@ -16,7 +16,7 @@ STAMPS    := $(BUILD_DIR)/stamps
 export BUILD_DIR THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan pdn place cts grt route final ir-image ci-flow check-floorplan check-floorplan-fault clean
+.PHONY: all synth floorplan pdn place cts grt trunk route final ir-image ci-flow check-floorplan check-floorplan-fault clean
 
 all: place
 
@@ -45,6 +45,7 @@ pdn:       $(BUILD_DIR)/3_pdn.odb
 place:     $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/place.png $(BUILD_DIR)/density.png
 cts:       $(BUILD_DIR)/6_cts.odb
 grt:       $(BUILD_DIR)/7_grt.odb
+trunk:     $(BUILD_DIR)/7_trunk.odb
 route:     $(BUILD_DIR)/8_drt.odb
 final:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png $(BUILD_DIR)/congestion.png $(BUILD_DIR)/layout.png \
   $(BUILD_DIR)/density.png
@@ -74,7 +75,7 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_gpl.odb $(call stamp,place,flow/tegu_bi
 	PLACE_STEP=detail $(OPENROAD) flow/tegu_bin/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -30 $(LOGS)/5_place.log; exit 1; }
 	@grep -E "^(repair_design|place) " $(LOGS)/5_place.log
 
-$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb $(call stamp,cts,flow/tegu_bin/clock.tcl \
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb $(call stamp,cts,flow/tegu_bin/clock.tcl flow/lib/trunk.tcl \
     flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/scan_order.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
 	$(OPENROAD) flow/tegu_bin/clock.tcl > $(LOGS)/6_cts.log 2>&1 || { tail -30 $(LOGS)/6_cts.log; exit 1; }
 	@grep -E "^(clock balance|clock gates|scan reorder|cts) " $(LOGS)/6_cts.log
@@ -84,13 +85,23 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb $(call stamp,grt,flow/tegu_bin/ro
 	ROUTE_STEP=global $(OPENROAD) flow/tegu_bin/route.tcl > $(LOGS)/7_grt.log 2>&1 || { tail -30 $(LOGS)/7_grt.log; exit 1; }
 	@grep -E "^grt" $(LOGS)/7_grt.log
 
-$(BUILD_DIR)/8_drt.odb: $(BUILD_DIR)/7_grt.odb $(call stamp,drt,flow/tegu_bin/route.tcl \
+# The clock trunks are routed alone in a reduced copy of the database, and their wires are then fixed in
+# the full one (flow/tegu_bin/trunk.tcl).
+$(BUILD_DIR)/7_trunk.odb: $(BUILD_DIR)/7_grt.odb $(call stamp,trunk,flow/tegu_bin/trunk.tcl flow/lib/trunk.tcl \
+    scripts/check_lib.tcl $(SETTINGS))
+	rm -f $(BUILD_DIR)/7_trunk.wires
+	TRUNK_STEP=route $(OPENROAD) flow/tegu_bin/trunk.tcl > $(LOGS)/7_trunk_route.log 2>&1 \
+	  || { tail -30 $(LOGS)/7_trunk_route.log; exit 1; }
+	TRUNK_STEP=fix $(OPENROAD) flow/tegu_bin/trunk.tcl > $(LOGS)/7_trunk.log 2>&1 || { tail -30 $(LOGS)/7_trunk.log; exit 1; }
+	@grep -hE "^trunk" $(LOGS)/7_trunk_route.log $(LOGS)/7_trunk.log
+
+$(BUILD_DIR)/8_drt.odb: $(BUILD_DIR)/7_trunk.odb $(call stamp,drt,flow/tegu_bin/route.tcl flow/lib/trunk.tcl \
     flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
 	ROUTE_STEP=detail $(OPENROAD) flow/tegu_bin/route.tcl > $(LOGS)/8_drt.log 2>&1 || { tail -30 $(LOGS)/8_drt.log; exit 1; }
 	@grep -E "^drt" $(LOGS)/8_drt.log
 
 # The stage extracts each corner in an openroad session of its own (flow/lib/extract.tcl).
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl flow/lib/extract.tcl \
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl flow/lib/extract.tcl flow/lib/trunk.tcl \
     flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/tegu_bin/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; \

@@ -4,6 +4,7 @@
 
 source flow/tegu_bin/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/trunk.tcl
 set_thread_count $thread_count
 
 read_libraries
@@ -365,6 +366,35 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer
 repair_timing -hold -hold_margin $hold_margin_ps -skip_buffer_removal
 detailed_placement
 optimize_mirroring
+
+# ---------------------------------------------------------------------------
+# Trunk loads apart
+# ---------------------------------------------------------------------------
+
+# The trunk route opens M2 to M4 only around each trunk pin, by the margin that the via stack to M5
+# needs. Where the openings of two pins of one net touch, the router joins the pins below M5 there, as
+# it did at the clones of one gate standing side by side. Such loads are moved apart until no two
+# openings of a net touch. The trunk cells are FIRM from here on, so that later placement cannot move
+# them back or off their routes.
+set trunk_nets [trunk_nets]
+set tree_cells [dict create]
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    dict set tree_cells [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+foreach inst [dict values $tree_cells] {
+  $inst setPlacementStatus FIRM
+}
+set trunk_separation [trunk_separation [trunk_access_margin]]
+set trunk_report $build_dir/cts.trunk_pins.rpt
+file delete -force $trunk_report
+set close_before [trunk_distance_report $trunk_nets $trunk_separation placed $trunk_report]
+lassign [trunk_spread $trunk_nets $trunk_separation] moved unresolved
+detailed_placement
+set close_after [trunk_distance_report $trunk_nets $trunk_separation spread $trunk_report]
+puts "cts trunk pins: $close_before of [llength [concat {*}[lmap net $trunk_nets {$net getITerms}]]] close before,\
+  $moved loads moved, $unresolved not placed, $close_after close after"
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
@@ -374,42 +404,13 @@ check_placement -verbose
 # The global router keeps its clock layers only for nets without a register or clock gate pin, and
 # otherwise gives clock nets no claim on M6 ahead of signals. The trunk nets (root to the last buffer
 # level and the gate inputs) are therefore routed here on their own, on M5 and M6 alone. Their guides
-# go into the database for the global route stage, and the tree cells are made FIRM so that later
-# placement cannot move them off their routes.
-set trunk_nets  {}
-set tree_cells  {}
-set queue {}
-foreach port {clk reg_clk} {
-  lappend queue [[$block findBTerm $port] getNet]
-}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set next {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal]} {
-      dict set tree_cells [$inst getName] $inst
-    } elseif {[string match BUF* $name]} {
-      lappend next [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend next [[$inst findITerm GCLK] getNet]
-    }
-  }
-  if {[llength $next]} {
-    lappend trunk_nets [$net getName]
-    lappend queue {*}$next
-  }
-}
-foreach inst [dict values $tree_cells] {
-  $inst setPlacementStatus FIRM
-}
-
+# go into the database for the global route stage.
+set trunk_names [lmap net $trunk_nets {$net getName}]
 set_routing_layers -signal $clock_layers -clock $clock_layers
-set_nets_to_route $trunk_nets
+set_nets_to_route $trunk_names
 global_route -congestion_iterations 100
 set_routing_layers -signal $signal_layers -clock $clock_layers
-puts "trunk routes: [llength $trunk_nets] nets on $clock_layers, [dict size $tree_cells] tree cells FIRM"
+puts "trunk routes: [llength $trunk_names] nets on $clock_layers, [dict size $tree_cells] tree cells FIRM"
 
 estimate_parasitics -placement
 report_corners cts

@@ -4,6 +4,7 @@
 
 source flow/tegu_bin/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/trunk.tcl
 set_thread_count $thread_count
 
 # A failed run must leave no final view behind.
@@ -274,17 +275,25 @@ while {[timing_misses] && $round < $eco_rounds} {
   log_step place_$round
 
   set after [net_signatures]
+  set trunk [dict create]
+  foreach net [trunk_nets] {
+    dict set trunk [$net getName] $net
+  }
   set changed 0
+  set changed_trunks {}
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+      if {[dict exists $trunk $name]} {
+        lappend changed_trunks $name
+      }
       incr changed
     }
   }
-  puts "eco round $round: $changed nets to route again"
+  puts "eco round $round: $changed nets to route again, [llength $changed_trunks] of them clock trunk nets"
   # Congestion is let through to the detailed route, which is the judge (0 violations or the stage fails);
   # the global overflow is written to the log, and any overflow is a miss of the stage.
   tee -variable grt_report "global_route -end_incremental -allow_congestion -verbose"
@@ -299,6 +308,21 @@ while {[timing_misses] && $round < $eco_rounds} {
   # without access point) at SE and SI pins of flops in both rounds of run r10 and in run r11, and in r11
   # the route run again in the same session after that stop ended with 299 violations, so that make wrote
   # no final.odb. The routing stage, which starts from guides alone, has not met DRT-1231.
+  # Trunk nets keep their fixed wires. One that the repairs changed is routed again by the trunk stage's
+  # own step, in a session of its own on a copy of this database, and its new wires are fixed here.
+  set trunk_wires $build_dir/7_trunk.wires
+  if {[llength $changed_trunks]} {
+    write_db $build_dir/eco_trunk_in.odb
+    set ::env(TRUNK_STEP) route
+    set ::env(TRUNK_DB)   $build_dir/eco_trunk_in.odb
+    set ::env(TRUNK_OUT)  $build_dir/eco_trunk
+    if {[catch {exec openroad -exit -no_init flow/tegu_bin/trunk.tcl >& $build_dir/eco_trunk.log} message]} {
+      error "trunk route of [join $changed_trunks {, }] failed ($build_dir/eco_trunk.log): $message"
+    }
+    set trunk_wires $build_dir/eco_trunk.wires
+    puts "eco round $round: trunk nets routed again, [llength [trunk_read_wires $trunk_wires]] trunk wires fixed"
+  }
+
   set route_log $build_dir/eco.drt.log
   set route_options [list -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
   proc destroy_signal_wires {} {
@@ -308,21 +332,31 @@ while {[timing_misses] && $round < $eco_rounds} {
         continue
       }
       set wire [$net getWire]
-      if {$wire ne "NULL"} {
+      if {$wire ne "NULL" && ![trunk_wire_fixed $wire]} {
         odb::dbWire_destroy $wire
         incr destroyed
       }
     }
     return $destroyed
   }
-  puts "eco round $round: wires of [destroy_signal_wires] nets destroyed, every net routed from its guides"
+  puts "eco round $round: wires of [destroy_signal_wires] nets destroyed, every net but the fixed trunks routed\
+    from its guides"
   if {[catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
     error "ECO detailed route failed: $message"
   }
+  set trunk_pins [lmap name [dict keys $trunk] {llength [[dict get $trunk $name] getITerms]}]
   if {[repair_antennas -ratio_margin 30]} {
+    if {[lmap name [dict keys $trunk] {llength [[dict get $trunk $name] getITerms]}] ne $trunk_pins} {
+      error "antenna repair added diodes to clock trunk nets"
+    }
     detailed_route {*}$route_options
   }
   check_antennas -report_file $build_dir/eco.antenna.rpt
+  trunk_write_wires [dict values $trunk] $build_dir/eco.wires
+  if {[llength [set differ [trunk_wire_differences $trunk_wires $build_dir/eco.wires]]]} {
+    error "the ECO route changed the fixed wires of [llength $differ] trunk nets ($trunk_wires, eco.wires): [lrange $differ 0 9]"
+  }
+  puts "eco round $round: wires of [dict size $trunk] trunk nets unchanged by the route"
   if {![design_is_routed]} {
     error "unrouted nets after the ECO route"
   }

@@ -4,11 +4,12 @@
 
 source flow/tegu_bin/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/trunk.tcl
 set_thread_count $thread_count
 set route_step $::env(ROUTE_STEP)
 
 read_libraries
-read_db $build_dir/[expr {$route_step eq "global" ? "6_cts.odb" : "7_grt.odb"}]
+read_db $build_dir/[expr {$route_step eq "global" ? "6_cts.odb" : "7_trunk.odb"}]
 set_dont_use $dont_use_cells
 read_repair_libraries
 set ::clock_tree_built 1
@@ -111,19 +112,31 @@ if {$route_step eq "global"} {
 
 if {$route_step eq "detail"} {
   if {![grt::have_routes]} {
-    error "no global routes in 7_grt.odb"
+    error "no global routes in 7_trunk.odb"
   }
+
+  # The signal nets are routed around the fixed trunk wires, which must come out unchanged.
+  set trunk_nets [trunk_nets]
+  set trunk_pins [lmap net $trunk_nets {llength [$net getITerms]}]
   set route_options [list -output_drc $build_dir/drt.drc.rpt -droute_end_iter 64 -or_seed 42 \
     -drc_report_iter_step 8 -verbose 1]
   detailed_route {*}$route_options
 
   if {[repair_antennas -ratio_margin 30]} {
+    if {[lmap net $trunk_nets {llength [$net getITerms]}] ne $trunk_pins} {
+      error "antenna repair added diodes to clock trunk nets"
+    }
     detailed_route {*}$route_options
   }
   check_antennas -report_file $build_dir/drt.antenna.rpt
   if {![design_is_routed]} {
     error "unrouted nets after detailed route"
   }
+  trunk_write_wires $trunk_nets $build_dir/8_drt.wires
+  if {[llength [set differ [trunk_wire_differences $build_dir/7_trunk.wires $build_dir/8_drt.wires]]]} {
+    error "the detailed route changed the fixed wires of [llength $differ] trunk nets (7_trunk.wires, 8_drt.wires): [lrange $differ 0 9]"
+  }
+  puts "drt trunks: wires of [llength $trunk_nets] trunk nets unchanged"
   write_db $build_dir/8_drt_unfilled.odb
 
   filler_placement [fill_masters]
