@@ -760,8 +760,21 @@ The rules are made by script from the installed kit and only tighten it.
 * Every fourth M7 track is reserved (section 9.5).
 
 A check reads the routed block and reports trunk wire below M5, padding
-overlaps and any wire on a reserved track, supply wires included. It is
-seen to fail once on a layout that breaks each rule.
+overlaps and any wire on a reserved track, supply wires included. Wire
+below M5 counts as pin access when it lies within 0.5 um of a pin of the
+same net. The check is seen to fail once on a layout that breaks each
+rule.
+
+The flow meets the trunk rule in two steps. The clock stage keeps the
+loads of one trunk net apart, and the trunk route stage routes the trunks
+before any signal net, with M2 to M4 closed outside an opening around
+each trunk pin and M7 closed, and fixes their wires. The opening holds the
+via stack from an M1 pin to M5 with its pads and their clearance, which
+gives 0.122 um in x and 0.076 um in y around the pin box. Where supply
+straps take the M5 tracks beside a pin, the opening reaches in x to the
+nearest free track. Two openings of one net must not touch, so two pins
+of one trunk net stand at least 0.268 um apart in x or 0.176 um apart in
+y. The derivation is given in runs/r14_trunk_route.rst.
 
 12 Timing budget
 ================
@@ -838,9 +851,10 @@ The trees are built as follows (run r05 gives the trials behind them).
 * ``reg_clk`` is padded with buffers at its root until its mean insertion
   at the slow corner lies within half a buffer step (about 12 ps) of
   ``clk``'s.
-* Clock wires are estimated with M5's resistance and capacitance, and
-  every clock net is routed on M5 and M6, with lower layers only to reach
-  pins.
+* Clock wires are estimated with M5's resistance and capacitance. The
+  trunk nets are routed on M5 and M6 ahead of the signal nets, with lower
+  layers only inside the pin openings (section 11), and the cells on
+  them are fixed in place from the clock stage on.
 * After the tree, each scan chain is reordered so that the registers of
   one clock leaf follow each other, which leaves hold repair on the shift
   paths only where a chain changes leaf.

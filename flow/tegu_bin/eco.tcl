@@ -189,13 +189,14 @@ set spef_stage eco_before
 # ---------------------------------------------------------------------------
 
 # Each round routes every net again (see below), which takes about as long as the routing stage, so the
-# stage makes one round. Setup and hold are repaired to 10 ps of margin, since routing every net moves the
-# slack of paths that the repair did not touch: in run r11 the worst setup slack at SS went from 9.5 ps
-# after the repair to 7.3 ps on the new extraction, and the second-worst hold slack at FF ended at 8.7 ps.
-set eco_rounds      1
-set eco_hold_margin 10
-set eco_setup_margin 10
-set eco_slew_margin 5
+# stage makes one round. Routing every net moves the slack of paths that the repair did not touch: in
+# run r11 the worst setup slack at SS went from 9.5 ps after the repair to 7.3 ps on the new extraction.
+# Two builds of the same commit also ended 4.2 ps apart in setup at SS (+8.6 and +4.4 ps) and 1.9 ps
+# apart in hold at FF (+8.0 and +6.1 ps) after repairs to 10 ps, so the margins carry that spread on top.
+set eco_rounds       1
+set eco_setup_margin 15
+set eco_hold_margin  12
+set eco_slew_margin  5
 
 proc corner_slacks {} {
   global corner_names

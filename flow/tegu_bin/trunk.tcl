@@ -38,19 +38,101 @@ if {$trunk_step eq "route"} {
   puts [format "trunk openings: %.3f um in x and %.3f um in y around each pin box" \
     [expr {$margin_x / 1000.0}] [expr {$margin_y / 1000.0}]]
 
+  # Supply shapes on M5 by 5 um bins of y
+  set m5        [$tech findLayer M5]
+  set m5_tracks [lsort -integer [[$block findTrackGrid $m5] getGridX]]
+  set m5_pad    [lindex [via_pad $tech VIA45 M5] 0]
+  set m5_space  [layer_clearance $m5]
+  set m4_reach  [expr {[lindex [via_pad $tech VIA45 M4] 0] + [layer_clearance [$tech findLayer M4]] \
+    + int(ceil([[$tech findLayer M4] getArea] * 1e6 / [[$tech findLayer M4] getWidth]))}]
+  set supply_bin [expr {5 * [$block getDefUnits]}]
+  set supply [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          if {$m5 ni [list [$via getBottomLayer] [$via getTopLayer]]} {
+            continue
+          }
+        } elseif {[$box getTechLayer] ne $m5} {
+          continue
+        }
+        for {set by [expr {[$box yMin] / $supply_bin}]} {$by <= [$box yMax] / $supply_bin} {incr by} {
+          dict lappend supply $by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  # Nearest M5 track whose via pad clears every supply shape on M5 beside the opening
+  proc free_m5_track {x y0 y1} {
+    upvar m5_tracks tracks m5_pad pad m5_space space supply supply supply_bin bin
+    set index [lsearch -integer -sorted -bisect $tracks $x]
+    set candidates {}
+    for {set offset -12} {$offset <= 12} {incr offset} {
+      set track [lindex $tracks [expr {$index + $offset}]]
+      if {$track ne ""} {
+        lappend candidates [list [expr {abs($track - $x)}] $track]
+      }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set track [lindex $candidate 1]
+      set clear 1
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && $clear} {incr by} {
+        if {![dict exists $supply $by]} {
+          continue
+        }
+        foreach shape [dict get $supply $by] {
+          lassign $shape sx0 sy0 sx1 sy1
+          if {$sy0 < $y1 && $y0 < $sy1 && $track + $pad + $space > $sx0 && $sx1 + $space > $track - $pad} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        return $track
+      }
+    }
+    return ""
+  }
+
+  # The margin assumes a free M5 track within half a pitch of the pin. Where supply straps and their
+  # via stacks take those tracks, the opening reaches in x to the nearest free track instead, with room
+  # for the M4 pad beyond the V4 on it.
   set die [$block getDieArea]
   set openings {}
   set to_route 0
+  set widened  0
+  set half_pitch [expr {[$m5 getPitch] / 2}]
   foreach net $nets {
     if {[$net getWire] eq "NULL"} {
       incr to_route
     }
     foreach box [trunk_pin_boxes $net] {
       lassign $box label x0 y0 x1 y1
-      lappend openings [list [expr {max([$die xMin], $x0 - $margin_x)}] [expr {max([$die yMin], $y0 - $margin_y)}] \
-        [expr {min([$die xMax], $x1 + $margin_x)}] [expr {min([$die yMax], $y1 + $margin_y)}]]
+      set ox0 [expr {$x0 - $margin_x}]
+      set ox1 [expr {$x1 + $margin_x}]
+      set oy0 [expr {$y0 - $margin_y}]
+      set oy1 [expr {$y1 + $margin_y}]
+      set track [free_m5_track [expr {($x0 + $x1) / 2}] $oy0 $oy1]
+      if {$track eq ""} {
+        error "no free M5 track near trunk pin $label"
+      }
+      if {$track < $x0 - $half_pitch || $track > $x1 + $half_pitch} {
+        set ox0 [expr {min($ox0, $track - $m4_reach)}]
+        set ox1 [expr {max($ox1, $track + $m4_reach)}]
+        incr widened
+      }
+      lappend openings [list [expr {max([$die xMin], $ox0)}] [expr {max([$die yMin], $oy0)}] \
+        [expr {min([$die xMax], $ox1)}] [expr {min([$die yMax], $oy1)}]]
     }
   }
+  puts "trunk openings: $widened widened to the nearest M5 track clear of the supply straps"
 
   # Other signal nets go, and so do the cells that lie over closed layers only: away from the openings
   # the trunks run on M5 and M6, where standard cells have no shapes. That cuts the router's shape count
@@ -124,9 +206,27 @@ if {$trunk_step eq "route"} {
   set_routing_layers -signal M2-M6 -clock $clock_layers
   detailed_route -output_drc $target.drc.rpt -droute_end_iter 64 -or_seed 42 -drc_report_iter_step 4 -verbose 1
 
+  # A marker between one trunk net and the fence alone, other than a short, says only that a wire in an
+  # opening comes closer to the fence's edge than the fence's own spacing. The fence stands for no metal
+  # and goes after this step, and any wire outside an opening is counted below, so such markers are
+  # reported and not counted as violations. The signal route checks every trunk wire against real shapes.
   set channel [open $target.drc.rpt]
-  set markers [regexp -all {violation type} [read $channel]]
+  set report  [read $channel]
   close $channel
+  set markers 0
+  set fence_markers 0
+  foreach {all type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $report] {
+    set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
+    if {$type ne "Short" && [string match *obstruction:* $sources] && [llength $nets] == 1
+        && [dict exists $trunk [string range [lindex $nets 0] 4 end]]} {
+      incr fence_markers
+    } else {
+      incr markers
+    }
+  }
+  if {$markers + $fence_markers != [regexp -all {violation type} $report]} {
+    error "unparsed markers in $target.drc.rpt"
+  }
   set bare {}
   set outside 0
   set m5 [[$tech findLayer M5] getRoutingLevel]
@@ -156,11 +256,13 @@ if {$trunk_step eq "route"} {
     }
   }
   set peak [lindex [regexp -inline -line {^VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status]] 1]
-  puts [format "trunk route: %d violations, %d nets without wire, %d wire shapes off M5-M6 outside the openings,\
-    %.1f min, peak %.1f GB at %d threads" $markers [llength $bare] $outside \
+  puts [format "trunk route: %d violations, %d markers against the fence alone, %d nets without wire, %d wire\
+    shapes off M5-M6 outside the openings, %.1f min, peak %.1f GB at %d threads" $markers $fence_markers \
+    [llength $bare] $outside \
     [expr {([clock milliseconds] - $started) / 60000.0}] [expr {$peak / 1048576.0}] $thread_count]
-  if {$markers || [llength $bare]} {
-    error "trunk route left $markers violations and [llength $bare] nets without wire"
+  if {$markers || [llength $bare] || $outside} {
+    error "trunk route left $markers violations, [llength $bare] nets without wire and $outside shapes outside\
+      the openings"
   }
   trunk_write_wires $nets $target.wires
 }
