@@ -287,7 +287,8 @@ proc trunk_write_wires {nets file} {
           puts $output "rect [join $offsets { }]"
         } \
         $odb::dbWireDecoder_RULE {
-          error "trunk net [$net getName] carries a non-default rule"
+          set rule [$decoder getRule]
+          puts $output "rule [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]"
         } \
         $odb::dbWireDecoder_VWIRE {
           error "virtual wire in trunk net [$net getName]"
@@ -308,8 +309,17 @@ proc trunk_read_wires {file} {
   set encoder [odb::dbWireEncoder]
   set net     NULL
   set names   {}
+  set index   -1
   foreach line $lines {
+    incr index
     set fields [split $line]
+    set rule   NULL
+    if {[lindex $fields 0] in {path branch}} {
+      set next [split [lindex $lines [expr {$index + 1}]]]
+      if {[lindex $next 0] eq "rule"} {
+        set rule [[$block findNonDefaultRule [lindex $next 1]] getLayerRule [$tech findLayer [lindex $next 2]]]
+      }
+    }
     switch -- [lindex $fields 0] {
       define {
         set name [lindex $line 1]
@@ -342,10 +352,18 @@ proc trunk_read_wires {file} {
         set junctions [dict create]
       }
       path {
-        $encoder newPath [$tech findLayer [lindex $fields 1]] FIXED
+        if {$rule eq "NULL"} {
+          $encoder newPath [$tech findLayer [lindex $fields 1]] FIXED
+        } else {
+          $encoder newPath [$tech findLayer [lindex $fields 1]] FIXED $rule
+        }
       }
       branch {
-        $encoder newPath [dict get $junctions [lindex $fields 1]] FIXED
+        if {$rule eq "NULL"} {
+          $encoder newPath [dict get $junctions [lindex $fields 1]] FIXED
+        } else {
+          $encoder newPath [dict get $junctions [lindex $fields 1]] FIXED $rule
+        }
       }
       point {
         dict set junctions [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3]]

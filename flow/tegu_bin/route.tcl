@@ -132,12 +132,13 @@ if {$route_step eq "detail"} {
   if {![design_is_routed]} {
     error "unrouted nets after detailed route"
   }
+  write_db $build_dir/8_drt_unfilled.odb
   trunk_write_wires $trunk_nets $build_dir/8_drt.wires
   if {[llength [set differ [trunk_wire_differences $build_dir/7_trunk.wires $build_dir/8_drt.wires]]]} {
-    error "the detailed route changed the fixed wires of [llength $differ] trunk nets (7_trunk.wires, 8_drt.wires): [lrange $differ 0 9]"
+    error "the detailed route changed the fixed wires of [llength $differ] trunk nets (7_trunk.wires,\
+      8_drt.wires): [lrange $differ 0 9]"
   }
   puts "drt trunks: wires of [llength $trunk_nets] trunk nets unchanged"
-  write_db $build_dir/8_drt_unfilled.odb
 
   filler_placement [fill_masters]
   global_connect

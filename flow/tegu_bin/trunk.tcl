@@ -106,6 +106,7 @@ if {$trunk_step eq "route"} {
   # for the M4 pad beyond the V4 on it.
   set die [$block getDieArea]
   set openings {}
+  set net_openings [dict create]
   set to_route 0
   set widened  0
   set half_pitch [expr {[$m5 getPitch] / 2}]
@@ -128,8 +129,10 @@ if {$trunk_step eq "route"} {
         set ox1 [expr {max($ox1, $track + $m4_reach)}]
         incr widened
       }
-      lappend openings [list [expr {max([$die xMin], $ox0)}] [expr {max([$die yMin], $oy0)}] \
+      set opening [list [expr {max([$die xMin], $ox0)}] [expr {max([$die yMin], $oy0)}] \
         [expr {min([$die xMax], $ox1)}] [expr {min([$die yMax], $oy1)}]]
+      lappend openings $opening
+      dict lappend net_openings [$net getName] $opening
     }
   }
   puts "trunk openings: $widened widened to the nearest M5 track clear of the supply straps"
@@ -216,9 +219,9 @@ if {$trunk_step eq "route"} {
   set markers 0
   set fence_markers 0
   foreach {all type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $report] {
-    set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
-    if {$type ne "Short" && [string match *obstruction:* $sources] && [llength $nets] == 1
-        && [dict exists $trunk [string range [lindex $nets 0] 4 end]]} {
+    set marker_nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
+    if {$type ne "Short" && [string match *obstruction:* $sources] && [llength $marker_nets] == 1
+        && [dict exists $trunk [string range [lindex $marker_nets 0] 4 end]]} {
       incr fence_markers
     } else {
       incr markers
@@ -243,7 +246,7 @@ if {$trunk_step eq "route"} {
         continue
       }
       set inside 0
-      foreach opening $openings {
+      foreach opening [dict get $net_openings [$net getName]] {
         lassign $opening ox0 oy0 ox1 oy1
         if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} {
           set inside 1
