@@ -1164,12 +1164,15 @@ The following points are known and not yet resolved.
   arrays by loop variables), so the four-state run uses the gate netlist.
 * ``clk``'s port registers spread by 48.4 ps at the slow corner on the
   hand-off SPEF (run r12), within sign-off's port-register limit.
-* The routed clock trunks hold 818 wire shapes below M5 away from pins
-  (run r12). The detailed router joins close pins of one trunk net on M2
-  to M4, which costs less than a climb to M5. Routing the trunks first
-  with M2 to M4 fenced off between pins cut a 30 x 30 um window from 96 to
-  32 shapes (run r13), but that route has not been finished on the whole
-  block and is not in the flow.
+* The routed clock trunks of release 1.0 hold 818 wire shapes below M5
+  away from pins (run r12), because the detailed router joins close pins
+  of one trunk net on M2 to M4. The trunk route stage (section 11) leaves
+  2 such shapes on the whole block (run r14). Both are M4 steps between
+  two M5 tracks, made in the opening of another net's pin, which every
+  trunk net may use.
+* The detailed route repeats exactly for a given database, but two clean
+  builds of one commit ended 4.2 ps apart in setup and 1.9 ps apart in hold
+  after the ECO stage, for a reason not found (run r14).
 * Each cloned clock gate shares its original's scan enable net. Without a
   fanout limit on the scan enable tree one such net reached 119 SE pins,
   and about 130 of them exceeded the 0.32 ns slew limit on extracted wires

@@ -34,3 +34,7 @@ r12,2026-12-24,33d4042,detailed route,,,,,0,86913,12941.2,markers 20439 1949 119
 r12,2026-12-24,33d4042,eco round 1,8.6,0.0,8.0,0,0,87191,12964.6,changed nets estimated from placement; 146 scan and 85 functional hold cells; 603 nets changed; every net routed again in 71 min; 36.3 GB; slew 0
 r13,2026-12-24,7968d6d,trunk trial,,,,,0,,,r11 databases; trunks routed first with M2-M4 fenced between pins; 30 x 30 um window 96 to 32 trunk shapes below M5; whole block not finished
 r12,2026-12-24,33d4042,sign-off,8.6,0.0,8.0,,0,63302,,signoff run on final: SIGNOFF OPEN (28 passed; open goals bench 1904 of 1990); slack electrical clocks ir drc lvs routing equiv gatesim power record pass; IR 0.64/0.67%; clock slew 44.6 ps; rule check 818 trunk shapes
+r14,2026-12-25,a629257,clock trees,19.8,0.0,8.8,,,86668,12915.9,r12's placed database; trunk loads spread apart: 562 of 3324 trunk pins too close before and 0 after; 278 loads moved; clock-stage stamp brought up to date by hand after procs were appended to flow/lib/trunk.tcl
+r14,2026-12-25,a629257,global route,20.5,0.0,10.0,0,,86906,12941.2,384 trunk nets on clock-stage guides
+r14,2026-12-25,4d18db6,trunk route,,,,,0,,,384 trunk nets alone behind a fence on M2-M4; 34.7 min; 18.7 GB at 12 threads; 2 markers against the fence alone; rule check on the routed trunks 2 shapes below M5 (818 in r12)
+r14,2026-12-25,29e1b8a,detailed route,-0.6,-0.6,-4.1,,0,86906,12941.2,signals around the fixed trunks; trunk wires unchanged; 61.7 min; 33.7 GB; markers 22767 2006 1129 23 to 0; M7 22866 um; rule check 2 trunk shapes below M5; no ECO run

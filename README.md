@@ -26,6 +26,18 @@ against every target and a clean rule check, neither is met. The RTL is
 frozen (commit 089ab0a), with one threshold register per bank kept apart in
 synthesis.
 
+Main has moved past release 1.0 in the flow only. The clock stage keeps
+the loads of one trunk net apart, a trunk route stage routes the 384
+clock trunk nets alone behind a fence on M2 to M4 and fixes their wires
+before the signal route, and the ECO stage keeps those wires and repairs
+to 15 ps of setup and 12 ps of hold margin. Run r14
+(runs/r14_trunk_route.rst) took that flow from r12's placed database
+through the detailed route: the rule check finds 2 trunk shapes below M5
+on the routed block, against 818 in release 1.0, and the signal route
+around the fixed trunks ended with 0 router violations in 62 minutes at
+33.7 GB. The ECO stage did not run on it. No release build
+has been made with these changes, so the figures below are release 1.0's.
+
 ## Targets and results
 
 The figures below come from run r12 at 33d4042: sign-off from `signoff run
@@ -120,6 +132,10 @@ Closed since r07, each measured on the run named:
   test that kills the walker mutant, and a core_status unit run in CI for
   an event against a clear in the same cycle.
 - Scan enable is timed in the shift mode as a core-clock input.
+- The M7 usage of r10 (12,102 um against 101,067 um in r12) came from its
+  scan enable nets of up to 239 pins, whose repair in the global-route
+  stage left guides with almost no M7; 4130c02 limits those nets to 24
+  loads (r14, section 4).
 
 Open (each is a row in signoff/pending, apart from the M7 figure):
 
@@ -128,14 +144,19 @@ Open (each is a row in signoff/pending, apart from the M7 figure):
   issue measured 1,980 on the bench, limited by the list writer's free
   lines, for 3,761 more cells that put starting utilization about 2 points
   over its margin in the frozen outline, so it is not part of the design.
-- 818 clock-trunk shapes below M5 (r12; 822 in r11). The detailed router
-  joins close pins of one trunk net on M2 to M4 (runs/r13_trunk_fence.rst).
-  Of three attempts, routing the trunks first with M2 to M4 fenced off
-  between pins cut a 30 x 30 um window from 96 to 32 shapes with 0
-  violations, but it has not been finished on the whole block and is not in
-  the flow.
-- M7 carried 12,102 um of r10's routed wire against 101,067 um in r12,
-  with the same route stage; the cause was not found.
+- 818 clock-trunk shapes below M5 in release 1.0 (r12). The detailed
+  router joins close pins of one trunk net on M2 to M4
+  (runs/r13_trunk_fence.rst). The fourth attempt, the trunk route stage now
+  in the flow, leaves 2 shapes on the whole block (r14): two M4 steps
+  between M5 tracks made in the opening of another net's pin. A release
+  build with the stage has not been made.
+- Two clean builds of 33d4042 diverged in the detailed route (final setup
+  +8.6 and +4.4 ps at SS). The detailed route repeats exactly for a given
+  database at any thread count (r14, section 5), and the cause of the
+  divergence was not found. A rebuild gave the same slack at every stage
+  through global route, and the routed stages repeat only within that
+  spread (4.2 ps of setup, 1.9 ps of hold), which the ECO margins now
+  cover.
 - The size is about 63,300 cells in sign-off's count, and 87,200 with hold
   and clock buffers, against the planned 50,000.
 - `scripts/check_floorplan.tcl` reads wires through a call that this
@@ -162,7 +183,7 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in build/tegu_bin (`THREADS=8` by default); `final` runs the ECO and writes final.odb, final.def, final.v, final.gds and the pictures |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make trunk`, `make route`, `make final` | flow stages in build/tegu_bin (`THREADS=8` by default); `final` runs the ECO and writes final.odb, final.def, final.v, final.gds and the pictures |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, every own check, then `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI, about five hours) |
 | `make check-rules`, `clock-report`, `design-figures`, `scan-flush`, `four-state` | own checks of the final views; each has a `-fault` target that must see it fail on damaged copies |
 | `make core-status`, `make core-status-fault` | unit run of core_status in Icarus, and the same run on a copy where the clear wins, which must fail |
