@@ -176,8 +176,8 @@ supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
 tests/faults, and the scan flush, the four-state run and its damaged copy
 on the placed netlist. It ends with a line `ci: N passed, N failed`. On this
-machine it passed at 547ea29 (11 steps, `make ci THREADS=4` from a clean
-clone with an empty HOME, in about 24 minutes beside a sign-off run).
+machine it passed at c67ef86 (11 steps, `.ci/run`, which calls `make ci
+THREADS=8`, from a clean clone with an empty HOME, in about 18 minutes).
 
 Other targets:
 
