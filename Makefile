@@ -16,7 +16,8 @@ STAMPS    := $(BUILD_DIR)/stamps
 export BUILD_DIR THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan pdn place cts grt trunk route final ir-image ci-flow check-floorplan check-floorplan-fault clean
+.PHONY: all synth floorplan pdn place cts grt trunk route final ir-image ci-flow check-floorplan check-floorplan-fault clean \
+  trunk-eco-trial trunk-eco-trial-fault
 
 all: place
 
@@ -88,8 +89,8 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb $(call stamp,grt,flow/tegu_bin/ro
 # The clock trunks are routed alone in a reduced copy of the database, and their wires are then fixed in
 # the full one (flow/tegu_bin/trunk.tcl).
 $(BUILD_DIR)/7_trunk.odb: $(BUILD_DIR)/7_grt.odb $(call stamp,trunk,flow/tegu_bin/trunk.tcl flow/lib/trunk.tcl \
-    scripts/check_lib.tcl $(SETTINGS))
-	rm -f $(BUILD_DIR)/7_trunk.wires
+    flow/lib/trunk_route.tcl scripts/check_lib.tcl $(SETTINGS))
+	rm -f $(BUILD_DIR)/7_trunk.wires $(BUILD_DIR)/7_trunk.kept.wires $(BUILD_DIR)/7_trunk.pass*
 	TRUNK_STEP=route $(OPENROAD) flow/tegu_bin/trunk.tcl > $(LOGS)/7_trunk_route.log 2>&1 \
 	  || { tail -30 $(LOGS)/7_trunk_route.log; exit 1; }
 	TRUNK_STEP=fix $(OPENROAD) flow/tegu_bin/trunk.tcl > $(LOGS)/7_trunk.log 2>&1 || { tail -30 $(LOGS)/7_trunk.log; exit 1; }
@@ -102,6 +103,7 @@ $(BUILD_DIR)/8_drt.odb: $(BUILD_DIR)/7_trunk.odb $(call stamp,drt,flow/tegu_bin/
 
 # The stage extracts each corner in an openroad session of its own (flow/lib/extract.tcl).
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl flow/lib/extract.tcl flow/lib/trunk.tcl \
+    flow/tegu_bin/trunk.tcl flow/lib/trunk_route.tcl scripts/check_lib.tcl \
     flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/tegu_bin/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; \
@@ -187,6 +189,23 @@ CHECK_DB ?= $(BUILD_DIR)/5_place.odb
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E "^(pass|FAIL|      |check_floorplan|Error)"; \
 	  exit $${PIPESTATUS[0]}
+
+# The ECO stage's trunk reroute, run on purpose on the trunk stage's database (scripts/trunk_eco_trial.tcl).
+# Not part of make signoff: it routes the named trunk nets again, which takes a whole-die trunk route.
+trunk-eco-trial: $(BUILD_DIR)/7_trunk.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/trunk_eco_trial.tcl > $(LOGS)/trunk_eco_trial.log 2>&1; status=$$?; \
+	  grep -E "^trunk (trial|route: [0-9]+ violations)" $(LOGS)/trunk_eco_trial.log; exit $$status
+
+# Damaged copy of the last trial's wires: passes only if the trial then fails on its own faults.
+trunk-eco-trial-fault:
+	@mkdir -p $(LOGS)
+	@TRIAL_DAMAGE=1 $(OPENROAD) scripts/trunk_eco_trial.tcl > $(LOGS)/trunk_eco_trial_fault.log 2>&1 \
+	  && { echo "trunk-eco-trial-fault: the damaged copy passed"; exit 1; }; \
+	  grep -E "^trunk trial: (damaged|FAIL)" $(LOGS)/trunk_eco_trial_fault.log \
+	  && grep -q "^trunk trial: FAIL trunk net .* changed" $(LOGS)/trunk_eco_trial_fault.log \
+	  && grep -q "^trunk trial: FAIL .* outside its pin-access windows" $(LOGS)/trunk_eco_trial_fault.log \
+	  && echo "trunk-eco-trial-fault: the damaged copy failed as it should"
 
 # Each damage script spoils a copy of the database; the target passes only if the check then fails.
 FAULTS := $(wildcard tests/faults/*.tcl)

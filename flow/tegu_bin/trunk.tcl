@@ -5,6 +5,7 @@
 source flow/tegu_bin/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/trunk.tcl
+source flow/lib/trunk_route.tcl
 source scripts/check_lib.tcl
 set_thread_count $thread_count
 
@@ -12,17 +13,26 @@ set trunk_step $::env(TRUNK_STEP)
 set source_db  [expr {[info exists ::env(TRUNK_DB)] ? $::env(TRUNK_DB) : "$build_dir/7_grt.odb"}]
 set target     [expr {[info exists ::env(TRUNK_OUT)] ? $::env(TRUNK_OUT) : "$build_dir/7_trunk"}]
 set started    [clock milliseconds]
+# Route passes at most: the first over every trunk net, the others over nets with wire outside their
+# pin-access windows
+set trunk_passes 4
 
 read_db $source_db
 set block [ord::get_db_block]
+# Wire below M5 counts as pin access within 0.5 um of a pin of the same net (Tegu-BIN specification,
+# section 11)
+set pin_window [expr {round(0.5 * [$block getDefUnits])}]
 set tech  [ord::get_db_tech]
-set nets  [trunk_nets]
-if {![llength $nets]} {
-  error "no clock trunk nets in $source_db"
-}
-set trunk [dict create]
-foreach net $nets {
-  dict set trunk [$net getName] $net
+# A further pass reads a trunk-only database, whose leaf nets are gone, and is given its nets by name.
+if {$trunk_step ne "reroute"} {
+  set nets [trunk_nets]
+  if {![llength $nets]} {
+    error "no clock trunk nets in $source_db"
+  }
+  set trunk [dict create]
+  foreach net $nets {
+    dict set trunk [$net getName] $net
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -38,101 +48,13 @@ if {$trunk_step eq "route"} {
   puts [format "trunk openings: %.3f um in x and %.3f um in y around each pin box" \
     [expr {$margin_x / 1000.0}] [expr {$margin_y / 1000.0}]]
 
-  # Supply shapes on M5 by 5 um bins of y
-  set m5        [$tech findLayer M5]
-  set m5_tracks [lsort -integer [[$block findTrackGrid $m5] getGridX]]
-  set m5_pad    [lindex [via_pad $tech VIA45 M5] 0]
-  set m5_space  [layer_clearance $m5]
-  set m4_reach  [expr {[lindex [via_pad $tech VIA45 M4] 0] + [layer_clearance [$tech findLayer M4]] \
-    + int(ceil([[$tech findLayer M4] getArea] * 1e6 / [[$tech findLayer M4] getWidth]))}]
-  set supply_bin [expr {5 * [$block getDefUnits]}]
-  set supply [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-          if {$m5 ni [list [$via getBottomLayer] [$via getTopLayer]]} {
-            continue
-          }
-        } elseif {[$box getTechLayer] ne $m5} {
-          continue
-        }
-        for {set by [expr {[$box yMin] / $supply_bin}]} {$by <= [$box yMax] / $supply_bin} {incr by} {
-          dict lappend supply $by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-
-  # Nearest M5 track whose via pad clears every supply shape on M5 beside the opening
-  proc free_m5_track {x y0 y1} {
-    upvar m5_tracks tracks m5_pad pad m5_space space supply supply supply_bin bin
-    set index [lsearch -integer -sorted -bisect $tracks $x]
-    set candidates {}
-    for {set offset -12} {$offset <= 12} {incr offset} {
-      set track [lindex $tracks [expr {$index + $offset}]]
-      if {$track ne ""} {
-        lappend candidates [list [expr {abs($track - $x)}] $track]
-      }
-    }
-    foreach candidate [lsort -integer -index 0 $candidates] {
-      set track [lindex $candidate 1]
-      set clear 1
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && $clear} {incr by} {
-        if {![dict exists $supply $by]} {
-          continue
-        }
-        foreach shape [dict get $supply $by] {
-          lassign $shape sx0 sy0 sx1 sy1
-          if {$sy0 < $y1 && $y0 < $sy1 && $track + $pad + $space > $sx0 && $sx1 + $space > $track - $pad} {
-            set clear 0
-            break
-          }
-        }
-      }
-      if {$clear} {
-        return $track
-      }
-    }
-    return ""
-  }
-
-  # The margin assumes a free M5 track within half a pitch of the pin. Where supply straps and their
-  # via stacks take those tracks, the opening reaches in x to the nearest free track instead, with room
-  # for the M4 pad beyond the V4 on it.
-  set die [$block getDieArea]
-  set openings {}
-  set net_openings [dict create]
+  # Openings, widened where supply straps take the M5 tracks beside a pin (trunk_openings)
+  lassign [trunk_openings $nets $margin] net_openings widened
+  set openings [concat {*}[dict values $net_openings]]
   set to_route 0
-  set widened  0
-  set half_pitch [expr {[$m5 getPitch] / 2}]
   foreach net $nets {
     if {[$net getWire] eq "NULL"} {
       incr to_route
-    }
-    foreach box [trunk_pin_boxes $net] {
-      lassign $box label x0 y0 x1 y1
-      set ox0 [expr {$x0 - $margin_x}]
-      set ox1 [expr {$x1 + $margin_x}]
-      set oy0 [expr {$y0 - $margin_y}]
-      set oy1 [expr {$y1 + $margin_y}]
-      set track [free_m5_track [expr {($x0 + $x1) / 2}] $oy0 $oy1]
-      if {$track eq ""} {
-        error "no free M5 track near trunk pin $label"
-      }
-      if {$track < $x0 - $half_pitch || $track > $x1 + $half_pitch} {
-        set ox0 [expr {min($ox0, $track - $m4_reach)}]
-        set ox1 [expr {max($ox1, $track + $m4_reach)}]
-        incr widened
-      }
-      set opening [list [expr {max([$die xMin], $ox0)}] [expr {max([$die yMin], $oy0)}] \
-        [expr {min([$die xMax], $ox1)}] [expr {min([$die yMax], $oy1)}]]
-      lappend openings $opening
-      dict lappend net_openings [$net getName] $opening
     }
   }
   puts "trunk openings: $widened widened to the nearest M5 track clear of the supply straps"
@@ -209,71 +131,108 @@ if {$trunk_step eq "route"} {
   set_routing_layers -signal M2-M6 -clock $clock_layers
   detailed_route -output_drc $target.drc.rpt -droute_end_iter 64 -or_seed 42 -drc_report_iter_step 4 -verbose 1
 
-  # A marker between one trunk net and the fence alone, other than a short, says only that a wire in an
-  # opening comes closer to the fence's edge than the fence's own spacing. The fence stands for no metal
-  # and goes after this step, and any wire outside an opening is counted below, so such markers are
-  # reported and not counted as violations. The signal route checks every trunk wire against real shapes.
-  set channel [open $target.drc.rpt]
-  set report  [read $channel]
-  close $channel
-  set markers 0
-  set fence_markers 0
-  foreach {all type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $report] {
-    set marker_nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
-    if {$type ne "Short" && [string match *obstruction:* $sources] && [llength $marker_nets] == 1
-        && [dict exists $trunk [string range [lindex $marker_nets 0] 4 end]]} {
-      incr fence_markers
-    } else {
-      incr markers
+  proc report_pass {pass markers fence_markers strays faults} {
+    set count 0
+    dict for {name shapes} $strays {
+      incr count [llength $shapes]
     }
+    set fault_count 0
+    dict for {name shapes} $faults {
+      foreach shape $shapes {
+        if {[incr fault_count] <= 20} {
+          lassign $shape layer_name x0 y0 x1 y1
+          puts [format "trunk route: pass %d: %s %s from %.3f,%.3f to %.3f,%.3f outside its pin-access windows" \
+            $pass $name $layer_name [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
+        }
+      }
+    }
+    puts [format "trunk route: pass %d: %d violations, %d markers against the fence alone, %d shapes off M5-M6\
+      outside their net's openings on %d nets, %d outside the pin-access windows on %d nets, %.1f min" $pass \
+      $markers $fence_markers $count [dict size $strays] $fault_count [dict size $faults] \
+      [expr {([clock milliseconds] - $::started) / 60000.0}]]
   }
-  if {$markers + $fence_markers != [regexp -all {violation type} $report]} {
-    error "unparsed markers in $target.drc.rpt"
+  lassign [trunk_route_markers $target.drc.rpt $trunk] markers fence_markers
+  set strays [trunk_strays $nets $net_openings]
+  set faults [trunk_window_faults $nets $pin_window]
+  report_pass 1 $markers $fence_markers $strays $faults
+
+  # Where openings of two trunk nets overlap (a buffer's input and output pins, close pins of a parent
+  # and a child net), the first pass may run a net's wire through the other net's opening. Within the
+  # pin-access window that is pin access by the rule; a net with wire outside its windows is routed
+  # again, with every other trunk wire fixed and the other nets' openings closed
+  # (trunk_reroute_fence). Nets whose openings come close to each other wait for separate passes,
+  # since nets routed together share their openings (trunk_reroute_set).
+  #
+  # Each further pass runs the router in a session of its own (TRUNK_STEP=reroute) on a copy of this
+  # database: a second detailed_route in one session kept the first pass's fence and wires (run r15:
+  # the rerouted net came back with the same wire through the new fence, and markers stood at the old
+  # fence's edges), so the new fence was not seen.
+  set gap [[$tech findLayer M4] getWidth]
+  for {set pass 2} {$pass <= $trunk_passes && [dict size $faults] && !$markers} {incr pass} {
+    set reroute [trunk_reroute_set [lsort [dict keys $faults]] $net_openings $gap]
+    set fence [trunk_reroute_setup $nets $reroute $net_openings $fence $fence_layers $target.kept.wires]
+    puts "trunk route: pass $pass reroutes [join $reroute {, }], [llength $fence] fence rectangles"
+    write_db $target.pass$pass.odb
+    set ::env(TRUNK_STEP)    reroute
+    set ::env(TRUNK_DB)      $target.pass$pass.odb
+    set ::env(TRUNK_REROUTE) $reroute
+    set ::env(TRUNK_PASS)    $pass
+    if {[catch {exec openroad -exit -no_init flow/tegu_bin/trunk.tcl >& $target.pass$pass.log} message]} {
+      error "trunk route pass $pass failed ($target.pass$pass.log): $message"
+    }
+    file delete $target.pass$pass.odb
+    if {[lsort [trunk_read_wires $target.pass$pass.wires]] ne [lsort $reroute]} {
+      error "trunk route pass $pass wrote wires of other nets than [join $reroute {, }]"
+    }
+    lassign [trunk_route_markers $target.pass$pass.drc.rpt $trunk] markers fence_markers
+    set strays [trunk_strays $nets $net_openings]
+    set faults [trunk_window_faults $nets $pin_window]
+    report_pass $pass $markers $fence_markers $strays $faults
   }
   set bare {}
-  set outside 0
-  set m5 [[$tech findLayer M5] getRoutingLevel]
-  set m6 [[$tech findLayer M6] getRoutingLevel]
   foreach net $nets {
     if {[$net getWire] eq "NULL"} {
       lappend bare [$net getName]
-      continue
     }
-    foreach shape [wire_shapes [$net getWire]] {
-      lassign $shape kind layer_name x0 y0 x1 y1
-      set level [[$tech findLayer $layer_name] getRoutingLevel]
-      if {$kind eq "via" || ($level >= $m5 && $level <= $m6)} {
-        continue
-      }
-      set inside 0
-      foreach opening [dict get $net_openings [$net getName]] {
-        lassign $opening ox0 oy0 ox1 oy1
-        if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
-        if {$outside < 20} {
-          puts [format "trunk route: %s %s %s from %.3f,%.3f to %.3f,%.3f outside its net's openings" [$net getName] \
-            $layer_name $kind [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
-        }
-        incr outside
-      }
-    }
+  }
+  set outside 0
+  dict for {name shapes} $strays {
+    incr outside [llength $shapes]
+  }
+  set window_faults 0
+  dict for {name shapes} $faults {
+    incr window_faults [llength $shapes]
   }
   set peak [lindex [regexp -inline -line {^VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status]] 1]
   puts [format "trunk route: %d violations, %d markers against the fence alone, %d nets without wire, %d wire\
-    shapes off M5-M6 outside the openings, %.1f min, peak %.1f GB at %d threads" $markers $fence_markers \
-    [llength $bare] $outside \
+    shapes off M5-M6 outside the openings, %d outside the pin-access windows, %d passes, %.1f min, peak %.1f GB\
+    at %d threads" $markers $fence_markers [llength $bare] $outside $window_faults [expr {$pass - 1}] \
     [expr {([clock milliseconds] - $started) / 60000.0}] [expr {$peak / 1048576.0}] $thread_count]
-  # Shapes outside the openings are listed, and the rule check on the routed block judges them against
-  # its pin-access window.
+  # Shapes left outside the windows are listed, and the rule check on the routed block judges them.
   write_db $target.route.odb
   if {$markers || [llength $bare]} {
     error "trunk route left $markers violations and [llength $bare] nets without wire"
   }
   trunk_write_wires $nets $target.wires
+}
+
+# ---------------------------------------------------------------------------
+# One further pass, in a session of its own
+# ---------------------------------------------------------------------------
+
+# Reads the trunk-only database that the route step set up for the pass (other trunk wires fixed, the
+# rerouted nets without wire, the pass's fence in place), routes it with the same options and writes
+# the wires of the rerouted nets.
+if {$trunk_step eq "reroute"} {
+  set pass    $::env(TRUNK_PASS)
+  set reroute {}
+  foreach name $::env(TRUNK_REROUTE) {
+    lappend reroute [$block findNet $name]
+  }
+  set_routing_layers -signal M2-M6 -clock $clock_layers
+  detailed_route -output_drc $target.pass$pass.drc.rpt -droute_end_iter 64 -or_seed 42 -drc_report_iter_step 4 \
+    -verbose 1
+  trunk_write_wires $reroute $target.pass$pass.wires
 }
 
 # ---------------------------------------------------------------------------
