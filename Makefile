@@ -237,9 +237,11 @@ ci:
 bench:
 	signoff run signoff/tegu_bin.toml --only lock,design,bench --out build/signoff-bench
 
-# Release build from a clean checkout, outside CI: the flow to GDS, the project's own checks, then sign-off
-# in full. Each step runs even if an earlier check failed, and the target fails if any did. The clock report
-# reads the hand-off SPEF of the slow and fast corners; the other checks read the final database.
+# Release build from a clean checkout, outside CI: the flow to GDS, then the project's own checks beside
+# sign-off in full, which runs in the background from the same views (release 1.0 ran them one after the
+# other; a second sign-off run beside its own checks gave the same report). Each step runs even if an
+# earlier check failed, and the target fails if any did. The clock report reads the hand-off SPEF of the slow
+# and fast corners; the other checks read the final database.
 SIGNOFF_THREADS := 12
 OWN_CHECKS := check-rules check-rules-fault clock-report clock-report-fault design-figures design-figures-fault \
   scan-flush scan-flush-fault four-state four-state-fault core-status core-status-fault check-handoff \
@@ -248,12 +250,13 @@ signoff:
 	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory -j2 handoff
 	@mkdir -p build/checks; failed=""; \
+	signoff run signoff/tegu_bin.toml > build/checks/signoff.log 2>&1 & signoff_run=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  wires=""; test $$check = clock-report && wires="SPEF_SLOW=$(VIEW).SS.spef SPEF_FAST=$(VIEW).FF.spef"; \
 	  if $(MAKE) --no-print-directory -j2 $$check THREADS=$(SIGNOFF_THREADS) $$wires > build/checks/$$check.log 2>&1; \
 	  then echo "$$check: pass"; else echo "$$check: FAIL (build/checks/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	signoff run signoff/tegu_bin.toml > build/checks/signoff.log 2>&1; status=$$?; tail -3 build/checks/signoff.log; \
+	wait $$signoff_run; status=$$?; tail -3 build/checks/signoff.log; \
 	test -z "$$failed" -a $$status -eq 0
 
 # Own checks of the final views

@@ -776,6 +776,13 @@ nearest free track. Two openings of one net must not touch, so two pins
 of one trunk net stand at least 0.268 um apart in x or 0.176 um apart in
 y. The derivation is given in runs/r14_trunk_route.rst.
 
+Openings of different trunk nets may overlap, as at a buffer's input and
+output pins, and the first pass is free to run a net's wire through
+another net's opening. A net with wire below M5 outside its pin-access
+windows is therefore routed again, in up to three further passes, with
+every other trunk wire fixed and every other net's opening closed to it.
+Each pass runs the router in a session of its own (runs/r15_trunk_reroute.rst).
+
 12 Timing budget
 ================
 
