@@ -123,14 +123,90 @@ nets are not, reads::
 4 Detailed route around the fixed trunks
 ========================================
 
-DRT_SECTION
+The route stage read 7_trunk.odb and routed the signal nets around the
+fixed trunk wires with the flow's router options, alone on the machine
+apart from the rule check of 7_trunk.odb (21 s). The trunk wires after
+the route were equal to those of the trunk stage, net by net ("drt
+trunks: wires of 384 trunk nets unchanged" in 8_drt.log). The following
+table compares the route with r14's (runs/r14_trunk_route.rst).
+
+==================================== ================= =================
+Figure                               r14               r15
+==================================== ================= =================
+markers by pass                      22767, 2006,      22766, 2002,
+                                     1129, 23, 5, 5,   1132, 27, 5, 5,
+                                     1 (12 passes), 0  1 (12 passes), 0
+router violations at the end         0                 0
+detailed route time, CPU time        61.7 min, 10 h 56 81.6 min, 14 h 10
+peak memory                          33.7 GB           33.9 GB
+routed wire                          638,972 um        638,966 um
+M5 / M6 / M7 wire                    113,053 / 74,844  113,056 / 74,863
+                                     / 22,866 um       / 22,866 um
+estimate after route, setup SS       -0.6 ps           -0.6 ps
+estimate after route, hold FF        -4.1 ps           -4.1 ps
+trunk shapes below M5 (rule check)   2                 0
+==================================== ================= =================
+
+The route did the same work as r14's, but took 30% more CPU time for it,
+as the trunk stage's first pass took longer in each try of this session;
+the machine's speed was not examined further. The rule check on
+8_drt.odb reads::
+
+    pass  routing            82103 of 82120 signal nets carry wires
+    note  clock-network      384 trunk nets, 2558 leaf nets, 15923 sinks, 0 other loads from clk and reg_clk
+    pass  trunk-layers       384 trunk nets (0 without wire), 9474.1 um on M5-M6,
+                             11625 pin-access shapes within 0.5 um, 29876 via shapes
+    pass  padding            40 pin-dense cells of 69 kit masters, one site (0.054 um) each side
+    pass  reserved-wires     837 reserved M7 tracks; M7 shapes checked: wire 4967, via 9880, patch 521, pin 0
+    pass  reserved-supply    5494 supply shapes on M7, straps and via landings
+    check_rules: all 5 checks passed on build/tegu_bin/8_drt.odb (100 s)
+
+The whole-block route therefore gives 0 trunk shapes below M5 outside
+pin access and 0 router violations, which the release build needs before
+it starts. The slack figures after the route are the global-route
+estimate on the routed database, which the ECO stage replaces with its
+own extraction.
 
 5 The ECO stage's trunk reroute
 ===============================
 
-ECO_SECTION
+The ECO stage routes a trunk net that its repairs changed again by the
+trunk stage's own step, in a session of its own on a copy of its
+database. Repairs seldom touch a trunk net, so ``make trunk-eco-trial``
+(scripts/trunk_eco_trial.tcl) does it on purpose: it removes the wires of
+the named trunk nets from 7_trunk.odb, calls the trunk step as the ECO
+stage does, replays the wires and checks that every trunk net has a
+wire, that the other trunk nets keep theirs line for line, and that no
+wire leaves its pin-access windows. ``make trunk-eco-trial-fault`` adds
+an M4 segment 2 um from the pins of a kept net to the rerouted wires and
+must see the check fail.
+
+TRIAL_SECTION
 
 6 Not run or not checked
 ========================
 
-NOT_RUN_SECTION
+The following were not run or not checked in r15.
+
+* The ECO stage did not run on r15, so there is no final database, no
+  extraction, no GDS and no sign-off run of this flow, and how insertion
+  delay, skew and clock slew moved with the new trunk wiring is not
+  measured.
+* The release build of the new flow was not started: a make signoff with
+  the trunk stage takes about 6.5 h (r12's 5 h 36 and the stage's hour),
+  more than was left in this session after the route.
+* The ECO stage runs a second detailed_route in its session after an
+  antenna repair that changes the design, and in a second ECO round.
+  After section 2, such a route may keep the first route's state. The
+  antenna repair finds no diode cell in the kit (GRT-0246) and found no
+  violation in the ECO log of the last ECO run in this build folder, and
+  r12 needed one round only, so neither path has run; it was not changed
+  or tried.
+* The stage's first pass spends about half its time on 2 markers against
+  the fence that the router cannot clear: openings are sized with M4's
+  end-of-line clearance (0.040 um), and where fence rectangles meet the
+  router asks for the wide-metal spacing (0.072 um). Sizing the openings
+  with it would change the clock stage's spread and was not tried.
+* 110 trunk shapes lie outside their own net's openings but inside their
+  pin-access windows, in openings of other nets' pins. The rule counts
+  them as pin access.

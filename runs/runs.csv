@@ -38,3 +38,5 @@ r14,2026-12-25,a629257,clock trees,19.8,0.0,8.8,,,86668,12915.9,r12's placed dat
 r14,2026-12-25,a629257,global route,20.5,0.0,10.0,0,,86906,12941.2,384 trunk nets on clock-stage guides
 r14,2026-12-25,4d18db6,trunk route,,,,,0,,,384 trunk nets alone behind a fence on M2-M4; 34.7 min; 18.7 GB at 12 threads; 2 markers against the fence alone; rule check on the routed trunks 2 shapes below M5 (818 in r12)
 r14,2026-12-25,29e1b8a,detailed route,-0.6,-0.6,-4.1,,0,86906,12941.2,signals around the fixed trunks; trunk wires unchanged; 61.7 min; 33.7 GB; markers 22767 2006 1129 23 to 0; M7 22866 um; rule check 2 trunk shapes below M5; no ECO run
+r15,2026-12-25,b404dee,trunk route,,,,,0,,,r14's 7_grt.odb; pass 1 as r14 (2 shapes outside the pin-access windows); pass 2 rerouted 2 nets in a session of its own: 0 violations 0 fence markers 0 shapes outside the windows; 57.9 min; 19.8 GB (20.2 GB in pass 2) at 12 threads; rule check passes on 7_trunk.odb
+r15,2026-12-25,b404dee,detailed route,-0.6,-0.6,-4.1,,0,86906,12941.2,signals around the fixed trunks; trunk wires unchanged; 81.6 min; 33.9 GB; markers 22766 2002 1132 27 to 0; M7 22866 um; rule check passes (0 trunk shapes below M5); no ECO run

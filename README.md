@@ -30,13 +30,17 @@ Main has moved past release 1.0 in the flow only. The clock stage keeps
 the loads of one trunk net apart, a trunk route stage routes the 384
 clock trunk nets alone behind a fence on M2 to M4 and fixes their wires
 before the signal route, and the ECO stage keeps those wires and repairs
-to 15 ps of setup and 12 ps of hold margin. Run r14
-(runs/r14_trunk_route.rst) took that flow from r12's placed database
-through the detailed route: the rule check finds 2 trunk shapes below M5
-on the routed block, against 818 in release 1.0, and the signal route
-around the fixed trunks ended with 0 router violations in 62 minutes at
-33.7 GB. The ECO stage did not run on it. No release build
-has been made with these changes, so the figures below are release 1.0's.
+to 15 ps of setup and 12 ps of hold margin. The trunk route stage routes
+any net whose wire leaves its pin-access windows again, in a session of
+its own, with the other trunks fixed and the other nets' openings closed.
+Run r15 (runs/r15_trunk_reroute.rst, stage of b404dee) took r14's
+global-route database through that stage and the detailed route: the
+first pass left 2 trunk shapes outside the windows, the second 0, and
+the signal route around the fixed trunks ended with 0 router violations
+(82 minutes, 33.9 GB at 12 threads). The rule check passes on the routed
+block, against 818 trunk shapes in release 1.0. The ECO stage did not run
+on it, and no release build has been made with these changes, so the
+figures below are release 1.0's.
 
 ## Targets and results
 
@@ -147,8 +151,8 @@ Open (each is a row in signoff/pending, apart from the M7 figure):
 - 818 clock-trunk shapes below M5 in release 1.0 (r12). The detailed
   router joins close pins of one trunk net on M2 to M4
   (runs/r13_trunk_fence.rst). The fourth attempt, the trunk route stage now
-  in the flow, leaves 2 shapes on the whole block (r14): two M4 steps
-  between M5 tracks made in the opening of another net's pin. A release
+  in the flow, gives 0 shapes and 0 router violations on the whole block
+  after its second pass (r15), through the detailed route only. A release
   build with the stage has not been made.
 - Two clean builds of 33d4042 diverged in the detailed route (final setup
   +8.6 and +4.4 ps at SS). The detailed route repeats exactly for a given
@@ -176,20 +180,21 @@ supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
 tests/faults, and the scan flush, the four-state run and its damaged copy
 on the placed netlist. It ends with a line `ci: N passed, N failed`. On this
-machine it passed at c67ef86 (11 steps, `.ci/run`, which calls `make ci
-THREADS=8`, from a clean clone with an empty HOME, in about 18 minutes).
+machine it passed at 7045365 (11 steps, `.ci/run`, which calls `make ci
+THREADS=8`, from a clean clone with an empty HOME, in about 19 minutes).
 
 Other targets:
 
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make trunk`, `make route`, `make final` | flow stages in build/tegu_bin (`THREADS=8` by default); `final` runs the ECO and writes final.odb, final.def, final.v, final.gds and the pictures |
-| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, every own check, then `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI, about five hours) |
+| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, then every own check beside `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI; release 1.0 took 5 h 36 without the trunk stage, which adds about an hour) |
 | `make check-rules`, `clock-report`, `design-figures`, `scan-flush`, `four-state` | own checks of the final views; each has a `-fault` target that must see it fail on damaged copies |
 | `make core-status`, `make core-status-fault` | unit run of core_status in Icarus, and the same run on a copy where the clear wins, which must fail |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make model` | both Murphi models (installs rumur), outside CI |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make trunk-eco-trial`, `make trunk-eco-trial-fault` | the ECO stage's reroute of a changed trunk net, run on purpose on 7_trunk.odb for the nets in `TRIAL_NETS`, and its check seen to fail on a damaged copy (outside CI, about half an hour) |
 
 A stage reruns when the content of its inputs changes. build/ may be a link
 to a folder outside the checkout.
