@@ -1173,10 +1173,16 @@ The following points are known and not yet resolved.
   hand-off SPEF (run r12), within sign-off's port-register limit.
 * The routed clock trunks of release 1.0 hold 818 wire shapes below M5
   away from pins (run r12), because the detailed router joins close pins
-  of one trunk net on M2 to M4. The trunk route stage (section 11) leaves
-  2 such shapes on the whole block (run r14). Both are M4 steps between
-  two M5 tracks, made in the opening of another net's pin, which every
-  trunk net may use.
+  of one trunk net on M2 to M4. The trunk route stage (section 11) left
+  2 such shapes on the whole block in its first pass (run r14), M4 steps
+  between two M5 tracks made in the opening of another net's pin, and 0
+  after its second pass (run r15, through the detailed route). No release
+  build has been made with the stage.
+* A second detailed_route in one openroad session kept the first route's
+  fence and wires (run r15), so the trunk stage runs each further pass in
+  a session of its own. The ECO stage still routes again in its own
+  session after an antenna repair that changes the design, or in a second
+  round; neither has happened in a run.
 * The detailed route repeats exactly for a given database, but two clean
   builds of one commit ended 4.2 ps apart in setup and 1.9 ps apart in hold
   after the ECO stage, for a reason not found (run r14).

@@ -181,17 +181,40 @@ wire leaves its pin-access windows. ``make trunk-eco-trial-fault`` adds
 an M4 segment 2 um from the pins of a kept net to the rerouted wires and
 must see the check fail.
 
-TRIAL_SECTION
+The trial ran on r15's 7_trunk.odb at 7 threads (beside the CI check
+for its first 19 minutes), with the wires of clknet_5_24_0_clk (one of the
+two nets that r14's first pass left outside its windows) and
+clknet_leaf_114_clk removed. Its lines::
+
+    trunk trial: wires of clknet_5_24_0_clk, clknet_leaf_114_clk removed
+    trunk route: 0 violations, 0 markers against the fence alone, 0 nets without wire, 112 wire
+                 shapes off M5-M6 outside the openings, 0 outside the pin-access windows, 1 passes,
+                 25.7 min, peak 17.5 GB at 7 threads
+    trunk trial: 1 nets changed (clknet_5_24_0_clk), 0 faults
+    trunk trial: PASS
+
+The step routed the 2 nets in its first pass with the other 382 fixed;
+clknet_leaf_114_clk came back with its old wire, clknet_5_24_0_clk with a
+new one inside its windows, and no second pass was needed, so the
+trial did not exercise a further pass under the ECO stage. The damaged
+copy failed as it should::
+
+    trunk trial: damaged copy, M4 segment added to clk at y 24.924 um
+    trunk trial: FAIL trunk net clk changed, though its wire was kept
+    trunk trial: FAIL trunk net clk has 1 shapes outside its pin-access windows: {M4 99948 24912 102972 24936}
+
+The ECO stage itself, with its repairs, extraction and signal route, was
+not run.
 
 6 Not run or not checked
 ========================
 
 The following were not run or not checked in r15.
 
-* The ECO stage did not run on r15, so there is no final database, no
-  extraction, no GDS and no sign-off run of this flow, and how insertion
-  delay, skew and clock slew moved with the new trunk wiring is not
-  measured.
+* The ECO stage did not run on r15 (only its trunk step, section 5), so
+  there is no final database, no extraction, no GDS and no sign-off run of
+  this flow, and how insertion delay, skew and clock slew moved with the
+  new trunk wiring is not measured.
 * The release build of the new flow was not started: a make signoff with
   the trunk stage takes about 6.5 h (r12's 5 h 36 and the stage's hour),
   more than was left in this session after the route.
