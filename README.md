@@ -38,9 +38,10 @@ global-route database through that stage and the detailed route: the
 first pass left 2 trunk shapes outside the windows, the second 0, and
 the signal route around the fixed trunks ended with 0 router violations
 (82 minutes, 33.9 GB at 12 threads). The rule check passes on the routed
-block, against 818 trunk shapes in release 1.0. The ECO stage did not run
-on it, and no release build has been made with these changes, so the
-figures below are release 1.0's.
+block, against 818 trunk shapes in release 1.0. The ECO stage's reroute
+of a changed trunk net was run on purpose (`make trunk-eco-trial`) and
+passed; the ECO stage itself did not run on r15, and no release build has
+been made with these changes, so the figures below are release 1.0's.
 
 ## Targets and results
 
