@@ -17,7 +17,7 @@ export BUILD_DIR THREADS
 export TMPDIR := /tmp
 
 .PHONY: all synth floorplan pdn place cts grt trunk route final ir-image ci-flow check-floorplan check-floorplan-fault clean \
-  trunk-eco-trial trunk-eco-trial-fault
+  trunk-eco-trial trunk-eco-trial-fault trunk-image
 
 all: place
 
@@ -153,13 +153,23 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb flow/lib/layout_image.py
 	@test -s $@
 
 # README picture: cell density, macros, M8/M9 straps, clock trunks and pins
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/lib/overview_image.py
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/lib/overview_image.py flow/lib/picture_lib.py
 	klayout -zz -r flow/lib/overview_image.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(PICTURE_LEFS)" \
 	  -rd image=$@ > $(LOGS)/layout_image.log 2>&1 || { tail -20 $(LOGS)/layout_image.log; exit 1; }
 	@tail -1 $(LOGS)/layout_image.log
 	@test -s $@
 
-$(BUILD_DIR)/density.png: $(BUILD_DIR)/5_place.def flow/lib/density_image.py
+# Detail picture of the clock trunk wire by layer in a window of the final DEF (TRUNK_WINDOW in um), outside `final`
+TRUNK_WINDOW ?= 10 50 25 65
+TRUNK_TITLE  ?= final database
+trunk-image: $(BUILD_DIR)/final.odb flow/lib/trunk_image.py flow/lib/picture_lib.py
+	klayout -zz -r flow/lib/trunk_image.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(PICTURE_LEFS)" \
+	  -rd window="$(TRUNK_WINDOW)" -rd title="$(TRUNK_TITLE)" -rd width=560 -rd image=$(BUILD_DIR)/trunk.png \
+	  > $(LOGS)/trunk_image.log 2>&1 || { tail -20 $(LOGS)/trunk_image.log; exit 1; }
+	@tail -1 $(LOGS)/trunk_image.log
+	@test -s $(BUILD_DIR)/trunk.png
+
+$(BUILD_DIR)/density.png: $(BUILD_DIR)/5_place.def flow/lib/density_image.py flow/lib/picture_lib.py
 	klayout -zz -r flow/lib/density_image.py -rd def_file=$< -rd lefs="$(PICTURE_LEFS)" \
 	  -rd image=$@ > $(LOGS)/density_image.log 2>&1 || { tail -20 $(LOGS)/density_image.log; exit 1; }
 	@tail -1 $(LOGS)/density_image.log

@@ -5,9 +5,13 @@
 # Generates the placement density picture: cell area over row area per bin, with the macros outlined.
 # klayout -zz -r flow/lib/density_image.py -rd def_file=FILE -rd lefs="A B" -rd image=FILE [-rd bin=5]
 
+import os
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import picture_lib  # noqa: E402
 
 
 # KLayout ends with status 0 on a SystemExit that carries a message, so the message and the status are given apart.
@@ -126,25 +130,9 @@ utilization = sum(map(sum, cell_area)) / sum(map(sum, row_area))
 # Canvas
 # ---------------------------------------------------------------------------
 
-canvas = pya.Layout()
-canvas.dbu = 1.0 / units
-picture = canvas.create_cell("picture")
-style = {}
-
-
-def layer(name, fill, frame=None, pattern=0, width=1):
-    index = canvas.layer(len(style) + 1, 0)
-    style[index] = (name, fill, frame if frame is not None else fill, pattern, width)
-    return index
-
-
-def label(target, text, x, y, height, anchor="left", angle=0):
-    glyphs = pya.TextGenerator.default_generator().text(text, canvas.dbu, height / 700.0)
-    box = glyphs.bbox()
-    shift_x = {"left": 0, "centre": -box.width() // 2, "right": -box.width()}[anchor]
-    glyphs.move(shift_x, -box.height() // 2)
-    glyphs.transform(pya.ICplxTrans(1.0, angle, False, int(x), int(y)))
-    picture.shapes(target).insert(glyphs)
+picture = picture_lib.Picture(1.0 / units)
+layer = picture.layer
+label = picture.label
 
 
 # Ten steps of the viridis scale, 0 to 100 %
@@ -201,28 +189,7 @@ label(text_layer, note, die.left, die.bottom - 2 * text_height, text_height)
 # Image
 # ---------------------------------------------------------------------------
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-cellview = view.show_layout(canvas, False)
-view.clear_layers()
-for index, (name, fill, frame, pattern, width) in style.items():
-    properties = pya.LayerPropertiesNode()
-    properties.source_layer = canvas.get_info(index).layer
-    properties.source_datatype = 0
-    properties.source_cellview = cellview
-    properties.name = name
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-view.select_cell(picture.cell_index(), cellview)
-view.max_hier()
-
-frame = picture.bbox().enlarged(2 * units, 2 * units)
-image_height = int(round(image_width * frame.height() / frame.width()))
-view.save_image_with_options(image, image_width, image_height, 0, 3, 0, frame.to_dtype(canvas.dbu), False)
+image_height = picture.save(image, image_width, 2 * units)
 print("density_image: %d cells, %d macros, %dx%d bins of %g um, utilization %.1f%%, peak %.1f%%, %dx%d px" % (
     len(cells), len(macros), bin_columns, bin_rows, bin_microns, 100 * utilization, 100 * peak,
     image_width, image_height))

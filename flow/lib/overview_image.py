@@ -5,6 +5,7 @@
 # Generates the README layout picture: cell density, SRAM macros, top power straps, clock trunks and pins.
 # klayout -zz -r flow/lib/overview_image.py -rd def_file=FILE -rd lefs="A B" -rd image=FILE [-rd width=860]
 
+import os
 import sys
 
 import pya
@@ -19,135 +20,30 @@ def fail(message):
 image_width = int(globals().get("width", "860"))
 
 # ---------------------------------------------------------------------------
-# Library cells
+# Cells, connections and clock trunks (flow/lib/picture_lib.py)
 # ---------------------------------------------------------------------------
 
-cell_class = {}
-cell_inputs = {}
-cell_outputs = {}
-for lef_file in lefs.split():
-    macro = pin = direction = None
-    with open(lef_file) as lef:
-        for line in lef:
-            words = line.split()
-            if len(words) < 2:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-                cell_inputs[macro] = []
-                cell_outputs[macro] = []
-            elif macro and pin is None and words[0] == "CLASS":
-                cell_class[macro] = " ".join(words[1:]).rstrip(" ;")
-            elif macro and words[0] == "PIN":
-                pin = words[1]
-                direction = None
-            elif pin and words[0] == "DIRECTION":
-                direction = words[1]
-            elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-                direction = "SUPPLY"
-            elif pin and words[0] == "END" and words[1] == pin:
-                if direction == "INPUT":
-                    cell_inputs[macro].append(pin)
-                elif direction == "OUTPUT":
-                    cell_outputs[macro].append(pin)
-                pin = None
-            elif macro and words[0] == "END" and words[1] == macro:
-                macro = None
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import picture_lib  # noqa: E402
+
+clock_roots = ["clk", "reg_clk"]
+design = picture_lib.read_design(def_file, lefs.split(), clock_roots)
+trunk_root = design.trunk_root
+if not trunk_root:
+    fail("overview_image: no clock trunk nets from " + " ".join(clock_roots))
 
 
 def cell_kind(master):
-    if cell_class.get(master, "").startswith("BLOCK"):
-        return "macro"
-    if cell_class.get(master, "").startswith("CORE SPACER"):
-        return "fill"
-    inputs = cell_inputs.get(master, [])
-    outputs = cell_outputs.get(master, [])
-    if "CLK" in inputs and "GCLK" in outputs:
-        return "gate"
-    if "CLK" in inputs:
-        return "flop"
-    if len(inputs) == 1 and len(outputs) == 1:
-        return "buffer"
-    return "logic"
+    return picture_lib.cell_kind(design, master)
 
 
-# ---------------------------------------------------------------------------
-# Components and net connections
-# ---------------------------------------------------------------------------
-
-masters = {}
-connections = {}
-section = None
-with open(def_file) as design:
-    for line in design:
-        if line.startswith("COMPONENTS"):
-            section = "components"
-        elif line.startswith("NETS"):
-            section = "nets"
-        elif line.startswith("END "):
-            section = None
-        elif section == "components" and line.startswith("    - "):
-            words = line.split()
-            masters[words[1]] = words[2]
-        elif section == "nets":
-            if line.startswith("    - "):
-                words = line.split()
-                net = words[1]
-                pins = connections.setdefault(net, [])
-                words = words[2:]
-            elif line.startswith("      ("):
-                words = line.split()
-            else:
-                continue
-            for index, word in enumerate(words):
-                if word == "(":
-                    pins.append((words[index + 1], words[index + 2]))
-                elif word == "+":
-                    break
-
-driven_net = {}
-for net, pins in connections.items():
-    for instance, pin in pins:
-        if instance != "PIN" and pin in cell_outputs.get(masters[instance], ()):
-            driven_net[instance] = net
-
-# ---------------------------------------------------------------------------
-# Clock trunks
-# ---------------------------------------------------------------------------
-
-# A trunk net drives a buffer, an inverter or a clock gate, as in the rule check, and may drive registers too.
-clock_roots = ["clk", "reg_clk"]
-trunk_root = {}
-queue = [(root, root) for root in clock_roots if root in connections]
-seen = set()
-while queue:
-    net, root = queue.pop()
-    if net in seen:
-        continue
-    seen.add(net)
-    for instance, pin in connections[net]:
-        if instance == "PIN" or pin not in cell_inputs.get(masters[instance], ()):
-            continue
-        kind = cell_kind(masters[instance])
-        if kind == "buffer" or (kind == "gate" and pin == "CLK"):
-            trunk_root[net] = root
-            if instance in driven_net:
-                queue.append((driven_net[instance], root))
-if not trunk_root:
-    fail("overview_image: no clock trunk nets from " + " ".join(clock_roots))
+cell_class = design.cell_class
 
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.produce_net_names = True
-options.lefdef_config.net_property_name = "net"
-source = pya.Layout()
-source.read(def_file, options)
+source = picture_lib.read_layout(def_file, lefs.split())
 top = source.top_cell()
 micron = int(round(1 / source.dbu))
 
@@ -163,27 +59,9 @@ die = top.bbox_per_layer(source_layer("OUTLINE"))
 if die.empty():
     fail("overview_image: no die outline in " + def_file)
 
-canvas = pya.Layout()
-canvas.dbu = source.dbu
-picture = canvas.create_cell("picture")
-style = {}
-
-
-def layer(name, fill, frame=None, pattern=0, width=1):
-    index = canvas.layer(len(style) + 1, 0)
-    style[index] = (name, fill, frame if frame is not None else fill, pattern, width)
-    return index
-
-
-def label(target, text, x, y, height, anchor="left", angle=0):
-    glyphs = pya.TextGenerator.default_generator().text(text, canvas.dbu, height / 700.0)
-    box = glyphs.bbox()
-    shift_x = {"left": 0, "centre": -box.width() // 2, "right": -box.width()}[anchor]
-    glyphs.move(shift_x, -box.height() // 2)
-    glyphs.transform(pya.ICplxTrans(1.0, angle, False, int(x), int(y)))
-    picture.shapes(target).insert(glyphs)
-    return box.width()
-
+picture = picture_lib.Picture(source.dbu)
+layer = picture.layer
+label = picture.label
 
 # Drawn bottom to top
 density_colours = [0xf0f0f0, 0xe0e0e0, 0xcecece, 0xb8b8b8]
@@ -329,28 +207,7 @@ label(text_layer, "%.1f x %.1f um" % (die.width() / micron, die.height() / micro
 # Image
 # ---------------------------------------------------------------------------
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-cellview = view.show_layout(canvas, False)
-view.clear_layers()
-for index, (name, fill, frame, pattern, width) in style.items():
-    properties = pya.LayerPropertiesNode()
-    properties.source_layer = canvas.get_info(index).layer
-    properties.source_datatype = 0
-    properties.source_cellview = cellview
-    properties.name = name
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-view.select_cell(picture.cell_index(), cellview)
-view.max_hier()
-
-frame = picture.bbox().enlarged(2 * micron, 2 * micron)
-image_height = int(round(image_width * frame.height() / frame.width()))
-view.save_image_with_options(image, image_width, image_height, 0, 3, 0, frame.to_dtype(canvas.dbu), False)
+image_height = picture.save(image, image_width, 2 * micron)
 print("overview_image: %d trunk nets (%s), %d macros, %d pins, %dx%d px" % (
     len(trunk_root), ", ".join("%s %d" % (root, list(trunk_root.values()).count(root)) for root in clock_roots),
     len(macros), sum(sum(groups.values()) for groups in edge_pins.values()), image_width, image_height))
