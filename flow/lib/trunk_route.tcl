@@ -343,3 +343,92 @@ proc trunk_reroute_set {names net_openings gap} {
   }
   return $taken
 }
+
+# ---------------------------------------------------------------------------
+# Port pins of other nets
+# ---------------------------------------------------------------------------
+
+# Port pins of every net that is not a trunk net, as {layer x0 y0 x1 y1}. The trunk route removes the
+# other signal nets, and destroying a net destroys its ports, so their pins are kept as obstructions
+# (trunk_port_obstructions). Without them the router ran the clk root net through the M5 pin of
+# s_axil_awaddr[4] beside the clk port (run r16), a short once the signal route joined that pin.
+proc trunk_port_pins {trunk} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [dict exists $trunk [$net getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$bterm getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc trunk_port_obstructions {pins} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  foreach pin $pins {
+    lassign $pin layer x0 y0 x1 y1
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  }
+}
+
+# Trunk wire shapes that overlap a port pin of another net, or come closer to it than the layer's
+# minimum spacing, as a list of {net layer x0 y0 x1 y1 port}.
+proc trunk_port_faults {nets pins} {
+  set tech [ord::get_db_tech]
+  set bin  [expr {5 * [[ord::get_db_block] getDefUnits]}]
+  set bins [dict create]
+  foreach pin $pins {
+    lassign $pin layer x0 y0 x1 y1
+    set spacing [[$tech findLayer $layer] getSpacing]
+    set grown [list $layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] \
+      [expr {$y1 + $spacing}] [lindex $pin 5]]
+    for {set bx [expr {($x0 - $spacing) / $bin}]} {$bx <= ($x1 + $spacing) / $bin} {incr bx} {
+      for {set by [expr {($y0 - $spacing) / $bin}]} {$by <= ($y1 + $spacing) / $bin} {incr by} {
+        dict lappend bins $layer,$bx,$by $grown
+      }
+    }
+  }
+  set faults {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape kind layer x0 y0 x1 y1
+      set found {}
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          if {![dict exists $bins $layer,$bx,$by]} {
+            continue
+          }
+          foreach area [dict get $bins $layer,$bx,$by] {
+            lassign $area - ax0 ay0 ax1 ay1 port
+            if {$x0 < $ax1 && $ax0 < $x1 && $y0 < $ay1 && $ay0 < $y1 && $port ni $found} {
+              lappend found $port
+              lappend faults [list [$net getName] $layer $x0 $y0 $x1 $y1 $port]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $faults
+}
+
+proc trunk_report_port_faults {step faults} {
+  foreach fault $faults {
+    lassign $fault name layer x0 y0 x1 y1 port
+    puts [format "%s: %s %s from %.3f,%.3f to %.3f,%.3f within spacing of the pin of port %s" $step $name $layer \
+      [um $x0] [um $y0] [um $x1] [um $y1] $port]
+  }
+  puts "$step: [llength $faults] trunk shapes on or within spacing of another net's port pin"
+}

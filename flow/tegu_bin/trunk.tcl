@@ -62,6 +62,7 @@ if {$trunk_step eq "route"} {
   # Other signal nets go, and so do the cells that lie over closed layers only: away from the openings
   # the trunks run on M5 and M6, where standard cells have no shapes. That cuts the router's shape count
   # and run time to a fraction of a full route.
+  set port_pins [trunk_port_pins $trunk]
   set removed_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk [$net getName]]} {
@@ -70,6 +71,8 @@ if {$trunk_step eq "route"} {
     odb::dbNet_destroy $net
     incr removed_nets
   }
+
+  trunk_port_obstructions $port_pins
 
   set bin_size [expr {5 * [$block getDefUnits]}]
   set keep     [$block getDefUnits]
@@ -114,7 +117,8 @@ if {$trunk_step eq "route"} {
     incr removed_cells
   }
   puts "trunk route: $to_route of [llength $nets] trunk nets to route, $removed_nets signal nets and\
-    $removed_cells cells away from the openings removed, $kept_cells cells kept"
+    $removed_cells cells away from the openings removed, $kept_cells cells kept,\
+    [llength $port_pins] port pins of other nets kept as obstructions"
 
   set fence_layers {M2 M3 M4}
   set fence [trunk_fence $openings $fence_layers]
@@ -208,10 +212,13 @@ if {$trunk_step eq "route"} {
     shapes off M5-M6 outside the openings, %d outside the pin-access windows, %d passes, %.1f min, peak %.1f GB\
     at %d threads" $markers $fence_markers [llength $bare] $outside $window_faults [expr {$pass - 1}] \
     [expr {([clock milliseconds] - $started) / 60000.0}] [expr {$peak / 1048576.0}] $thread_count]
+  set port_faults [trunk_port_faults $nets $port_pins]
+  trunk_report_port_faults "trunk route" $port_faults
   # Shapes left outside the windows are listed, and the rule check on the routed block judges them.
   write_db $target.route.odb
-  if {$markers || [llength $bare]} {
-    error "trunk route left $markers violations and [llength $bare] nets without wire"
+  if {$markers || [llength $bare] || [llength $port_faults]} {
+    error "trunk route left $markers violations, [llength $bare] nets without wire and [llength $port_faults]\
+      shapes at other nets' port pins"
   }
   trunk_write_wires $nets $target.wires
 }
@@ -245,5 +252,11 @@ if {$trunk_step eq "fix"} {
     error "the trunk wires name [llength $names] nets, the database has [dict size $trunk] trunk nets"
   }
   puts "trunk fix: wires of [llength $names] trunk nets fixed"
+  # The full database has every port again, so the trunk wire is checked against their pins once more.
+  set port_faults [trunk_port_faults $nets [trunk_port_pins $trunk]]
+  trunk_report_port_faults "trunk fix" $port_faults
+  if {[llength $port_faults]} {
+    error "[llength $port_faults] trunk shapes on or within spacing of another net's port pin"
+  }
   write_db $target.odb
 }
