@@ -783,6 +783,13 @@ windows is therefore routed again, in up to three further passes, with
 every other trunk wire fixed and every other net's opening closed to it.
 Each pass runs the router in a session of its own (runs/r15_trunk_reroute.rst).
 
+The trunks are routed in a reduced copy of the database without the other
+signal nets. Their port pins stay in it as obstructions, and the stage
+stops on any trunk wire that overlaps another net's port pin or comes
+closer to it than the layer's minimum spacing: without them the clk root
+net was routed through the M5 pin of the neighbouring port
+``s_axil_awaddr[4]`` (run r16).
+
 12 Timing budget
 ================
 
@@ -1169,15 +1176,21 @@ The following points are known and not yet resolved.
   against 1,990 (section 13).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
-* ``clk``'s port registers spread by 48.4 ps at the slow corner on the
-  hand-off SPEF (run r12), within sign-off's port-register limit.
+* ``clk``'s port registers spread by 47.5 ps at the slow corner on the
+  hand-off SPEF (run r16), within sign-off's port-register limit.
 * The routed clock trunks of release 1.0 hold 818 wire shapes below M5
   away from pins (run r12), because the detailed router joins close pins
   of one trunk net on M2 to M4. The trunk route stage (section 11) left
   2 such shapes on the whole block in its first pass (run r14), M4 steps
   between two M5 tracks made in the opening of another net's pin, and 0
-  after its second pass (run r15, through the detailed route). No release
-  build has been made with the stage.
+  after its second pass (run r15). Release 1.1 (run r16) has none on its
+  final database and delivered DEF.
+* Release 1.1 (run r16) has one short between the clk root net and the M5
+  pin of ``s_axil_awaddr[4]``, made by the trunk route stage, which then
+  ran without the port pins of the nets it had removed (section 11), and
+  one M4 corner spacing left unreported by the ECO stage's route. Sign-off
+  fails its routing and lvs groups on them. The stage now keeps the port
+  pins and stops on such a wire; no release build has been made with it.
 * A second detailed_route in one openroad session kept the first route's
   fence and wires (run r15), so the trunk stage runs each further pass in
   a session of its own. The ECO stage still routes again in its own
@@ -1185,7 +1198,8 @@ The following points are known and not yet resolved.
   round; neither has happened in a run.
 * The detailed route repeats exactly for a given database, but two clean
   builds of one commit ended 4.2 ps apart in setup and 1.9 ps apart in hold
-  after the ECO stage, for a reason not found (run r14).
+  after the ECO stage, for a reason not found (run r14). The clean build
+  r16 repeated the earlier runs' files exactly through the detailed route.
 * Each cloned clock gate shares its original's scan enable net. Without a
   fanout limit on the scan enable tree one such net reached 119 SE pins,
   and about 130 of them exceeded the 0.32 ns slew limit on extracted wires

@@ -40,3 +40,11 @@ r14,2026-12-25,4d18db6,trunk route,,,,,0,,,384 trunk nets alone behind a fence o
 r14,2026-12-25,29e1b8a,detailed route,-0.6,-0.6,-4.1,,0,86906,12941.2,signals around the fixed trunks; trunk wires unchanged; 61.7 min; 33.7 GB; markers 22767 2006 1129 23 to 0; M7 22866 um; rule check 2 trunk shapes below M5; no ECO run
 r15,2026-12-25,b404dee,trunk route,,,,,0,,,r14's 7_grt.odb; pass 1 as r14 (2 shapes outside the pin-access windows); pass 2 rerouted 2 nets in a session of its own: 0 violations 0 fence markers 0 shapes outside the windows; 57.9 min; 19.8 GB (20.2 GB in pass 2) at 12 threads; rule check passes on 7_trunk.odb
 r15,2026-12-25,b404dee,detailed route,-0.6,-0.6,-4.1,,0,86906,12941.2,signals around the fixed trunks; trunk wires unchanged; 81.6 min; 33.9 GB; markers 22766 2002 1132 27 to 0; M7 22866 um; rule check passes (0 trunk shapes below M5); no ECO run
+r16,2026-12-25,79a5d34,placement,-2.6,-2.6,9.0,,,76932,11645.5,release 1.1 build: fresh clone at 12 threads beside the locked limits; synthesis netlist byte for byte and placement reports as r12's
+r16,2026-12-25,79a5d34,clock trees,19.8,0.0,8.8,,,86668,12915.9,every report as r14's; 562 of 3324 trunk pins too close as placed and 0 after the spread (278 loads moved)
+r16,2026-12-25,79a5d34,global route,20.5,0.0,10.0,0,,86906,12941.2,every report as r14's
+r16,2026-12-25,79a5d34,trunk route,,,,,0,,,wires of both passes as r15's byte for byte; pass 1 2 shapes outside the pin-access windows and pass 2 0; 42.2 min; 18.7 GB in the stage's session and 34 GB on the machine during pass 2
+r16,2026-12-25,79a5d34,detailed route,,,,,0,86906,12941.2,log as r15's line for line; markers 22766 2002 1132 27 to 0; 61.1 min; 33.7 GB; M7 22866 um of 638966 um; estimate wns -0.6 hold FF -4.1; extracted wns 15.6 hold FF -3.1; 31 slew nets
+r16,2026-12-25,79a5d34,eco round 1,17.3,0.0,9.7,0,0,87775,13006.6,634 scan and 198 functional hold cells and 37 slew buffers; 1717 nets changed and 0 trunk nets; every net but the fixed trunks routed again in 73.6 min; 35.2 GB; trunk wires unchanged; slew 0
+r16,2026-12-25,79a5d34,sign-off,17.3,0.0,9.7,,,63302,,signoff run on final: SIGNOFF FAIL (26 passed; failed routing and lvs on 1 short clk to the pin of s_axil_awaddr[4] made by the trunk stage and 1 M4 corner spacing; open goals bench 1904 of 1990); slack electrical clocks ir drc equiv gatesim power record pass; hold SS 9.2; IR 0.64/0.67%; clock slew 41.8 ps; rule check passes (0 trunk shapes below M5 outside pin access)
+r17,2026-12-25,abd309e,trunk route,,,,,0,,,r16's 7_grt.odb; port pins of removed nets kept as obstructions; 0 trunk shapes at other nets' port pins; 2 of 384 trunk wires changed (clk and clknet_5_24_0_clk); 37.1 min; 18.2 GB at 12 threads; no detailed route or sign-off
