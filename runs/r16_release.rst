@@ -13,9 +13,9 @@ stop from synthesis to sign-off, which it ended at 18:35:52 (5 h 08). No
 other run shared the machine until its last own checks: the pictures of
 section 6 (KLayout, one thread, under a minute each) and one read of
 final.odb (section 7.2) ran beside its ECO stage and checks, and from
-18:27 the trunk stage of section 7.1 ran beside its last hand-off checks. Its flow differs
-from release 1.0's (r12, 33d4042) in four places, each judged on a
-whole-block run before this build:
+18:27 the trunk stage of section 7.1 ran beside its last hand-off
+checks. Its flow differs from release 1.0's (r12, 33d4042) in four
+places, each judged on a whole-block run before this build:
 
 * The clock stage keeps the loads of one trunk net apart, so that the
   pin-access openings of two pins of one net never touch (r14).
@@ -146,8 +146,7 @@ net but the fixed trunks went from 23,299 markers in its first pass to 0
 in its nineteenth (23,299, 2,106, 1,099, 13, 2, 2, then 1 for twelve
 passes), in 73.6 minutes and 11 h 41 of CPU time, with a peak of 35.2 GB
 by the stage's measure (36.0 GB in the router's own last line); it left
-the 384 trunk wires unchanged. After the
-route the worst hold slack was 9.7 ps at FF, below the repair's 12 ps but
+the 384 trunk wires unchanged. After the route the worst hold slack was 9.7 ps at FF, below the repair's 12 ps but
 positive, setup +17.3 ps at SS, and no pin was over the slew or
 capacitance limit, so one round sufficed. The routed wire came to 639,468
 um, 22,832 um of it on M7. make wrote final.odb at 17:28, 4 h 00 after
@@ -160,9 +159,10 @@ Release 1.0 (r12) and this build have the same clock trees on the
 placement estimate: the clock stage's latency report
 (build/tegu_bin/cts.latency.rpt) differs by at most 1.1 ps (clk 128.6 to
 353.7 ps rising against 128.5 to 353.7, reg_clk 154.5 to 302.9 against
-154.1 to 301.8), since the spread of the trunk loads moves 278 cells by
-a few sites. The movement on extracted wires below is therefore the
-trunk wiring's: in r12 the router joined close trunk pins on M2 to M4,
+154.1 to 301.8), though the spread of the trunk loads moved 278 cells.
+The movement on extracted wires below is therefore mainly the trunk
+wiring's; the coupling of the different signal route was not separated
+from it. In r12 the router joined close trunk pins on M2 to M4,
 and in r16 each trunk pin climbs to M5 and the trunk runs on M5 and M6.
 The figures come from ``make clock-report`` on the hand-off SPEF of each
 build (the same 15,923 sinks, late arrival of the rising edge, no

@@ -15,7 +15,8 @@ tile updates per cycle between them. It is one flat block on ASAP7 with an
 Release 1.1 is commit 79a5d34. Its build, run r16 (runs/r16_release.rst), is
 `make signoff` in a fresh clone of that commit beside the locked limits, at
 12 threads, from synthesis to the GDS, the hand-off views, every own check
-and `signoff run`, without a stop (4 h 00 to final.odb, 5 h 08 in all). **The block is not signed off.** Sign-off ends SIGNOFF FAIL: the
+and `signoff run`, without a stop (4 h 00 to final.odb, 5 h 08 in all).
+**The block is not signed off.** Sign-off ends SIGNOFF FAIL: the
 routing and lvs groups fail on one short, between the clk root net and
 the M5 pin of the port `s_axil_awaddr[4]` beside the clk port, and on
 one M4 corner spacing that the router left unreported; the throughput
