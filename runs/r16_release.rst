@@ -338,10 +338,18 @@ router itself did not report. Read from final.odb, the shapes are a
 min-area patch of ``_038228_`` on M4 (x 37.648 to 37.681, y 59.184 to
 59.208 um) and an M4 via pad of ``clknet_leaf_31_clk`` (x 37.573 to
 37.619, y 59.232 to 59.256 um), 0.029 um apart in x and 0.024 um in y,
-corner to corner. Neither net has a non-default rule and neither is a
-trunk net. Why the router left it unreported was not examined, and no
-fix was made; the ECO stage has no repair for a marker that the router
-does not report.
+corner to corner. Neither net has a non-default rule. Why the router left
+it unreported was not examined, and no fix was made; the ECO stage has
+no repair for a marker that the router does not report.
+
+Correction, made after this build: an earlier version of this section
+said that neither net is a trunk net. ``clknet_leaf_31_clk``, which drives
+eight gate clones, is one of the 384 trunk nets: its wire is FIXED in
+final.def and listed in 8_drt.wires and eco.wires, and the pad is the M4
+landing of a V4 via of that fixed wire (VIA45 at 37.596,59.244 um). The
+patch of ``_038228_`` appears twice in final.def, as two identical RECT
+statements; 54 of the 166,648 RECT statements in final.def repeat the
+statement before them.
 
 8 Repeatability
 ===============
