@@ -11,7 +11,7 @@ flat hard macro (``tegu_bin``) on ASAP7. It takes primitives from triangle
 setup on the west edge, writes bin lists to L2 through an AXI4 write master
 on the north edge and sends direct-mode records to the rasterizer on the
 east edge. Its registers sit behind AXI4-Lite on the south edge. The
-figures below are from run r16, the release build of 79a5d34 (its final
+figures below are from run r18, the release build of ea6a4db (its final
 database and hand-off views), unless a table names another run. The block
 is not signed off (section 9).
 
@@ -48,23 +48,23 @@ same source, each rising edge on a rising edge of ``clk``) enter on the
 south edge. Every path between them is timed as synchronous. Neighbours
 linked without synchronizers must match the insertion delay given in the
 following table, which was measured by ``make clock-report`` on the
-hand-off SPEF of run r16. TT was not measured by that script.
+hand-off SPEF of run r18. TT was not measured by that script.
 
 ========== ======== ============= ============= =================================
 Clock      Corner   Mean (ps)     Max (ps)      Port-register skew (ps)
 ========== ======== ============= ============= =================================
-clk        SS       274.5         310.4         47.5 over 698 port registers
-clk        FF       162.4         192.4         36.7
-reg_clk    SS       276.4         285.2         18.3 over 217 port registers
-reg_clk    FF       174.9         185.7         19.6
+clk        SS       274.5         310.5         47.3 over 698 port registers
+clk        FF       162.1         192.5         36.9
+reg_clk    SS       276.5         285.4         18.5 over 217 port registers
+reg_clk    FF       175.0         185.8         19.7
 ========== ======== ============= ============= =================================
 
 The limit on insertion delay is 350 ps at SS at every sink. The two trees
-are built to the same mean within 20 ps at SS. In run r16 reg_clk's mean
-is 1.9 ps after clk's at SS and 12.5 ps after it at FF. Sign-off
-measured 25.9 ps of port-register skew for ``clk`` at SS (the largest
+are built to the same mean within 20 ps at SS. In run r18 reg_clk's mean
+is 2.0 ps after clk's at SS and 12.9 ps after it at FF. Sign-off
+measured 26.2 ps of port-register skew for ``clk`` at SS (the largest
 distance of a port register from the mean) against its limit of 62.5 ps,
-and 41.8 ps of clock slew at TT. The SRAM clock pins hang from buffers at
+and 41.3 ps of clock slew at TT. The SRAM clock pins hang from buffers at
 the leaf level of the ``clk`` register tree. The trunk nets of both trees
 run on M5 and M6, with wire below M5 only at pin access (section 8).
 
@@ -125,10 +125,11 @@ r07        84.9 mW    2.37%        3.16% (worst at bank 1's 256x64 SRAM)
 r10        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 r12        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 r16        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
+r18        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 ========== ========== ============ =====================================
 
 Run r07 had the earlier grid. The grid described above gives the figures
-of runs r10, r12 and r16, within the limit.
+of runs r10, r12, r16 and r18, within the limit.
 
 6 Reserved tracks and keep-outs
 ===============================
@@ -203,7 +204,7 @@ as sign-off extracts them: the database is read, the cut resistances of
 the kit's ``setRC.tcl`` are set on the via layers, and the platform's
 ``rcx_patterns.rules`` is used with model index 0. The kit has one rule
 set, so the three SPEF files differ only in their date line. The SS file of
-run r16's final database is the same as sign-off's, apart from that line.
+run r18's final database is the same as sign-off's, apart from that line.
 
 The project's SDC sets the port budgets against the mean clock arrival at
 the registers, through a reference register that the sign-off helper
@@ -213,10 +214,10 @@ reference pin written out and no file sourced. It reads the same set of
 constraints as the project's SDC and declares its units (ps, fF).
 
 The resolved SDC gives the same worst setup and hold slack at every
-endpoint as the project's SDC, at each mode and corner. On run r16's final
-database the functional figures are those of sign-off (+17.28 ps setup at
-SS, +9.25 ps hold at SS and +9.72 ps at FF), and so are the shift-mode
-hold figures (+9.25 ps at SS, +9.72 ps at FF). On run r07's database the shift-mode
+endpoint as the project's SDC, at each mode and corner. On run r18's final
+database the functional figures are those of sign-off (+11.79 ps setup at
+SS, +20.66 ps hold at SS and +10.14 ps at FF), and so are the shift-mode
+hold figures (+20.66 ps at SS, +10.14 ps at FF). On run r07's database the shift-mode
 hold at SS differed (+13.4 ps here, -1.5 ps in sign-off), a difference
 whose cause was not confirmed and which did not recur in r12.
 
@@ -285,8 +286,8 @@ scan chains   DEF SCANCHAINS parser,           order of every chain against a fr
               netlist trace                    the netlist, ports, lengths, clocks and table
 ============= ================================ ================================================= ===========================
 
-The views of run r16 were made from its final database by ``make
-signoff``, about 20 minutes after final.odb, with the GDS and the pictures
+The views of run r18 were made from its final database by ``make
+signoff``, about 16 minutes after final.odb, with the GDS and the pictures
 first. Every read-back passed, and every damaged copy was caught under
 the check named in the table.
 
@@ -325,17 +326,17 @@ same script as on the project's database::
     make check-rules-handoff
     CHECK_DEF=path/to/tegu_bin.def openroad -exit -no_init scripts/check_rules.tcl
 
-On run r16's delivered DEF the check gives the figures that it gives on
+On run r18's delivered DEF the check gives the figures that it gives on
 the final database, as the following table shows. Release 1.0 (r12)
 failed trunk-layers with 818 wire shapes below M5 away from pins.
 
 ==================== =========================================================
-Check                r16, delivered DEF
+Check                r18, delivered DEF
 ==================== =========================================================
-trunk-layers         pass, 384 trunk nets, 9,474.1 um on M5 and M6, 11,625
+trunk-layers         pass, 384 trunk nets, 9,472.7 um on M5 and M6, 11,624
                      pin-access shapes within 0.5 um of a pin of their net
 padding              pass, 40 pin-dense cells
-reserved-wires       pass, 837 reserved tracks, 4,944 M7 wire shapes
+reserved-wires       pass, 837 reserved tracks, 4,976 M7 wire shapes
 reserved-supply      pass, 5,494 M7 supply shapes
 ==================== =========================================================
 
@@ -351,11 +352,8 @@ so every timing figure through an SRAM pin, the SRAM share of the power and
 the drop at the SRAMs are estimates. The kit has no SRAM layout, so DRC and
 LVS of the block leave the SRAMs out.
 
-The block is not signed off. In run r16 sign-off's routing and lvs
-groups fail on one short between the ``clk`` root net and the M5 pin of
-``s_axil_awaddr[4]``, beside the ``clk`` port on the south edge, and the
-routing group on one M4 corner spacing inside the block. A chip that
-takes these views takes the short with them: ``clk`` and
-``s_axil_awaddr[4]`` are joined in the layout, though not in the
-netlist. The misses that stand open are listed with their figures in
-``signoff/pending`` and in the README.
+The block is not signed off: the throughput goal of the specification
+stays open (1,904 of 1,990 tile updates per 1,000 cycles). In run r18
+sign-off found no routing marker, short or open, and its drc group
+passed. The misses that stand open are listed with their figures
+in ``signoff/pending`` and in the README.

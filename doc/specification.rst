@@ -1176,8 +1176,8 @@ The following points are known and not yet resolved.
   against 1,990 (section 13).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
-* ``clk``'s port registers spread by 47.5 ps at the slow corner on the
-  hand-off SPEF (run r16), within sign-off's port-register limit.
+* ``clk``'s port registers spread by 47.3 ps at the slow corner on the
+  hand-off SPEF (run r18), within sign-off's port-register limit.
 * The routed clock trunks of release 1.0 hold 818 wire shapes below M5
   away from pins (run r12), because the detailed router joins close pins
   of one trunk net on M2 to M4. The trunk route stage (section 11) left
@@ -1185,12 +1185,16 @@ The following points are known and not yet resolved.
   between two M5 tracks made in the opening of another net's pin, and 0
   after its second pass (run r15). Release 1.1 (run r16) has none on its
   final database and delivered DEF.
-* Release 1.1 (run r16) has one short between the clk root net and the M5
-  pin of ``s_axil_awaddr[4]``, made by the trunk route stage, which then
-  ran without the port pins of the nets it had removed (section 11), and
-  one M4 corner spacing left unreported by the ECO stage's route. Sign-off
-  fails its routing and lvs groups on them. The stage now keeps the port
-  pins and stops on such a wire; no release build has been made with it.
+* The first release 1.1 build (run r16) had one short between the clk
+  root net and the M5 pin of ``s_axil_awaddr[4]``, made by the trunk
+  route stage, which then ran without the port pins of the nets it had
+  removed (section 11), and one M4 corner spacing that the ECO stage's
+  route left without counting it. The stage now keeps the port pins and
+  stops on such a wire, and the release build r18 has neither marker. Why
+  the router did not count the corner spacing is not known, so a later
+  build may meet another such marker; a route check stage that would run
+  the router once more over the ECO's database was written and tried in
+  part, and is not in the flow (run r18's record, section 9).
 * A second detailed_route in one openroad session kept the first route's
   fence and wires (run r15), so the trunk stage runs each further pass in
   a session of its own. The ECO stage still routes again in its own
@@ -1198,8 +1202,11 @@ The following points are known and not yet resolved.
   round; neither has happened in a run.
 * The detailed route repeats exactly for a given database, but two clean
   builds of one commit ended 4.2 ps apart in setup and 1.9 ps apart in hold
-  after the ECO stage, for a reason not found (run r14). The clean build
-  r16 repeated the earlier runs' files exactly through the detailed route.
+  after the ECO stage, for a reason not found (run r14). The clean builds
+  r16 and r18 repeated the earlier runs' files exactly through the
+  detailed route and the trunk stage. r16 and r18 started their ECO
+  stages from databases two trunk wires apart and ended 5.5 ps apart in
+  setup at SS (+17.3 and +11.8 ps).
 * Each cloned clock gate shares its original's scan enable net. Without a
   fanout limit on the scan enable tree one such net reached 119 SE pins,
   and about 130 of them exceeded the 0.32 ns slew limit on extracted wires

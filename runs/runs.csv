@@ -48,3 +48,15 @@ r16,2026-12-25,79a5d34,detailed route,,,,,0,86906,12941.2,log as r15's line for 
 r16,2026-12-25,79a5d34,eco round 1,17.3,0.0,9.7,0,0,87775,13006.6,634 scan and 198 functional hold cells and 37 slew buffers; 1717 nets changed and 0 trunk nets; every net but the fixed trunks routed again in 73.6 min; 35.2 GB; trunk wires unchanged; slew 0
 r16,2026-12-25,79a5d34,sign-off,17.3,0.0,9.7,,,63302,,signoff run on final: SIGNOFF FAIL (26 passed; failed routing and lvs on 1 short clk to the pin of s_axil_awaddr[4] made by the trunk stage and 1 M4 corner spacing; open goals bench 1904 of 1990); slack electrical clocks ir drc equiv gatesim power record pass; hold SS 9.2; IR 0.64/0.67%; clock slew 41.8 ps; rule check passes (0 trunk shapes below M5 outside pin access)
 r17,2026-12-25,abd309e,trunk route,,,,,0,,,r16's 7_grt.odb; port pins of removed nets kept as obstructions; 0 trunk shapes at other nets' port pins; 2 of 384 trunk wires changed (clk and clknet_5_24_0_clk); 37.1 min; 18.2 GB at 12 threads; no detailed route or sign-off
+r18,2026-12-25,ea6a4db,placement,-2.6,-2.6,9.0,,,76932,11645.5,second release 1.1 build: fresh clone at 12 threads beside the locked limits; synthesis netlist byte for byte and every report through global route as r16's
+r18,2026-12-25,ea6a4db,clock trees,19.8,0.0,8.8,,,86668,12915.9,every report as r16's; 562 of 3322 trunk pins too close as placed and 0 after the spread (278 loads moved)
+r18,2026-12-25,ea6a4db,global route,20.5,0.0,10.0,0,,86906,12941.2,every report as r16's
+r18,2026-12-25,ea6a4db,trunk route,,,,,0,,,port pins of removed nets kept as obstructions; wires of both passes as r17's byte for byte; 0 trunk shapes at other nets' port pins; 55.9 min; 19.1 GB at 12 threads
+r18,2026-12-25,ea6a4db,detailed route,,,,,0,86906,12941.2,markers 22778 2030 1115 16 4 4 0; 64 min and 11 h 23 CPU; 33.9 GB; M7 22867 um of 638977 um; estimate wns -0.6 hold FF -4.1; trunk wires unchanged
+r19,2026-12-25,ea6a4db,detailed route,,,,,,,,router session over r16's final.odb with the wire of _038228_ removed at 8 threads: pin access 7.9 min; first pass over the whole die 17.0 min with 8 markers; 31.9 GB; stopped by hand in its second pass for r18's memory
+r20,2026-12-25,uncommitted,final views,17.3,0.0,9.2,,,87775,13006.6,views step of the route check stage on r16's final.odb at 4 threads: 8.3 min; final.v and final.def byte for byte as r16's; hold at SS 9.2 ps as sign-off's (the ECO session had reported 13.2)
+r21,2026-12-25,ea6a4db,eco repair probe,15.6,0.0,12.0,,,,,r16's ECO repair repeated on its 8_drt.odb without routing: 832 new hold cells at 15/12 ps margins (r16's count) and 228 at 10/10 ps (r12 added 231)
+r18,2026-12-25,ea6a4db,eco round 1,11.8,0.0,10.1,0,0,87772,13006.3,633 scan and 198 functional hold cells and 35 slew buffers; 1712 nets changed and 0 trunk nets; every net but the fixed trunks routed again: markers 22954 2152 1171 46 1 1 0 in 62 min; 34.9 GB; trunk wires unchanged; final.odb at 4 h 12
+r18,2026-12-25,ea6a4db,sign-off,11.8,0.0,10.1,,,63302,,signoff run on final inside make signoff: SIGNOFF FAIL (26 passed; routing and lvs failed only on 5 pending rows of r16's short and corner spacing with nothing under them: 0 routing violations 0 shorts 0 opens; open goals bench 1904 of 1990); hold SS 20.7 FF 10.1; IR 0.64/0.67%; clock slew 41.3 ps; port skew 26.2 ps; rule check passes
+r22,2026-12-26,uncommitted,route check,,,,,,,,route step of the route check stage on r18's final.odb at 8 threads and lowest priority beside r18's sign-off: first pass at 20% with 0 markers when the kernel stopped it at 28.3 GB (raised OOM score)
+r18,2026-12-26,8ef06c0,sign-off,11.8,0.0,10.1,,,63302,,signoff run from a fresh clone of 8ef06c0 (five stale pending rows removed) over r18's final database and views: SIGNOFF OPEN (28 passed; open goals bench 1904 of 1990); routing 0 violations 0 shorts 0 opens; lvs 0 shorts 0 opens; make -n final found every stage stamp unchanged

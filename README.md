@@ -10,80 +10,85 @@ stream. Four bin banks, each with a 256x64 and a 256x128 SRAM macro, take two
 tile updates per cycle between them. It is one flat block on ASAP7 with an
 800 MHz core clock and a 400 MHz register clock (AXI4-Lite).
 
-![Layout of run r16's final database: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r16.png)
+![Layout of run r18's final database: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r18.png)
 
-Release 1.1 is commit 79a5d34. Its build, run r16 (runs/r16_release.rst), is
-`make signoff` in a fresh clone of that commit beside the locked limits, at
-12 threads, from synthesis to the GDS, the hand-off views, every own check
-and `signoff run`, without a stop (4 h 00 to final.odb, 5 h 08 in all).
-**The block is not signed off.** Sign-off ends SIGNOFF FAIL: the
-routing and lvs groups fail on one short, between the clk root net and
-the M5 pin of the port `s_axil_awaddr[4]` beside the clk port, and on
-one M4 corner spacing that the router left unreported; the throughput
-goal stays open with 1,904 of 1,990 tile updates per 1,000 cycles. The
-other 26 groups pass: setup, hold and slew close in both modes at every
-corner (setup +17.3 ps at SS, hold +9.2 ps at SS and +9.7 ps at FF, no
-pin over the slew limit), and so do clocks, IR drop, DRC, equivalence,
-gate-level runs, mutants and coverage. The own rule check passes on the
-final database and on the delivered DEF: no clock trunk shape below M5
-outside pin access (818 in release 1.0), no padding overlap and no wire
-on a reserved track. Of the two exit criteria of the specification, the
-clean rule check is met, and sign-off against every target is not. The
-RTL is frozen (commit 089ab0a), with one threshold register per bank kept
-apart in synthesis. Release 1.0 was commit 33d4042, built by run r12
+Release 1.1 is commit 8ef06c0. Its build is run r18
+(runs/r18_release.rst): `make signoff` in a fresh clone of ea6a4db beside
+the locked limits, at 12 threads, from synthesis to the GDS, the hand-off
+views, every own check and `signoff run`, without a stop (4 h 12 to
+final.odb, 5 h 17 in all). 8ef06c0 differs from ea6a4db only in
+signoff/pending and a run record: in a clone of 8ef06c0 over r18's build,
+make finds every flow stage's content stamp unchanged (it would only
+stream the GDS and draw the pictures again, whose rules go by file
+dates). Sign-off of r18's
+final database from a fresh clone of 8ef06c0 ends **SIGNOFF OPEN**: 28
+groups pass, and the throughput goal (1,904 of 1,990 tile updates per
+1,000 cycles) is the only open item, so **the block is not signed off**.
+Setup, hold and slew close in both modes at every corner (setup +11.8 ps
+at SS, hold +20.7 ps at SS and +10.1 ps at FF, no pin over the slew
+limit), and clocks, IR drop, DRC, LVS and routing (no marker, short or
+open), equivalence, gate-level runs, mutants and coverage pass. The
+sign-off run inside r18's `make signoff`, at ea6a4db, had ended SIGNOFF
+FAIL with the same figures, only because ea6a4db still listed five
+pending rows for release build r16's short and corner spacing, under
+which nothing failed any more; 8ef06c0 removes them. So the release was
+not made by one `make signoff` of its own commit: its build was made
+from ea6a4db, whose flow, constraints and RTL are the same files. The own rule check passes on the final database and on
+the delivered DEF: no clock trunk shape below M5 outside pin access (818
+in release 1.0), no padding overlap and no wire on a reserved track. The
+RTL is frozen (commit 089ab0a), with one threshold register per bank
+kept apart in synthesis. Release 1.0 was commit 33d4042, built by run r12
 (runs/r12_release.rst).
 
-The short came from the trunk route stage, which routes the trunks in a
-reduced copy of the database without the other signal nets and, with
-them, without their port pins (runs/r16_release.rst, section 7). Main
-has moved past release 1.1 in the flow in two places: the trunk route stage keeps
-the pins of the removed ports as obstructions and stops on any trunk
-wire on or beside another net's port pin (abd309e), and
-`make trunk-image` draws the trunk wire by layer in a window of the
-final DEF (6d16cfc). Run r17, the trunk stage alone with the fix on
-r16's global-route database, left 0 trunk shapes at another net's port
-pin and changed 2 of the 384 trunk wires. No release build has been made
-with the fix.
+A first build of release 1.1, run r16 of 79a5d34 (runs/r16_release.rst),
+failed sign-off on one short that the trunk route stage made between the
+clk root net and the pin of the port `s_axil_awaddr[4]`, and on one M4
+corner spacing that the ECO stage's route left without counting it. The
+trunk route stage now keeps the pins of the ports whose nets it removes
+and stops on any trunk wire at another net's port pin (abd309e), and
+r18 has neither marker. Why the router left r16's corner spacing
+uncounted is not known (runs/r18_release.rst, section 9).
 
-| Release 1.0 (r12) | Release 1.1 (r16) |
+| Release 1.0 (r12) | Release 1.1 (r18) |
 |---|---|
-| ![Clock trunk wire of run r12 by layer, x 10 to 25 um, y 50 to 65 um](runs/trunk_window_r12.png) | ![Clock trunk wire of run r16 by layer, x 10 to 25 um, y 50 to 65 um](runs/trunk_window_r16.png) |
+| ![Clock trunk wire of run r12 by layer, x 10 to 25 um, y 50 to 65 um](runs/trunk_window_r12.png) | ![Clock trunk wire of run r18 by layer, x 10 to 25 um, y 50 to 65 um](runs/trunk_window_r18.png) |
 
 The clock trunk wire by layer in one 15 x 15 um window (`make
 trunk-image`, flow/lib/trunk_image.py, from each release's final DEF). In
-r12 the router ran trunk wire on M3 and M4 between close pins; in r16
+r12 the router ran trunk wire on M3 and M4 between close pins; in r18
 the trunks run on M5 and M6, and their wire below M5 is the via stack at
 each pin, drawn under the M5 wire.
 
 ## Targets and results
 
-The figures below come from run r16 at 79a5d34: sign-off from `signoff run
+The figures below come from run r18 (ea6a4db, release 1.1 = 8ef06c0): sign-off from `signoff run
 signoff/tegu_bin.toml` on its final database, run by `make signoff` beside
-its own checks (runs/r16_release.rst, section 6), the other figures from
-the own checks of the same `make signoff`. runs/runs.csv lists every run
-with its commit.
+its own checks and again from a clone of 8ef06c0 (runs/r18_release.rst,
+section 6; both runs gave the same figures), the other figures from the
+own checks of the same `make signoff`. runs/runs.csv lists every run with
+its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +17.3 ps at SS in both modes | r16 sign-off, 79a5d34 |
-| Hold | no negative slack at SS and FF, 8 ps uncertainty | +9.2 ps at SS, +14.9 ps at TT, +9.7 ps at FF in both modes | r16 sign-off, 79a5d34 |
-| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 1,904 (miss); the chained-issue attempt measured 1,980 and is not part of the design (specification, section 13.5) | bench at 089ab0a RTL, r16 sign-off |
-| Size | about 50,000 placed cells and 8 macros | 63,302 cells in sign-off's count (buffers and ties aside), 87,775 at the final stage with hold and clock buffers, 8 macros | r16 |
-| Starting utilization | 52% | 52.11% at the floorplan (own design-figures check) | r16 |
-| Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r16 sign-off |
-| Scan chains | at most 1,000 flops | 20 chains, 264 to 824 flops | own checks of r16 |
-| SLVT share | at most 25% of instances | 0.96% | own checks of r16 |
-| Clock insertion delay | at most 350 ps at every sink | 310.4 ps (clk), 285.2 ps (reg_clk), on the hand-off SPEF at SS | own checks of r16 |
-| reg_clk mean insertion | within 20 ps of clk | 1.9 ps after clk at SS, 12.5 ps after it at FF | own checks of r16 |
-| Clock slew | at most 60 ps at TT | 41.8 ps | r16 sign-off |
-| Port-register skew | 62.5 ps for clk | 25.9 ps at SS (largest distance of a port register from the mean) | r16 sign-off |
-| Slew | 0.32 ns on extracted wires | no pin over; worst 0.315 ns at SS | r16 sign-off |
-| Power | sustained workload at SS | 87.2 mW | r16 sign-off |
-| Static IR drop | at most 2% per rail | 0.64% VDD, 0.67% VSS, worst at bank 2's 256x64 SRAM | r16 sign-off |
-| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | clean: 0 trunk shapes below M5 outside pin access (818 in r12), padding and reserved tracks clean | own rule check of r16, also on the delivered DEF |
-| Routing, DRC, LVS | no marker | the router reported 0 violations, but sign-off's routing check finds 4 markers: 1 short of clk to the pin of s_axil_awaddr[4] with 2 cut spacings at it, and 1 M4 corner spacing; lvs fails on the same short (miss); drc (258 rules) passes | r16 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r16 sign-off |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r16 sign-off |
+| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +11.8 ps at SS in both modes | r18 sign-off, ea6a4db |
+| Hold | no negative slack at SS and FF, 8 ps uncertainty | +20.7 ps at SS, +16.9 ps at TT, +10.1 ps at FF in both modes | r18 sign-off, ea6a4db |
+| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 1,904 (miss); the chained-issue attempt measured 1,980 and is not part of the design (specification, section 13.5) | bench at 089ab0a RTL, r18 sign-off |
+| Size | about 50,000 placed cells and 8 macros | 63,302 cells in sign-off's count (buffers and ties aside), 87,772 at the final stage with hold and clock buffers, 8 macros | r18 |
+| Starting utilization | 52% | 52.11% at the floorplan (own design-figures check) | r18 |
+| Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r18 sign-off |
+| Scan chains | at most 1,000 flops | 20 chains, 264 to 824 flops | own checks of r18 |
+| SLVT share | at most 25% of instances | 0.96% | own checks of r18 |
+| Clock insertion delay | at most 350 ps at every sink | 310.5 ps (clk), 285.4 ps (reg_clk), on the hand-off SPEF at SS | own checks of r18 |
+| reg_clk mean insertion | within 20 ps of clk | 2.0 ps after clk at SS, 12.9 ps after it at FF | own checks of r18 |
+| Clock slew | at most 60 ps at TT | 41.3 ps | r18 sign-off |
+| Port-register skew | 62.5 ps for clk | 26.2 ps at SS (largest distance of a port register from the mean) | r18 sign-off |
+| Slew | 0.32 ns on extracted wires | no pin over; worst 0.317 ns at SS | r18 sign-off |
+| Power | sustained workload at SS | 87.2 mW | r18 sign-off |
+| Static IR drop | at most 2% per rail | 0.64% VDD, 0.67% VSS, worst at bank 2's 256x64 SRAM | r18 sign-off |
+| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | clean: 0 trunk shapes below M5 outside pin access (818 in r12), padding and reserved tracks clean | own rule check of r18, also on the delivered DEF |
+| Routing, DRC, LVS | no marker | routing: 0 violations, 0 shorts, 0 opens; lvs: 0 shorts, 0 opens; drc (258 rules) passes | r18 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r18 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r18 sign-off |
 
 ## What is closed and what is open
 
@@ -110,11 +115,12 @@ Closed:
 - Clock trees of the project's own structure (cloned clock gates, SRAM
   clock buffers at the leaf level, reg_clk padded to clk's mean), within
   the insertion limit on extracted wires.
-- Global route without overflow, detailed route with no violation that
-  the router reports, fill, and the GDS streamed with the kit's layer map
-  (flow/tegu_bin/).
+- Global route without overflow, detailed route and ECO route with no
+  violation that the router reports, fill, and the GDS streamed with the
+  kit's layer map (flow/tegu_bin/). In r18 sign-off's routing check found
+  no marker either.
 - Full `signoff run` in both modes at every corner on a routed block
-  (runs r07, r09 to r12, r16), with every open item listed in
+  (runs r07, r09 to r12, r16, r18), with every open item listed in
   signoff/pending.
 - Own checks with damage scripts: routed rule check, clock insertion and
   port-register skew, SLVT share, scan chains and starting utilization
@@ -123,40 +129,46 @@ Closed:
 Closed since r07, each measured on the run named:
 
 - One threshold register per bank and a buffer at every port (sign-off's
-  port_buffers item passes, r09 to r16). The buffers of the 30 constant
-  outputs stand at their pins, each with its own tie cell (r12, r16).
+  port_buffers item passes, r09 to r18). The buffers of the 30 constant
+  outputs stand at their pins, each with its own tie cell (r12, r16, r18).
 - Setup, hold and slew on extracted wires in both modes at every corner
-  (r16: setup +17.3 ps at SS, hold +9.2 ps at SS and +9.7 ps at FF, worst
-  slew 0.315 ns). The ECO stage repairs on its own extraction, which
-  agrees with sign-off's (r16: 17.3 against 17.28 ps setup at SS, 9.7
-  against 9.73 ps hold at FF), with 15 ps of setup and 12 ps of hold
+  (r18: setup +11.8 ps at SS, hold +20.7 ps at SS and +10.1 ps at FF,
+  worst slew 0.317 ns). The ECO stage repairs on its own extraction, which
+  agrees with sign-off's (r18: 11.8 against 11.79 ps setup at SS, 10.1
+  against 10.14 ps hold at FF), with 15 ps of setup and 12 ps of hold
   margin, estimates the nets it changes from their placement, and routes
-  every net but the fixed trunks again from its guides (r16: 832 hold
-  cells, 634 of them on scan inputs; 74 minutes at 12 threads, 0 router
-  violations, trunk wires unchanged).
+  every net but the fixed trunks again from its guides (r18: 831 hold
+  cells, 633 of them on scan inputs; 62 minutes at 12 threads, 0 router
+  violations, trunk wires unchanged). The 12 ps hold margin, against 10
+  ps in release 1.0, accounts for almost all of the growth from 231 to
+  832 hold cells: r16's repair at r12's margins gives 228 (run r21,
+  runs/r18_release.rst, section 10).
 - Clock trees with no sink on a trunk net and gate clones spanning at most
   20 um, all insertion under 350 ps, reg_clk's mean within 20 ps of clk's
-  (r11, r12, r16). The scan enable tree is built at 24 loads a net, and no
-  SE pin is over the slew limit (r11, r12, r16).
-- Clock trunks on M5 and M6 only (r16): the clock stage keeps the loads of
+  (r11, r12, r16, r18). The scan enable tree is built at 24 loads a net,
+  and no SE pin is over the slew limit (r11, r12, r16, r18).
+- Clock trunks on M5 and M6 only (r16, r18): the clock stage keeps the loads of
   one trunk net apart (562 trunk pins too close as placed, 0 after), and a
   trunk route stage routes the 384 trunk nets alone behind a fence on M2
   to M4 with openings sized from the via stack to M5, routes a net with
   wire outside its pin-access windows again in a session of its own, and
-  fixes the wires for the signal route and the ECO. The rule check finds
-  no trunk shape below M5 outside pin access on r16's final database and
-  its delivered DEF (818 in r12). How insertion, skew and clock slew moved
-  is in runs/r16_release.rst, section 5 (clk about 4 ps earlier, reg_clk
-  5 ps later, clock slew 41.8 against 44.6 ps).
+  fixes the wires for the signal route and the ECO. The trunk route keeps
+  the pins of the ports whose nets it removes and stops on any trunk wire
+  at another net's port pin (r16's short). The rule check finds no trunk
+  shape below M5 outside pin access on r18's final database and its
+  delivered DEF (818 in r12). How insertion, skew and clock slew moved
+  is in runs/r16_release.rst, section 5, and runs/r18_release.rst,
+  section 5 (clk about 4 ps earlier and reg_clk 5 ps later than in r12,
+  clock slew 41.3 against 44.6 ps).
 - Power grid with M8 over M6 and an M5 grid over each SRAM, within the
-  drop limit (r10 to r16), with DRC and LVS clean up to r12.
+  drop limit (r10 to r18), with DRC and LVS clean (r12, r18).
 - The floorplan holds the frozen outline (die 38,878 um2).
 - Route headroom from graded layer adjustments and resistance-aware global
   route (r09). Congestion maps before and after are in runs/.
 - Hand-off views (`make handoff`): GDS, DEF, LEF abstract with the reserved
   M7 tracks open, Liberty and SPEF at SS, TT and FF, resolved SDC for each
   mode and corner, scan chains; each read back by its consumer and each
-  damaged copy caught, on r16's final database. doc/integration.rst is the
+  damaged copy caught, on r18's final database. doc/integration.rst is the
   datasheet for chip integration.
 - Bench runs of the unbalanced mesh (1,500) and large triangle (1,001), a
   test that kills the walker mutant, and a core_status unit run in CI for
@@ -166,36 +178,39 @@ Closed since r07, each measured on the run named:
   scan enable nets of up to 239 pins, whose repair in the global-route
   stage left guides with almost no M7; 4130c02 limits those nets to 24
   loads (r14, section 4).
-- Repeatability: the release build r16 repeated earlier builds file for
-  file through the detailed route (section 8 of its record).
+- Repeatability: the release builds r16 and r18 repeated earlier builds
+  file for file through the detailed route and the trunk stage (section 8
+  of each record).
 
-Open (the throughput goal and the sign-off misses of release 1.1 are rows in signoff/pending):
+Open (the throughput goal is the one row in signoff/pending):
 
 - The sustained workload reaches 1,904 tile updates per 1,000 cycles
   against 1,990. Of three attempts (specification, section 13.5), chained
   issue measured 1,980 on the bench, limited by the list writer's free
   lines, for 3,761 more cells that put starting utilization about 2 points
   over its margin in the frozen outline, so it is not part of the design.
-- Release 1.1 fails sign-off's routing and lvs groups. One short joins
-  the clk root net to the M5 pin of `s_axil_awaddr[4]` beside the clk port:
-  the trunk route stage ran without the pins of the ports it had removed
-  with their nets. The fix is in the flow (abd309e) and ran on the trunk
-  stage alone (r17: 0 trunk shapes at other nets' port pins); no release
-  build has been made with it. One M4 corner
-  spacing between `_038228_` and `clknet_leaf_31_clk`, a min-area patch
-  0.03 um from a via pad, was left by the ECO stage's route, which reported
-  0 violations; its cause was not examined and it has no fix.
-- What a rebuild repeats: r16, a clean build of 79a5d34, gave r12's
-  synthesis netlist byte for byte and r12's placement reports, r14's clock
-  stage and global route reports, r15's trunk wires byte for byte and
-  r15's detailed route log line for line (runs/r16_release.rst, section
-  8). Two clean builds of 33d4042 had diverged in the detailed route
-  (final setup +8.6 and +4.4 ps at SS), and the cause of that divergence
-  was not found; the ECO stage has not been built twice from the same
-  database, so whether it repeats is not known. The ECO margins (15 ps of
-  setup, 12 ps of hold) cover the spread seen then (4.2 and 1.9 ps).
+- What a rebuild repeats: r18, a clean build of ea6a4db, gave r16's
+  synthesis netlist byte for byte and every report of r16 through the
+  global route, and r17's trunk wires byte for byte; r16 had repeated
+  r12, r14 and r15 in the same way (runs/r16_release.rst and
+  runs/r18_release.rst, section 8). Two clean builds of 33d4042 had
+  diverged in the detailed route (final setup +8.6 and +4.4 ps at SS),
+  and the cause of that divergence was not found. The ECO stage has not
+  been built twice from the same database, so whether it repeats is not
+  known. r16 and r18, whose ECO stages started from the same cells and
+  382 of 384 trunk wires, with their own signal routes, ended 5.5 ps apart in setup at SS
+  (+17.3 and +11.8 ps), more than the 4.2 ps seen before; the 15 ps setup
+  margin left +11.8 ps.
+- The router left one M4 corner spacing in r16 without counting it, and
+  why is not known; r18 had none. A route check stage that runs the
+  router once more over the ECO's database in a fresh session was written
+  and tried in part (runs/r18_release.rst, section 9, with its scripts in
+  runs/r20_route_check/), and is not in the flow.
 - The size is about 63,300 cells in sign-off's count, and 87,800 with hold
   and clock buffers, against the planned 50,000.
+- The GDS and the pictures are made again when their scripts' file dates
+  are newer than the build's files, as in a new clone; every flow stage
+  goes by content.
 - `scripts/check_floorplan.tcl` reads wires through a call that this
   OpenROAD lacks, so it serves placed databases only.
 
@@ -221,7 +236,7 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make trunk`, `make route`, `make final` | flow stages in build/tegu_bin (`THREADS=8` by default); `final` runs the ECO and writes final.odb, final.def, final.v, final.gds and the pictures |
-| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, then every own check beside `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI; release 1.1 took 5 h 08, release 1.0 5 h 36 with sign-off after the own checks) |
+| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, then every own check beside `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI; release 1.1's build took 5 h 17, release 1.0's 5 h 36 with sign-off after the own checks) |
 | `make check-rules`, `clock-report`, `design-figures`, `scan-flush`, `four-state` | own checks of the final views; each has a `-fault` target that must see it fail on damaged copies |
 | `make core-status`, `make core-status-fault` | unit run of core_status in Icarus, and the same run on a copy where the clear wins, which must fail |
 | `make bench` | sign-off's design and bench checks on the RTL |
