@@ -8,11 +8,13 @@ r18: second release 1.1 build from a fresh clone
 
 Run r18 is ``make signoff`` in a fresh clone of ea6a4db, placed beside the
 locked limits, at 12 threads (``SIGNOFF_THREADS``), with build/ on an
-empty folder and an empty HOME. It started at 19:44:10 and ran without a stop from synthesis to
-sign-off, which it ended at 01:01:26 (5 h 17). Its sign-off run ended
+empty folder and an empty HOME. It started at 19:44:10 and ran without
+a stop from synthesis to sign-off, which it ended at 01:01:26 (5 h 17). Its sign-off run ended
 SIGNOFF FAIL on five pending rows that no longer had anything under them,
 so make signoff exited with status 1 after every own check had passed
-(section 6).
+(section 6). Release 1.1 is commit 8ef06c0, which removes those rows
+and changes nothing else that the flow or sign-off reads.
+
 Its flow differs from release build r16's (79a5d34) in one place: the
 trunk route stage keeps the pins of the ports whose nets it removes as
 obstructions, and stops on any trunk wire on or within spacing of another
@@ -20,8 +22,9 @@ net's port pin (abd309e, judged alone in r17). The other commits since
 r16 change the pictures (6d16cfc) and the documents only.
 
 Other work shared the machine during this build, each with its own
-folder, and each process with its OOM score raised so that the kernel
-would stop it first:
+folder. Runs r19 to r22 ran with their OOM score raised, so that the
+kernel would stop them first; the probes of the router's check command
+and the second sign-off run did not:
 
 * 19:46 to 19:53, during synthesis and placement: the router's check
   command on boxes of r16's final database (section 9). A check of the
