@@ -26,11 +26,21 @@ all: place
 # ---------------------------------------------------------------------------
 
 # $(call stamp,NAME,FILES) names a file that is rewritten only when the content of FILES, or the list itself,
-# changes, so a stage reruns on an edit and not on a touched date.
+# changes, so a stage reruns on an edit and not on a touched date. Every rule takes its committed inputs
+# through a stamp of its own and its build products by date. A fresh clone over an existing build then
+# redoes nothing.
+#
+# A dry run or a question (-n, -q) leaves every stamp as it is and gives a changed one as the phony
+# stamp-changed instead. Otherwise an edit that is reverted before a real build would still rerun the stage.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
 stamp = $(shell mkdir -p $(STAMPS) && \
   hash=$$( (echo '$(2)'; cat $(2)) 2>&1 | sha256sum | cut -d' ' -f1) && \
-  if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo $$hash > $(STAMPS)/$(1); fi && \
-  echo $(STAMPS)/$(1))
+  if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then echo $(STAMPS)/$(1); \
+  elif [ -n "$(dry_run)" ]; then echo stamp-changed; \
+  else echo $$hash > $(STAMPS)/$(1) && echo $(STAMPS)/$(1); fi)
+
+.PHONY: stamp-changed
+stamp-changed: ;
 
 SETTINGS := flow/tegu_bin/setup.tcl flow/lib/flow.tcl
 FUNC_SDC := constraints/tegu_bin.func.sdc
@@ -116,10 +126,10 @@ KIT_GDS   = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_R_22012
   asap7sc7p5t_28_SL_220121a.gds)
 
 # The routed database before the ECO, for a sign-off run of its own (-D stage=8_drt)
-$(BUILD_DIR)/8_drt.def: $(BUILD_DIR)/8_drt.odb flow/lib/write_def.tcl
+$(BUILD_DIR)/8_drt.def: $(BUILD_DIR)/8_drt.odb $(call stamp,drt_def,flow/lib/write_def.tcl)
 	IMAGE_DB=$< IMAGE_DEF=$@ $(OPENROAD) flow/lib/write_def.tcl > $(LOGS)/8_drt_def.log 2>&1 || { tail -20 $(LOGS)/8_drt_def.log; exit 1; }
 
-$(BUILD_DIR)/8_drt.gds: $(BUILD_DIR)/8_drt.def flow/lib/stream_gds.py
+$(BUILD_DIR)/8_drt.gds: $(BUILD_DIR)/8_drt.def $(call stamp,drt_gds,flow/lib/stream_gds.py)
 	klayout -zz -r flow/lib/stream_gds.py -rd def_file=$< \
 	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
 	  -rd top=$(DESIGN) -rd black_boxes="fakeram_256x64 fakeram_256x128" -rd out=$@ > $(LOGS)/stream_8_drt.log 2>&1 \
@@ -127,7 +137,7 @@ $(BUILD_DIR)/8_drt.gds: $(BUILD_DIR)/8_drt.def flow/lib/stream_gds.py
 	@tail -1 $(LOGS)/stream_8_drt.log
 
 # The SRAMs have no layout in the kit and stay black boxes.
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/lib/stream_gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(call stamp,final_gds,flow/lib/stream_gds.py)
 	klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(BUILD_DIR)/final.def \
 	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
 	  -rd top=$(DESIGN) -rd black_boxes="fakeram_256x64 fakeram_256x128" -rd out=$@ > $(LOGS)/stream.log 2>&1 \
@@ -138,22 +148,23 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/lib/stream_gds.py
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
 
-$(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb flow/lib/write_def.tcl
+$(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb $(call stamp,place_def,flow/lib/write_def.tcl)
 	IMAGE_DB=$< IMAGE_DEF=$@ $(OPENROAD) flow/lib/write_def.tcl > $(LOGS)/5_place_def.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_place_def.log; exit 1; }
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.def flow/lib/layout_image.py
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.def $(call stamp,place_image,flow/lib/layout_image.py)
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$< -rd lefs="$(PICTURE_LEFS)" \
 	  -rd image=$@ > $(LOGS)/place_image.log 2>&1 || { tail -20 $(LOGS)/place_image.log; exit 1; }
 	@test -s $@
 
-$(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb flow/lib/layout_image.py
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb $(call stamp,route_image,flow/lib/layout_image.py)
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(PICTURE_LEFS)" \
 	  -rd layers="M2 M3 M4 M5 M6 M7" -rd image=$@ > $(LOGS)/route_image.log 2>&1 || { tail -20 $(LOGS)/route_image.log; exit 1; }
 	@test -s $@
 
 # README picture: cell density, macros, M8/M9 straps, clock trunks and pins
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/lib/overview_image.py flow/lib/picture_lib.py
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb $(call stamp,layout_image,flow/lib/overview_image.py \
+    flow/lib/picture_lib.py)
 	klayout -zz -r flow/lib/overview_image.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(PICTURE_LEFS)" \
 	  -rd image=$@ > $(LOGS)/layout_image.log 2>&1 || { tail -20 $(LOGS)/layout_image.log; exit 1; }
 	@tail -1 $(LOGS)/layout_image.log
@@ -162,20 +173,21 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/lib/overview_image.py flow/
 # Detail picture of the clock trunk wire by layer in a window of the final DEF (TRUNK_WINDOW in um), outside `final`
 TRUNK_WINDOW ?= 10 50 25 65
 TRUNK_TITLE  ?= final database
-trunk-image: $(BUILD_DIR)/final.odb flow/lib/trunk_image.py flow/lib/picture_lib.py
+trunk-image: $(BUILD_DIR)/final.odb $(call stamp,trunk_image,flow/lib/trunk_image.py flow/lib/picture_lib.py)
 	klayout -zz -r flow/lib/trunk_image.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(PICTURE_LEFS)" \
 	  -rd window="$(TRUNK_WINDOW)" -rd title="$(TRUNK_TITLE)" -rd width=560 -rd image=$(BUILD_DIR)/trunk.png \
 	  > $(LOGS)/trunk_image.log 2>&1 || { tail -20 $(LOGS)/trunk_image.log; exit 1; }
 	@tail -1 $(LOGS)/trunk_image.log
 	@test -s $(BUILD_DIR)/trunk.png
 
-$(BUILD_DIR)/density.png: $(BUILD_DIR)/5_place.def flow/lib/density_image.py flow/lib/picture_lib.py
+$(BUILD_DIR)/density.png: $(BUILD_DIR)/5_place.def $(call stamp,density_image,flow/lib/density_image.py \
+    flow/lib/picture_lib.py)
 	klayout -zz -r flow/lib/density_image.py -rd def_file=$< -rd lefs="$(PICTURE_LEFS)" \
 	  -rd image=$@ > $(LOGS)/density_image.log 2>&1 || { tail -20 $(LOGS)/density_image.log; exit 1; }
 	@tail -1 $(LOGS)/density_image.log
 	@test -s $@
 
-$(BUILD_DIR)/congestion.png: $(BUILD_DIR)/7_grt.odb flow/lib/congestion_image.py
+$(BUILD_DIR)/congestion.png: $(BUILD_DIR)/7_grt.odb $(call stamp,congestion_image,flow/lib/congestion_image.py)
 	openroad -python -exit flow/lib/congestion_image.py $< $@ 2>&1 | grep -E "^congestion" | tee $(LOGS)/congestion_image.log
 	@test -s $@
 

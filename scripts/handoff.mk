@@ -37,7 +37,8 @@ $(VIEW).def: $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final.def $@
 
-$(VIEW).lef: $(FINAL_DB) flow/tegu_bin/abstract.tcl flow/tegu_bin/setup.tcl scripts/check_lib.tcl
+$(VIEW).lef: $(FINAL_DB) $(call stamp,handoff_lef,flow/tegu_bin/abstract.tcl flow/tegu_bin/setup.tcl \
+    scripts/check_lib.tcl)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(HANDOFF_OPENROAD) flow/tegu_bin/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/abstract.log; rm -f $@; exit 1; }
@@ -51,7 +52,8 @@ $(VIEW).v: $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final.v $@
 
-$(VIEW).scan.def: $(FINAL_DB) flow/tegu_bin/scan_views.tcl flow/tegu_bin/setup.tcl scripts/check_lib.tcl
+$(VIEW).scan.def: $(FINAL_DB) $(call stamp,handoff_scan,flow/tegu_bin/scan_views.tcl flow/tegu_bin/setup.tcl \
+    scripts/check_lib.tcl)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	SCAN_DB=$< SCAN_DEF=$@ SCAN_TABLE=$(VIEW).scan_chains.txt $(HANDOFF_OPENROAD) flow/tegu_bin/scan_views.tcl \
 	  > $(HANDOFF_LOGS)/scan_views.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/scan_views.log; rm -f $@; exit 1; }
@@ -64,7 +66,7 @@ $(VIEW).scan_chains.txt: $(VIEW).scan.def
 # Parasitics, constraints and timing models
 # ---------------------------------------------------------------------------
 
-$(VIEW).%.spef: $(FINAL_DB) flow/tegu_bin/extract.tcl
+$(VIEW).%.spef: $(FINAL_DB) $(call stamp,handoff_spef,flow/tegu_bin/extract.tcl)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ EXTRACT_CORNER=$* $(HANDOFF_OPENROAD) flow/tegu_bin/extract.tcl \
 	  > $(HANDOFF_LOGS)/extract_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/extract_$*.log; rm -f $@; exit 1; }
@@ -75,15 +77,17 @@ timing_view = VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_OUTPUT=$@ VIEW_
   VIEW_SPEF=$(VIEW).$(2).spef $(HANDOFF_OPENROAD) flow/tegu_bin/timing_views.tcl > $(4) 2>&1 \
   || { tail -20 $(4); rm -f $@; exit 1; }; grep "^timing views:" $(4)
 
-$(VIEW).func.%.sdc: $(VIEW).v $(VIEW).%.spef $(FUNC_SDC) flow/tegu_bin/timing_views.tcl
+$(VIEW).func.%.sdc: $(VIEW).v $(VIEW).%.spef \
+    $(call stamp,handoff_sdc_func,$(FUNC_SDC) flow/tegu_bin/timing_views.tcl)
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(call timing_view,resolve,$*,$(FUNC_SDC),$(HANDOFF_LOGS)/sdc_func_$*.log)
 
-$(VIEW).shift.%.sdc: $(VIEW).v $(VIEW).%.spef $(SHIFT_SDC) flow/tegu_bin/timing_views.tcl
+$(VIEW).shift.%.sdc: $(VIEW).v $(VIEW).%.spef \
+    $(call stamp,handoff_sdc_shift,$(SHIFT_SDC) flow/tegu_bin/timing_views.tcl)
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(call timing_view,resolve,$*,$(SHIFT_SDC),$(HANDOFF_LOGS)/sdc_shift_$*.log)
 
-$(VIEW)_%.lib: $(VIEW).func.%.sdc $(VIEW).v $(VIEW).%.spef flow/tegu_bin/timing_views.tcl
+$(VIEW)_%.lib: $(VIEW).func.%.sdc $(VIEW).v $(VIEW).%.spef $(call stamp,handoff_liberty,flow/tegu_bin/timing_views.tcl)
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(call timing_view,model,$*,$<,$(HANDOFF_LOGS)/liberty_$*.log)
 	@rm -f $@.sdc
@@ -93,7 +97,7 @@ $(VIEW)_%.lib: $(VIEW).func.%.sdc $(VIEW).v $(VIEW).%.spef flow/tegu_bin/timing_
 # ---------------------------------------------------------------------------
 
 # The rule scripts are handed over from the repository, named with their commit and content hash.
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(RULE_SCRIPTS)
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(call stamp,handoff_manifest,$(RULE_SCRIPTS))
 	@{ echo "# $(DESIGN) hand-off views from $(FINAL_DB), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes')"; \
 	  printf "# %-36s %12s  %s\n" file bytes sha256; \
 	  for file in $(HANDOFF_VIEWS); do \
@@ -138,7 +142,8 @@ corner_of = $(word 2,$(subst ., ,$(1)))
 # The project's own SDC at each mode and corner gives the reference endpoint list for the resolved one.
 .PRECIOUS: $(READBACK_DIR)/original.%.txt
 .SECONDEXPANSION:
-$(READBACK_DIR)/original.%.txt: $(VIEW).v $(VIEW).$$(call corner_of,$$*).spef scripts/readback_timing.tcl
+$(READBACK_DIR)/original.%.txt: $(VIEW).v $(VIEW).$$(call corner_of,$$*).spef \
+    $(call stamp,readback_original,scripts/readback_timing.tcl $(FUNC_SDC) $(SHIFT_SDC))
 	@$(call readback,original.$*,$(call readback_timing,$(call corner_of,$*),$(VIEW).v,$(VIEW).$(call corner_of,$*).spef,constraints/$(DESIGN).$(call mode_of,$*).sdc,$@.part)) && mv $@.part $@
 
 $(READBACK_DIR)/resolved.%.pass: $(READBACK_DIR)/original.%.txt $(VIEW).%.sdc
