@@ -475,46 +475,54 @@ def read_list(memory, first_chunk, tail):
 
 @dataclasses.dataclass
 class Sizes:
-    front_latency:      int = 5         # link register, prim_in, three edge_setup stages
+    front_latency:      int = 4         # link transfer to walker load
     front_capacity:     int = 6
     bank_queue:         int = 8
-    bank_output:        int = 2         # bank to list writer FIFO
-    line_buffer:        int = 8         # write-combining lines
-    write_queue:        int = 4
+    bank_output:        int = 2         # append and record FIFO of each bank
+    lines:              int = 8         # write-combining lines
+    reserve:            int = 2         # lines kept free or queued by early eviction
     outstanding:        int = 48
-    pending_bins:       int = 8
-    hold_records:       int = 96
-    output_records:     int = 16
     response_latency:   int = 32
-    merge:              bool = False    # two updates of one word per read-write pair
+    pending_bins:       int = 8
+    hold_records:       int = 48        # hold FIFO of each lane
+    sequence_depth:     int = 4
     chain:              bool = False    # same-word update issued in the write slot
-    lane_rate:          int = 0         # appends and records a lane takes a cycle
-    state_room:         bool = False    # room from FIFO state at the edge, no same-cycle pop
-    split_window:       bool = False    # tiles with room leave, the walker holds the rest
+    evict_on_free:      bool = False    # early eviction counts free lines only
+    write_queue:        int = 0         # separate line write queue, 0 for none
+    free_on_take:       bool = False    # head line free for allocation as the port takes it
 
 
 BANK_PHASE = (0, 0, 1, 1)
+
+# A write that the port takes in cycle t is handshaken on AXI4 at edge t + 2
+# and answered at edge t + 2 + latency. The port registers the response before
+# it counts it, and once more before the mode unit sees its number.
+RESPONSE_ACCEPT   = 3
+RESPONSE_SEEN     = 4
 
 
 @dataclasses.dataclass
 class Line:
     bin_index:  int
     address:    int
-    opened:     int
-    words:      dict = dataclasses.field(default_factory=dict)
+    age:        int
+    queued:     bool = False
+    sequence:   int = None
 
 
 @dataclasses.dataclass
 class PendingBin:
     bin_index:  int
+    bank:       int
+    numbered:   bool = False
     sequence:   int = None
-    released:   bool = False
-    tail_sent:  bool = False
-    held:       collections.deque = dataclasses.field(default_factory=collections.deque)
+    written:    bool = False
+    sent:       bool = False
+    held:       int = 0
 
 
 class ThroughputModel:
-    """Cycle model of the front end, banks, list writer and mode unit, one frame."""
+    """Cycle model of the front end, banks, list writer, AXI4 port and mode unit, one frame."""
 
     def __init__(self, configuration, primitives, sizes=None):
         self.sizes = sizes or Sizes()
@@ -522,356 +530,452 @@ class ThroughputModel:
         self.windows = [walk_windows(primitive) for primitive in primitives]
         self.cycle = 0
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
-        self.accepted_cycle = []
+        self.stalls = collections.Counter()
+        self.peaks = collections.Counter()
         self.snapshots = {}
 
-        # front end
+        # front end and walker
         self.front = collections.deque()
+        self.accepted = 0
         self.walk_primitive = None
         self.walk_step = 0
+        self.window_register = None
 
         # banks
         self.bank_queues = [collections.deque() for _ in range(BANKS)]
-        self.bank_reads = []
-        self.bank_outputs = [collections.deque() for _ in range(BANKS)]
-        self.bank_records = [collections.deque() for _ in range(BANKS)]
+        self.read_stage = [None] * BANKS
         self.last_issue = [None] * BANKS
-        self.in_flight = [0] * BANKS
-        self.pushes = [[0, 0] for _ in range(BANKS)]
-        self.append_high = [False, False]
-        self.record_high = [False, False]
+        self.append_fifos = [collections.deque() for _ in range(BANKS)]
+        self.record_fifos = [collections.deque() for _ in range(BANKS)]
 
         # list writer and port
-        self.lines = {}
-        self.line_order = 0
+        self.append_lanes = [None, None]
+        self.append_high = [False, False]
+        self.line_slots = [None] * self.sizes.lines
+        self.line_age = 0
+        self.line_turn = 0
+        self.next_sequence = 0
+        self.send_sequence = 0
         self.write_queue = collections.deque()
-        self.sequence = 0
+        self.outstanding = 0
         self.responses = collections.deque()
-        self.responses_done = 0
+        self.response_numbers = collections.deque()
+        self.close_numbers = collections.deque()
 
         # mode unit
-        self.pending = []
-        self.pending_of_bin = {}
-        self.held_records = 0
-        self.output = collections.deque()
-        self.early_sequence = {}
+        self.record_lanes = [None, None]
+        self.record_high = [False, False]
+        self.table = [None] * self.sizes.pending_bins
+        self.table_turn = 0
+        self.entry_fifos = [collections.deque() for _ in range(BANKS)]
+        self.number_fifos = [collections.deque() for _ in range(BANKS)]
+        self.hold = [collections.deque(), collections.deque()]
+        self.new_entries = []
+        self.hold_pushes = []
 
-        self.stalls = collections.Counter()
-
-    # per-cycle steps
+    # -----------------------------------------------------------------------
+    # Cycle
+    # -----------------------------------------------------------------------
 
     def step(self):
-        self.occupancy = [(len(self.bank_outputs[bank]), len(self.bank_records[bank]))
-                          for bank in range(BANKS)]
-        self.mark_released()
-        self.receive_responses()
+        # Every decision reads the registers as they stand at the start of the
+        # cycle, so units run from the output back to the input.
+        self.fifo_state = [(len(self.append_fifos[bank]), len(self.record_fifos[bank]))
+                           for bank in range(BANKS)]
+        self.queue_state = [len(queue) for queue in self.bank_queues]
 
-        # A bank result pushed at this edge reaches a lane register at the next
-        # edge at the earliest when the lanes take from the FIFO state alone.
-        if self.sizes.state_room:
-            self.issue_write()
-            self.write_combine()
-            self.take_records()
-            self.bank_results()
-        else:
-            self.bank_results()
-            self.issue_write()
-            self.write_combine()
-            if self.sizes.lane_rate:
-                self.take_records()
-        self.release_pending()
-        self.send_beat()
-        self.read_banks()
+        response = self.receive_responses()
+        self.peak("outstanding writes", self.outstanding)
+        self.mode_unit(response)
+        self.list_writer()
+        self.load_lanes(self.append_fifos, self.append_lanes, self.append_high)
+        self.load_lanes(self.record_fifos, self.record_lanes, self.record_high)
+        self.bank_results()
+        self.issue_banks()
+        self.crossbar()
         self.walk()
         self.accept()
         self.cycle += 1
 
     def receive_responses(self):
-        while self.responses and self.responses[0] <= self.cycle:
+        latency = self.sizes.response_latency
+        while self.responses and self.responses[0] + latency + RESPONSE_ACCEPT < self.cycle:
             self.responses.popleft()
-            self.responses_done += 1
+            self.outstanding -= 1
+        if self.response_numbers and self.response_numbers[0][0] == self.cycle:
+            return self.response_numbers.popleft()[1]
+        return None
 
-    def mark_released(self):
-        # a response is seen one cycle after it is accepted
-        for pending in self.pending:
-            if pending.sequence is not None and pending.sequence < self.responses_done:
-                pending.released = True
+    # -----------------------------------------------------------------------
+    # Mode unit
+    # -----------------------------------------------------------------------
+
+    def mode_unit(self, response):
+        table = self.table
+
+        # pair close numbers with waiting entries, bank by bank
+        for bank in range(BANKS):
+            numbers = self.number_fifos[bank]
+            entries = self.entry_fifos[bank]
+            if numbers and entries:
+                number = numbers.popleft()
+                entry = entries.popleft()
+                entry.numbered = True
+                entry.sequence = number[0]
+                entry.written = number[1] or number[0] == response
+            elif response is not None:
+                for number in numbers:
+                    if number[0] == response:
+                        number[1] = True
+        for entry in table:
+            if entry is not None and entry.numbered and entry.sequence == response:
+                entry.written = True
+        while self.close_numbers and self.close_numbers[0][0] < self.cycle:
+            _, bank, sequence = self.close_numbers.popleft()
+            self.number_fifos[bank].append([sequence, False])
+            assert len(self.number_fifos[bank]) <= self.sizes.sequence_depth, "sequence FIFO overflow"
+
+        # candidates in priority order, two a beat
+        token = next((entry for entry in table
+                      if entry is not None and entry.numbered and entry.written and not entry.sent), None)
+        candidates = []
+        if token is not None:
+            candidates.append(("token", None))
+        for lane in range(2):
+            if self.hold[lane] and self.hold[lane][0].sent:
+                candidates.append(("held", lane))
+        lanes = self.record_lanes
+        free = [slot for slot in range(len(table)) if table[slot] is None]
+        kinds = [None, None]
+        for lane in range(2):
+            record = lanes[lane]
+            if record is None:
+                continue
+            bank, bin_index, kind = record
+            if kind == "close":
+                kinds[lane] = "close"
+            elif any(entry is not None and entry.bin_index == bin_index for entry in table):
+                kinds[lane] = "hold"
+            else:
+                kinds[lane] = "pass"
+                candidates.append(("pass", lane))
+        granted = candidates[:2]
+
+        # close placeholders take table entries, in turns when one is free
+        wants = [kinds[lane] == "close" and bool(free) for lane in range(2)]
+        contention = wants[0] and wants[1] and len(free) < 2
+        allocate = [wants[0] and not (contention and self.table_turn),
+                    wants[1] and not (contention and not self.table_turn)]
+        if contention:
+            self.table_turn ^= 1
+
+        done = [False, False]
+        for lane in range(2):
+            record = lanes[lane]
+            if record is None:
+                continue
+            bank, bin_index, kind = record
+            if kinds[lane] == "close":
+                if allocate[lane]:
+                    slot = free[0] if lane == 0 else free[-1]
+                    entry = PendingBin(bin_index, bank)
+                    self.new_entries.append((slot, entry))
+                    done[lane] = True
+                else:
+                    self.stalls["record lane %d pending table full" % lane] += 1
+            elif kinds[lane] == "hold":
+                if len(self.hold[lane]) < self.sizes.hold_records:
+                    entry = next(entry for entry in table if entry is not None and entry.bin_index == bin_index)
+                    self.hold_pushes.append((lane, entry))
+                    done[lane] = True
+                else:
+                    self.stalls["record lane %d hold FIFO full" % lane] += 1
+            elif ("pass", lane) in granted:
+                done[lane] = True
+                self.counters["DIRECT_RECORDS"] += 1
+            else:
+                self.stalls["record lane %d output slots" % lane] += 1
+
+        # beat
+        for kind, lane in granted:
+            if kind == "token":
+                token.sent = True
+                self.counters["TAIL_TOKENS"] += 1
+            elif kind == "held":
+                entry = self.hold[lane].popleft()
+                entry.held -= 1
+                self.counters["DIRECT_RECORDS"] += 1
+        for lane, entry in self.hold_pushes:
+            self.hold[lane].append(entry)
+            entry.held += 1
+        self.hold_pushes = []
+        for slot in range(len(table)):
+            entry = table[slot]
+            if entry is not None and entry.sent and entry.held == 0:
+                table[slot] = None
+        for slot, entry in self.new_entries:
+            table[slot] = entry
+            self.entry_fifos[entry.bank].append(entry)
+        self.new_entries = []
+        for lane in range(2):
+            if done[lane]:
+                lanes[lane] = None
+
+        self.peak("pending table", sum(entry is not None for entry in table))
+        for lane in range(2):
+            self.peak("hold FIFO lane %d" % lane, len(self.hold[lane]))
+
+    # -----------------------------------------------------------------------
+    # List writer and AXI4 port
+    # -----------------------------------------------------------------------
+
+    def list_writer(self):
+        sizes = self.sizes
+        slots = self.line_slots
+        lanes = self.append_lanes
+
+        # port takes the line with the next sequence number
+        taken_slot = None
+        taken = False
+        if self.outstanding < sizes.outstanding:
+            if sizes.write_queue:
+                taken = bool(self.write_queue)
+            else:
+                for slot, line in enumerate(slots):
+                    if line is not None and line.queued and line.sequence == self.send_sequence:
+                        taken_slot = slot
+                        taken = True
+                        break
+
+        # lookup
+        open_slots = [slot for slot, line in enumerate(slots) if line is not None and not line.queued]
+        hits = [None, None]
+        for lane in range(2):
+            if lanes[lane] is None:
+                continue
+            bin_index = lanes[lane][1]
+            for slot in open_slots:
+                if slots[slot].bin_index == bin_index:
+                    hits[lane] = slot
+        free = [slot for slot, line in enumerate(slots) if line is None]
+        if sizes.free_on_take and taken_slot is not None:
+            free = sorted(free + [taken_slot])
+
+        # Both lanes missing with one free line take the line in turns.
+        misses = [lanes[lane] is not None and hits[lane] is None and bool(free) for lane in range(2)]
+        contention = misses[0] and misses[1] and len(free) < 2
+        allocate = [misses[0] and not (contention and self.line_turn),
+                    misses[1] and not (contention and not self.line_turn)]
+        if contention:
+            self.line_turn ^= 1
+
+        # a separate write queue takes every line queued in this cycle
+        room = sizes.write_queue - len(self.write_queue) if sizes.write_queue else None
+        pushes = [False, False]
+        done = [False, False]
+        for lane in range(2):
+            if lanes[lane] is None:
+                self.stalls["append lane %d idle" % lane] += 1
+                continue
+            _, _, outcome = lanes[lane]
+            completes = outcome.closing or outcome.link is not None or outcome.address % LINE_BYTES == 12
+            if hits[lane] is None and not allocate[lane]:
+                if not free:
+                    self.stalls["append lane %d no free line" % lane] += 1
+                elif contention:
+                    self.stalls["append lane %d both miss one free" % lane] += 1
+                continue
+            if completes and room is not None:
+                if room < 1:
+                    self.stalls["append lane %d write queue full" % lane] += 1
+                    continue
+                room -= 1
+            done[lane] = True
+            pushes[lane] = completes
+
+        # early eviction of the oldest open line
+        allocations = sum(allocate[lane] and done[lane] for lane in range(2))
+        if sizes.evict_on_free or sizes.write_queue:
+            spare = len([slot for slot, line in enumerate(slots) if line is None])
+        else:
+            spare = len(slots) - len(open_slots)
+        oldest = min(open_slots, key=lambda slot: slots[slot].age, default=None)
+        evict = (spare < sizes.reserve + allocations and oldest is not None
+                 and oldest not in hits and (room is None or room >= 1))
+
+        # apply: lanes in order, then the evicted line
+        if taken:
+            self.outstanding += 1
+            self.counters["LINE_WRITES"] += 1
+            self.responses.append(self.cycle)
+            self.response_numbers.append((self.cycle + sizes.response_latency + RESPONSE_SEEN, self.send_sequence))
+            self.send_sequence += 1
+            if sizes.write_queue:
+                self.write_queue.popleft()
+            else:
+                slots[taken_slot] = None
+        queued = []
+        for lane in range(2):
+            if not done[lane]:
+                continue
+            bank, bin_index, outcome = lanes[lane]
+            if hits[lane] is not None:
+                line = slots[hits[lane]]
+            else:
+                slot = free[0] if lane == 0 else free[-1]
+                line = Line(bin_index, outcome.address // LINE_BYTES, self.line_age)
+                self.line_age += 1
+                slots[slot] = line
+            if pushes[lane]:
+                queued.append(line)
+                if outcome.closing:
+                    self.close_numbers.append((self.cycle, bank, self.next_sequence))
+                line.queued = True
+                line.sequence = self.next_sequence
+                self.next_sequence += 1
+            lanes[lane] = None
+        if evict:
+            line = slots[oldest]
+            line.queued = True
+            line.sequence = self.next_sequence
+            self.next_sequence += 1
+            queued.append(line)
+            self.stalls["early evictions"] += 1
+        if sizes.write_queue:
+            for line in queued:
+                self.write_queue.append(line.sequence)
+                slots[slots.index(line)] = None
+
+        self.peak("open lines", sum(line is not None and not line.queued for line in slots))
+        self.peak("write queue", len(self.write_queue))
+
+    # -----------------------------------------------------------------------
+    # Lanes and banks
+    # -----------------------------------------------------------------------
+
+    @staticmethod
+    def load_lanes(fifos, lanes, last_high):
+        # the two banks of a lane take turns when both have an entry
+        for lane in range(2):
+            if lanes[lane] is not None:
+                continue
+            low, high = fifos[lane], fifos[lane + 2]
+            if not low and not high:
+                continue
+            from_high = bool(high) and (not low or not last_high[lane])
+            last_high[lane] = from_high
+            bank = lane + 2 if from_high else lane
+            lanes[lane] = (bank,) + fifos[bank].popleft()
 
     def bank_results(self):
-        self.in_flight = [0] * BANKS
-        self.pushes = [[0, 0] for _ in range(BANKS)]
-        for bank, bin_index in self.bank_reads:
-            self.in_flight[bank] += 1
+        for bank in range(BANKS):
+            if self.read_stage[bank] is None:
+                continue
+            bin_index = self.read_stage[bank]
+            self.read_stage[bank] = None
             outcome = self.memory.update(bank, bin_index)
             self.counters["TILE_UPDATES"] += 1
             if outcome.kind == "drop":
                 self.counters["DISABLED_DROPS"] += 1
             elif outcome.kind == "direct":
-                self.counters["DIRECT_RECORDS"] += 1
-                if self.sizes.lane_rate:
-                    self.bank_records[bank].append((bin_index, "primitive"))
-                    self.pushes[bank][1] += 1
-                else:
-                    self.direct_record(bin_index, "primitive")
+                self.record_fifos[bank].append((bin_index, "primitive"))
             else:
                 self.counters["LIST_APPENDS"] += 1
-                self.bank_outputs[bank].append((bin_index, outcome))
-                self.pushes[bank][0] += 1
+                self.append_fifos[bank].append((bin_index, outcome))
                 if outcome.closing:
                     self.counters["CROSSINGS"] += 1
-                    if self.sizes.lane_rate:
-                        self.bank_records[bank].append((bin_index, "close"))
-                        self.pushes[bank][1] += 1
-                    else:
-                        self.open_pending(bin_index)
-        self.bank_reads = []
-        if self.sizes.state_room:
-            for bank in range(BANKS):
-                assert len(self.bank_outputs[bank]) <= self.sizes.bank_output, "append FIFO overflow"
-                assert len(self.bank_records[bank]) <= self.sizes.bank_output, "record FIFO overflow"
+                    self.record_fifos[bank].append((bin_index, "close"))
+            assert len(self.append_fifos[bank]) <= self.sizes.bank_output, "append FIFO overflow"
+            assert len(self.record_fifos[bank]) <= self.sizes.bank_output, "record FIFO overflow"
 
-    def open_pending(self, bin_index):
-        pending = PendingBin(bin_index, self.early_sequence.pop(bin_index, None))
-        self.pending.append(pending)
-        self.pending_of_bin[bin_index] = pending
-
-    @staticmethod
-    def lane_pick(queues, lane, last_high):
-        # the two banks of a lane take turns when both have an entry
-        low, high = queues[lane], queues[lane + 2]
-        if not low and not high:
-            return None
-        from_high = bool(high) and (not low or not last_high[lane])
-        last_high[lane] = from_high
-        return lane + 2 if from_high else lane
-
-    def take_records(self):
-        for lane in range(2):
-            for _ in range(self.sizes.lane_rate):
-                last = self.record_high[lane]
-                bank = self.lane_pick(self.bank_records, lane, self.record_high)
-                if bank is None:
-                    break
-                bin_index, kind = self.bank_records[bank][0]
-                if kind == "close":
-                    blocked = len(self.pending) >= self.sizes.pending_bins
-                    reason = "pending table full"
-                elif bin_index in self.pending_of_bin:
-                    blocked = self.held_records >= self.sizes.hold_records
-                    reason = "hold buffer full"
-                else:
-                    blocked = len(self.output) >= self.sizes.output_records
-                    reason = "output queue full"
-                if blocked:
-                    self.record_high[lane] = last
-                    self.stalls["record lane: " + reason] += 1
-                    break
-
-                self.bank_records[bank].popleft()
-                if kind == "close":
-                    self.open_pending(bin_index)
-                else:
-                    self.direct_record(bin_index, kind)
-
-    def direct_record(self, bin_index, kind):
-        pending = self.pending_of_bin.get(bin_index)
-        if pending is None:
-            self.output.append((bin_index, kind))
-        else:
-            pending.held.append((bin_index, kind))
-            self.held_records += 1
-
-    def issue_write(self):
-        if self.write_queue and len(self.responses) < self.sizes.outstanding:
-            self.write_queue.popleft()
-            self.counters["LINE_WRITES"] += 1
-            self.responses.append(self.cycle + self.sizes.response_latency)
-
-    def queue_line(self, line, closing):
-        del self.lines[line.bin_index]
-        self.write_queue.append(self.sequence)
-        if closing:
-            # the close line can be queued before its placeholder reaches the mode unit
-            pending = self.pending_of_bin.get(line.bin_index)
-            if pending is None:
-                self.early_sequence[line.bin_index] = self.sequence
-            else:
-                pending.sequence = self.sequence
-        self.sequence += 1
-
-    def write_combine(self):
-        # two lookups a cycle, each waits until the write queue has room for its own lines
-        if self.sizes.lane_rate:
-            self.write_combine_lanes()
-            return
-        served = 0
-        for bank in range(BANKS):
-            if not self.bank_outputs[bank] or served == 2:
-                continue
-            if not self.combine(bank):
-                return
-            served += 1
-
-    def write_combine_lanes(self):
-        for lane in range(2):
-            for taken in range(self.sizes.lane_rate):
-                last = self.append_high[lane]
-                bank = self.lane_pick(self.bank_outputs, lane, self.append_high)
-                if bank is None:
-                    self.stalls["append lane %d idle" % lane] += taken == 0
-                    break
-                if not self.combine(bank):
-                    self.append_high[lane] = last
-                    return
-
-    def combine(self, bank):
-        bin_index, outcome = self.bank_outputs[bank][0]
-        line_address = outcome.address // LINE_BYTES
-        line = self.lines.get(bin_index)
-        evict = line is None and len(self.lines) == self.sizes.line_buffer
-        offsets = {outcome.address % LINE_BYTES}
-        if outcome.link is not None:
-            offsets.add((outcome.address + 4) % LINE_BYTES)
-        completes = outcome.closing or 12 in offsets
-        if self.sizes.write_queue - len(self.write_queue) < evict + completes:
-            self.stalls["write queue full"] += 1
-            return False
-        self.bank_outputs[bank].popleft()
-
-        if line is None:
-            if evict:
-                oldest = min(self.lines.values(), key=lambda item: item.opened)
-                self.queue_line(oldest, False)
-            line = Line(bin_index, line_address, self.line_order)
-            self.line_order += 1
-            self.lines[bin_index] = line
-        assert line.address == line_address
-
-        for offset in offsets:
-            line.words[offset] = True
-        if completes:
-            self.queue_line(line, outcome.closing)
-        return True
-
-    def release_pending(self):
-        budget = 2
-        for pending in list(self.pending):
-            if not pending.released:
-                continue
-            while budget and len(self.output) < self.sizes.output_records:
-                if not pending.tail_sent:
-                    self.output.append((pending.bin_index, "tail"))
-                    pending.tail_sent = True
-                    self.counters["TAIL_TOKENS"] += 1
-                elif pending.held:
-                    self.output.append(pending.held.popleft())
-                    self.held_records -= 1
-                else:
-                    break
-                budget -= 1
-            if pending.tail_sent and not pending.held:
-                self.pending.remove(pending)
-                del self.pending_of_bin[pending.bin_index]
-
-    def send_beat(self):
-        for _ in range(2):
-            if self.output:
-                self.output.popleft()
-
-    def read_banks(self):
-        granted = 0
+    def issue_banks(self):
         for bank in range(BANKS):
             queue = self.bank_queues[bank]
+            head = queue[0] if self.queue_state[bank] else None
             read_slot = (self.cycle + BANK_PHASE[bank]) % 2 == 0
-            chained = (self.sizes.chain and queue
-                       and self.last_issue[bank] == (self.cycle - 1, word_of(queue[0][1])))
+            chained = (self.sizes.chain and head is not None
+                       and self.last_issue[bank] == (self.cycle - 1, word_of(head)))
             if not read_slot and not chained:
                 continue
-            if not queue:
+            if head is None:
                 self.stalls["bank %d idle" % bank] += 1
                 continue
-            # An update issued in the last cycle counts against both output FIFOs,
-            # because its outcome is not known when the next one issues.
-            pushed = self.pushes[bank]
-            room = self.sizes.bank_output - len(self.bank_outputs[bank]) + pushed[0] - self.in_flight[bank]
-            if self.sizes.lane_rate:
-                room = min(room, self.sizes.bank_output - len(self.bank_records[bank]) + pushed[1]
-                           - self.in_flight[bank])
 
-            # The specified rule sees only the FIFO contents before this edge and the
-            # read stage, and never the entry that a lane takes at the same edge.
-            if self.sizes.state_room:
-                appends, records = self.occupancy[bank]
-                room = self.sizes.bank_output - max(appends, records) - self.in_flight[bank]
-            if room < 1:
-                self.stalls["bank output full"] += 1
+            # room on registered state: FIFO occupancy plus the read stage
+            in_read = self.last_issue[bank] is not None and self.last_issue[bank][0] == self.cycle - 1
+            if max(self.fifo_state[bank]) + in_read > self.sizes.bank_output - 1:
+                self.stalls["bank %d output full" % bank] += 1
                 continue
-            if self.sizes.state_room:
-                first = queue.popleft()
-                self.bank_reads.append(first)
-                self.last_issue[bank] = (self.cycle, word_of(first[1]))
-                continue
-            if len(self.pending) + granted >= self.sizes.pending_bins:
-                self.stalls["pending table full"] += 1
-                continue
-            if self.held_records + granted >= self.sizes.hold_records:
-                self.stalls["hold buffer full"] += 1
-                continue
-            if len(self.output) + granted >= self.sizes.output_records:
-                self.stalls["output queue full"] += 1
-                continue
-            first = queue.popleft()
-            self.bank_reads.append(first)
-            granted += 1
-            self.last_issue[bank] = (self.cycle, word_of(first[1]))
+            queue.popleft()
+            self.read_stage[bank] = head
+            self.last_issue[bank] = (self.cycle, word_of(head))
 
-            # the next queued update joins the pair when it falls in the word just read
-            if self.sizes.merge and room >= 2 and queue and word_of(queue[0][1]) == word_of(first[1]):
-                self.bank_reads.append(queue.popleft())
-                granted += 1
+    # -----------------------------------------------------------------------
+    # Front end
+    # -----------------------------------------------------------------------
 
-    def walk(self):
-        if self.walk_primitive is None:
-            if not self.front or self.front[0][1] + self.sizes.front_latency > self.cycle:
-                return
-            self.walk_primitive = self.front.popleft()[0]
-            self.walk_step = 0
-
-        window = self.windows[self.walk_primitive][self.walk_step]
-        blocked = [(bank, bin_index) for bank, bin_index in window
-                   if len(self.bank_queues[bank]) >= self.sizes.bank_queue]
-        if blocked and not self.sizes.split_window:
+    def crossbar(self):
+        # the window register waits while a queue it needs is full
+        window = self.window_register
+        if window is None:
+            return
+        if any(self.queue_state[bank] >= self.sizes.bank_queue for bank, _ in window):
             self.stalls["walker on full queue"] += 1
             return
         for bank, bin_index in window:
-            if (bank, bin_index) not in blocked:
-                self.bank_queues[bank].append((bank, bin_index))
+            self.bank_queues[bank].append(bin_index)
+        self.window_register = None
 
-        # the window keeps only its blocked tiles and moves on once they are in
-        if blocked:
-            self.stalls["walker on full queue"] += 1
-            self.windows[self.walk_primitive][self.walk_step] = blocked
+    def walk(self):
+        if self.window_register is not None:
             return
-
+        if self.walk_primitive is None:
+            return
+        window = self.windows[self.walk_primitive][self.walk_step]
+        self.window_register = window or None
         self.walk_step += 1
         if self.walk_step == len(self.windows[self.walk_primitive]):
             self.walk_primitive = None
+            self.load_walker()
+
+    def load_walker(self):
+        if self.front and self.front[0][1] + self.sizes.front_latency <= self.cycle:
+            self.walk_primitive = self.front.popleft()[0]
+            self.walk_step = 0
 
     def accept(self):
-        index = len(self.accepted_cycle)
-        if index < len(self.windows) and len(self.front) < self.sizes.front_capacity:
-            self.front.append((index, self.cycle))
-            self.accepted_cycle.append(self.cycle)
+        if self.walk_primitive is None:
+            self.load_walker()
+        if self.accepted < len(self.windows) and len(self.front) < self.sizes.front_capacity:
+            self.front.append((self.accepted, self.cycle))
+            self.snapshots[self.accepted] = (self.cycle, dict(self.counters), collections.Counter(self.stalls))
+            self.accepted += 1
             self.counters["PRIMITIVES"] += 1
-            self.snapshots[index] = (self.cycle, dict(self.counters))
+
+    def peak(self, name, value):
+        if value > self.peaks[name]:
+            self.peaks[name] = value
+
+    def busy(self):
+        return bool(self.accepted < len(self.windows) or self.front or self.walk_primitive is not None
+                    or self.window_register or any(self.bank_queues) or any(self.read_stage)
+                    or any(self.append_fifos) or any(self.record_fifos)
+                    or any(self.append_lanes) or any(self.record_lanes)
+                    or any(entry is not None for entry in self.table) or self.close_numbers)
 
     def measure(self, first, last):
-        """Counter differences between the acceptances of two primitives."""
+        """Counter differences between the acceptances of two primitives.
+
+        The peaks cover the whole stream up to the frame end, whose flush and
+        walk are not modelled.
+        """
         while last not in self.snapshots:
             self.step()
-        start_cycle, start = self.snapshots[first]
-        end_cycle, end = self.snapshots[last]
-        difference = {name: end[name] - start[name] for name in COUNTER_NAMES}
+        while self.busy():
+            self.step()
+        start_cycle, start, start_stalls = self.snapshots[first]
+        end_cycle, end, end_stalls = self.snapshots[last]
+        difference = {name: end.get(name, 0) - start.get(name, 0) for name in end}
         cycles = end_cycle - start_cycle
         writes = difference["LINE_WRITES"]
         return {
@@ -880,7 +984,8 @@ class ThroughputModel:
             "appends_per_write":   difference["LIST_APPENDS"] / writes if writes else 0.0,
             "crossings_in_window": difference["CROSSINGS"],
             "counters":            difference,
-            "stalls":              dict(self.stalls),
+            "stalls":              dict(end_stalls - start_stalls),
+            "peaks":               dict(self.peaks),
         }
 
 
@@ -905,6 +1010,48 @@ def sustained_workload(seed, count=6000):
                     for _ in range(3)]
         box = (corner_x, corner_y, corner_x + 1, corner_y + 1)
         primitives.append(triangle(index, vertices, box, tag=index % 256))
+    return primitives
+
+
+class BenchRandom:
+    """The testbench's xorshift generator, bits 47:16 of a 64-bit state."""
+
+    MASK = (1 << 64) - 1
+
+    def __init__(self, seed):
+        self.state = 0x9E37_79B9_7F4A_7C15 ^ ((seed * 0xBF58_476D_1CE4_E5B9) & self.MASK)
+        if self.state == 0:
+            self.state = 1
+
+    def word(self):
+        self.state ^= (self.state << 13) & self.MASK
+        self.state ^= self.state >> 7
+        self.state ^= (self.state << 17) & self.MASK
+        return (self.state >> 16) & 0xFFFF_FFFF
+
+
+# The testbench draws for its ready and response signals in every cycle of
+# the power-on reset and clear before it builds the workload, so its stream
+# starts after this many words on every seed.
+BENCH_WORDS_BEFORE_WORKLOAD = 1120
+
+
+def bench_workload(seed, count=6000):
+    """The testbench's sustained workload: corners 0 to 1024 units, random tags, ids from 1."""
+    generator = BenchRandom(seed)
+    for _ in range(BENCH_WORDS_BEFORE_WORKLOAD):
+        generator.word()
+    primitives = []
+    for index in range(count):
+        corner_x = (index // 4) % 15
+        corner_y = (index // 60) % 15
+        vertices = []
+        for _ in range(3):
+            x = TILE_UNITS * corner_x + generator.word() % (2 * TILE_UNITS + 1)
+            y = TILE_UNITS * corner_y + generator.word() % (2 * TILE_UNITS + 1)
+            vertices.append((x, y))
+        box = (corner_x, corner_y, corner_x + 1, corner_y + 1)
+        primitives.append(triangle(index + 1, vertices, box, tag=generator.word() % 256))
     return primitives
 
 
@@ -937,9 +1084,10 @@ def large_triangle_workload(count=48):
     return primitives
 
 
-def predict(name, seed, sizes=None):
+def predict(name, seed, sizes=None, stream="bench"):
     if name == "workload":
-        model = ThroughputModel(workload_configuration(), sustained_workload(seed), sizes)
+        primitives = bench_workload(seed) if stream == "bench" else sustained_workload(seed)
+        model = ThroughputModel(workload_configuration(), primitives, sizes)
         return model.measure(1000, 5000)
     if name == "mesh":
         configuration = Configuration(threshold=0)
@@ -1036,17 +1184,51 @@ def selftest():
     rate = ThroughputModel(direct, repeated((0, 0), 600)).measure(100, 500)["updates_per_kcycle"]
     check(failures, "one bank rate", round(rate), 500)
 
-    # a run of one word chains or merges to one update a cycle
-    for option in ("chain", "merge"):
-        sizes = Sizes(lane_rate=1, **{option: True})
-        rate = ThroughputModel(direct, repeated((0, 0), 600), sizes).measure(100, 500)["updates_per_kcycle"]
-        check(failures, "one bank %s rate" % option, round(rate), 1000)
-
-    # with the room rule on FIFO state, a run chains only when the FIFOs are 3 deep
+    # a run of one word chains only when the FIFOs are 3 deep
     for depth, expected in ((2, 500), (3, 1000)):
-        sizes = Sizes(lane_rate=1, chain=True, state_room=True, bank_output=depth)
+        sizes = Sizes(chain=True, bank_output=depth)
         rate = ThroughputModel(direct, repeated((0, 0), 600), sizes).measure(100, 500)["updates_per_kcycle"]
         check(failures, "one bank chain rate, FIFOs of %d" % depth, round(rate), expected)
+
+    # one list bin fills a line every four appends
+    listing = Configuration(list_base=0x1000, pool_base=0x10_0000, slice_chunks=64, threshold=4096)
+    figures = ThroughputModel(listing, repeated((0, 0), 600)).measure(100, 400)
+    check(failures, "one bank list rate", round(figures["updates_per_kcycle"]), 500)
+    check(failures, "one bank list writes", figures["counters"]["LINE_WRITES"], 80)
+
+    # two lanes of misses write one line a cycle
+    figures = predict("large", 1)
+    check(failures, "two lane miss rate", 995 <= figures["updates_per_kcycle"] <= 1005, True)
+    check(failures, "two lane appends per write", round(figures["appends_per_write"], 2), 1.0)
+
+    # both lanes miss with one free line and take it in turns
+    model = ThroughputModel(listing, [])
+    for slot in range(7):
+        model.line_slots[slot] = Line(100 + slot, slot, slot)
+    for lane in range(2):
+        model.append_lanes[lane] = (lane, lane, Outcome("append", address=0x1000 + 64 * lane))
+    model.list_writer()
+    check(failures, "contention winner", [lane is None for lane in model.append_lanes], [True, False])
+    check(failures, "contention stall", model.stalls["append lane 1 both miss one free"], 1)
+    check(failures, "contention eviction", [line.bin_index for line in model.line_slots if line.queued], [100])
+    model.line_slots[7] = None
+    model.append_lanes[0] = (0, 0, Outcome("append", address=0x1000))
+    model.list_writer()
+    check(failures, "contention turn", [lane is None for lane in model.append_lanes], [False, True])
+
+    # the head line taken by the port is free for the other lane
+    model = ThroughputModel(listing, [], Sizes(free_on_take=True))
+    for slot in range(7):
+        model.line_slots[slot] = Line(100 + slot, slot, slot, queued=slot == 0, sequence=0 if slot == 0 else None)
+    for lane in range(2):
+        model.append_lanes[lane] = (lane, lane, Outcome("append", address=0x1000 + 64 * lane))
+    model.list_writer()
+    check(failures, "take and allocate", (model.append_lanes, model.counters["LINE_WRITES"]), ([None, None], 1))
+
+    # the bench draw
+    first = bench_workload(1, 1)[0]
+    check(failures, "bench triangle", (first.id, first.tag, first.edges),
+          (1, 210, ((-608, -356, 584212), (592, -346, -55598), (16, 702, -107494))))
 
     # four tiles a window run at two updates a cycle
     square = [triangle(index, [(0, 0), (2048, 0), (0, 2048)], (0, 0, 1, 1)) for index in range(600)]
@@ -1067,23 +1249,28 @@ def main():
     parser = argparse.ArgumentParser(description="Tegu-BIN reference model")
     parser.add_argument("command", choices=("workload", "mesh", "large", "selftest"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--stalls", action="store_true", help="print stall and idle counts")
+    parser.add_argument("--stream", choices=("bench", "model"), default="bench",
+                        help="workload triangles: the testbench's draw (default) or the model's own draw")
+    parser.add_argument("--stalls", action="store_true",
+                        help="print stall and idle counts in the window and peak occupancies")
 
-    # design options, all off by default
-    parser.add_argument("--merge", action="store_true",
-                        help="apply two updates of one SRAM word in one read-write pair")
+    # design options, the frozen design by default
     parser.add_argument("--chain", action="store_true",
                         help="issue a same-word update in the write slot from the result register")
-    parser.add_argument("--lane-rate", type=int, default=0,
-                        help="appends and records each lane takes a cycle (0: two lookups a cycle shared)")
-    parser.add_argument("--state-room", action="store_true",
-                        help="issue on FIFO state and read stage only, banks see the mode unit through their FIFOs")
-    parser.add_argument("--split-window", action="store_true",
-                        help="hand a window's tiles to the queues with room and hold only the blocked ones")
-    parser.add_argument("--bank-queue", type=int, default=Sizes.bank_queue)
-    parser.add_argument("--bank-output", type=int, default=Sizes.bank_output)
-    parser.add_argument("--pending-bins", type=int, default=Sizes.pending_bins)
-    parser.add_argument("--write-queue", type=int, default=Sizes.write_queue)
+    parser.add_argument("--bank-queue", type=int, default=Sizes.bank_queue,
+                        help="entries of each bank queue")
+    parser.add_argument("--bank-output", type=int, default=Sizes.bank_output,
+                        help="entries of each bank's append and record FIFO")
+    parser.add_argument("--pending-bins", type=int, default=Sizes.pending_bins,
+                        help="entries of the mode unit's pending table")
+    parser.add_argument("--lines", type=int, default=Sizes.lines,
+                        help="write-combining lines")
+    parser.add_argument("--evict-on-free", action="store_true",
+                        help="evict early on the count of free lines, not free or queued lines")
+    parser.add_argument("--write-queue", type=int, default=Sizes.write_queue,
+                        help="lines of a separate write queue that frees a line as it is queued (0: none)")
+    parser.add_argument("--free-on-take", action="store_true",
+                        help="let a lane allocate the head line in the cycle the port takes it")
     arguments = parser.parse_args()
 
     if arguments.command == "selftest":
@@ -1094,20 +1281,20 @@ def main():
             print("SELFTEST FAIL")
             return 1
 
-    if arguments.state_room and arguments.lane_rate != 1:
-        parser.error("--state-room models the built lanes and needs --lane-rate 1")
     sizes = Sizes(bank_queue=arguments.bank_queue, bank_output=arguments.bank_output,
-                  pending_bins=arguments.pending_bins, write_queue=arguments.write_queue,
-                  merge=arguments.merge, chain=arguments.chain, lane_rate=arguments.lane_rate,
-                  split_window=arguments.split_window, state_room=arguments.state_room)
-    figures = predict(arguments.command, arguments.seed, sizes)
+                  pending_bins=arguments.pending_bins, lines=arguments.lines,
+                  chain=arguments.chain, evict_on_free=arguments.evict_on_free,
+                  write_queue=arguments.write_queue, free_on_take=arguments.free_on_take)
+    figures = predict(arguments.command, arguments.seed, sizes, arguments.stream)
     print("PREDICTED updates_per_kcycle %d" % round(figures["updates_per_kcycle"]))
     print("PREDICTED appends_per_write %.2f" % figures["appends_per_write"])
     print("PREDICTED crossings_in_window %d" % figures["crossings_in_window"])
     print("PREDICTED window_cycles %d" % figures["cycles"])
     if arguments.stalls:
         for name, value in sorted(figures["stalls"].items()):
-            print("STALL %-22s %d" % (name, value))
+            print("STALL %-36s %d" % (name, value))
+        for name, value in sorted(figures["peaks"].items()):
+            print("PEAK  %-36s %d" % (name, value))
     return 0
 
 
