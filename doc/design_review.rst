@@ -12,12 +12,16 @@ Tegu-BIN design review
 The plan was reviewed before any design work, each finding with a concrete
 failing case. A second review of the fixed plan found the cases S-1 to
 S-6. The Tegu-BIN specification carries every fix in the form that the RTL
-has. The review of the chained-issue attempt (Tegu-BIN specification,
-section 13.5) found the cases C-1 to C-5, whose fixes went into that
-attempt only, since it is not part of the design. The findings are listed in the following
-table, with the testbench runs, Murphi models and flow runs that cover
-them. Every testbench run named in the table passes, and runs marked later
-do not exist yet.
+has. A review of chained issue found the cases C-1 to C-5. A review of the
+throughput change that made chained issue part of the design, together
+with the release of the line that the port takes and the new sizes of
+the mode unit and the port (Tegu-BIN specification, sections 3.3, 5 and
+6.2), found the cases R-1 to R-6 before its RTL was written. The findings
+are listed in the following table, with the testbench runs, Murphi models
+and flow runs that cover them. Runs of the main testbench have plain
+names, and runs of the directed testbench (Tegu-BIN verification,
+section 3) are marked directed. Every testbench run named in the table
+passes, and runs marked later do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +217,9 @@ do not exist yet.
        ``--state-room`` follows the rule and predicts 2,020 to 2,052 on
        seeds 1 to 10 and 2,000 on the mesh.
      - reference model self-test (one-bank chain rate 500 with FIFOs of 2
-       and 1,000 with FIFOs of 3); the attempt's workload run measured
-       1,980 (specification, section 13.5)
+       and 1,000 with FIFOs of 3); model/bank_pipeline.m, fault
+       fifos_of_two; directed chain_run; mesh (2,000 updates per 1,000
+       cycles)
    * - C-2
      - n issues at e0 and chained n+1 at e1. The write rule had its edges
        the wrong way round, and without a chain the next result comes at
@@ -224,7 +229,8 @@ do not exist yet.
      - The write rule is stated for results registered at read and write
        edges, and the forward takes the newest result, which is that of
        the update in the read stage when there is one.
-     - none: chained issue is not part of the design
+     - model/bank_pipeline.m, faults result_at_write_edge and
+       forward_before_chain; directed chain_forward
    * - C-3
      - Frame 1 with SLICE_CHUNKS 1,000, frame 2 with 1. Bin a's 15th
        entry takes chunk 0 and a chained 15th entry of bin b of the same
@@ -234,8 +240,10 @@ do not exist yet.
      - serious
      - Following-chunk and one-left registers loaded at the same edge as
        ``next_chunk`` and at every frame start from the frame shadow.
-       Runs of three and four allocations are specified.
-     - none: chained issue is not part of the design
+       Runs of three and four allocations are specified. The registers
+       move one edge after the allocation and the loop selects the
+       following chunk (R-2).
+     - model/bank_pipeline.m, fault chunk_moves_late; directed chunk_pair
    * - C-4
      - The 8-bit word compare and its gating ahead of ``update_ready`` take
        135 to 210 ps at the slow corner, not 60, on a path that crosses
@@ -244,11 +252,66 @@ do not exist yet.
      - ``tile_xbar`` sets a same-word bit at enqueue against a register of
        the last queued word of each bank. The issue budget has a
        breakdown of 500 ps against 700.
-     - none: chained issue is not part of the design
+     - placement timing of the change (later)
    * - C-5
      - The hold buffer of 96 records was given as 3,360 flops beside a
        4-bit entry index (96 x 36 = 3,456), and the mode unit's row gave a
        table of 12 bins with the figures of 8.
      - minor
      - Both figures were given in the attempt's specification.
-     - synthesis count of the attempt (+1,224 flops)
+     - synthesis count of the attempt (+1,224 flops); the design's sizes
+       are derived in specification section 6.2
+   * - R-1
+     - The release of the taken line, computed from the head line's 8-bit
+       sequence compare, delays the free set by about 450 ps, so the
+       allocation path to a slot clock-gate enable (+17.3 ps at SS in
+       release 1.1) ends near -430 ps.
+     - serious
+     - The port's head comes from an in-order FIFO of line indices, and the
+       take uses registered flags only, so the free set is two gates
+       behind flops.
+     - placement timing of the change (later); sign-off setup at SS
+   * - R-2
+     - The allocation result of the bank loop becomes the load enable of
+       74 chunk flops, about -30 to -80 ps at SS where the loop itself has
+       +19.4 ps.
+     - moderate
+     - One allocate_taken flop stays. The loop selects the following chunk
+       and the one-left flag by it, and all chunk registers move one edge
+       after the allocation.
+     - directed chunk_pair (runs of two, three and four allocations,
+       exhaustion); placement timing of the change (later)
+   * - R-3
+     - A line allocated in the cycle the port takes it keeps line_queued
+       and its old number. The bin's later appends miss, the frame end
+       waits for ever, and after 255 takes two lines share a number.
+     - serious
+     - An allocation always writes line_queued from its own push, so the
+       line is open or queued with a new number.
+     - directed miss_take and lanes_miss; model/list_protocol.m
+   * - R-4
+     - Two chained updates of bank 0 (bins 0 and 2 of one word) both get
+       the injected parity error, because the inject flag clears one edge
+       after the bank's done, and bin 2 loses its tail token.
+     - moderate
+     - The bank applies an inject to one update only, the first in the
+       read stage while the inject flag is set.
+     - directed inject_chain
+   * - R-5
+     - A write taken into the staging register before a core reset would
+       be presented after it with ADDR_HI cleared to 0, outside the frame's
+       region, and the interface allowed no such write.
+     - moderate
+     - The core reset clears the staging register with the write-combining
+       buffer, so no AW follows the write that the reset finds. The
+       ERROR_ADDR store is written as a write is presented.
+     - directed reset_staged; reset_core
+   * - R-6
+     - Both lanes allocate and the oldest line is evicted, then the port
+       takes it and one lane allocates it while the other writes an open
+       line, so all 8 lines are open, against the 7 of the plan.
+     - minor
+     - The specification states that all 8 lines can be open for a cycle.
+       No RTL change.
+     - none from the ports, because the count of open lines is not visible
+       there

@@ -289,7 +289,7 @@ and ``m_axi_wstrb`` marks exactly the bytes written. A line can be written
 more than once when it leaves the write-combining buffer before it is
 full. The block presents AW and W of one write in the same cycle, holds
 each until it is accepted, and presents the next write only after both
-handshakes of the current write. At most 48 writes are outstanding.
+handshakes of the current write. At most 40 writes are outstanding.
 ``m_axi_bready`` is high except during ``m_axi_aresetn``. Write responses
 must return in order.
 
@@ -456,7 +456,8 @@ write-only walk of 256 cycles, which reads nothing and sends nothing.
 CLEARING is set during the walk. The AXI4 port is not reset by ``rst_n``.
 It completes the write that it presents (both AW and W are held until
 accepted) and accepts the responses of every write already issued,
-discarding them without setting WRITE_ERROR. The clear ends when the walk
+discarding them without setting WRITE_ERROR. A line that the port has
+taken but not yet presented is discarded with the write-combining buffer. The clear ends when the walk
 is done and no write is outstanding. ``prim_ready`` can rise only then.
 
 Register accesses work throughout a core reset. The core-domain registers
@@ -512,4 +513,8 @@ reset
 write response during m_axi_aresetn        not accepted (``m_axi_bready`` low)
 ERROR_INJECT and a frame-end walk write    the walk clears the word, the bit waits for the
                                            next tile update
+ERROR_INJECT and two updates of one bank   only the first update's bin gets the bad parity
+in consecutive cycles
+a core reset and a taken write that is     the write is discarded with the write-combining
+not yet presented                          buffer, and no AW follows the presented write
 ========================================== ===================================================

@@ -93,7 +93,7 @@ ERROR_ADDR, and the product trees of the edge setup. A held record keeps
 its 32-bit payload and the 3-bit index of its pending entry.
 
 The write-combining depth stays at 8 lines. The list writer evicts early
-and keeps at most 6 of its 8 lines open (section 5.1), and at 4 lines the
+and usually keeps 6 of its 8 lines open (section 5.1), and at 4 lines the
 same rule would leave two open lines for four banks.
 
 Each SRAM input needs about five hold buffers at the fast corner, because
@@ -128,12 +128,14 @@ entry. It is read only when the count is above zero.
 3.2 Cycles
 ----------
 
-SRAM edges alternate between read and write, so a bank takes one update
-every two cycles. Banks 0 and 1 read on one cycle and banks 2 and 3 on the
-next, counted from the core reset. The two banks that share a lane of the
-list writer and of the mode unit (0 and 2, 1 and 3) therefore deliver on
-opposite cycles. The cycles of update n are given in the following table,
-with edges counted from its read.
+SRAM edges alternate between read and write. Banks 0 and 1 read on one
+cycle and banks 2 and 3 on the next, counted from the core reset. The two
+banks that share a lane of the list writer and of the mode unit (0 and 2,
+1 and 3) therefore deliver on opposite cycles when they read. An update
+issues either at a read edge, where it reads its word from the SRAMs, or
+chained at a write edge (section 3.3), where it reads nothing. The cycles
+of update n, issued at a read edge, are given in the following table, with
+edges counted from its read.
 
 ====== ===================== ==============================================================
 Edge   SRAM                  Update n
@@ -141,36 +143,90 @@ Edge   SRAM                  Update n
 e0     read word of n        address from the head of the bank queue
 e0-e1                        forward, field select, parity check, increment, threshold
                              compare, mode decision, new tail, merge
-e1     write word of n-1     count and tail words of n registered, append or record
-                             pushed into the bank's output FIFO
-e2     read word of n+1
-e3     write word of n       result of n stored
+e1     write result held     word of n registered, append or record pushed into the
+       before e1             bank's output FIFOs; a chained n+1 issues
+e2     read word of n+1      n+1 (or n+2 after a chain) issues with a forward
+e3     write word of n       newest result of n's word stored
 ====== ===================== ==============================================================
 
-Update n+1 reads its word at e2, before n writes it at e3. When n+1
-addresses the same word as n, it takes the registered result of n in place
-of the SRAM output. That is the only forward. It compares word addresses,
-not bins, because the merge writes all four fields. Update n+2 reads at e4,
-after n has been written at e3, so it needs no forward. There is no
-register after the SRAM output.
+One result register holds the newest merged word of the bank. It is loaded
+at every edge that ends a read stage, at read and write edges alike, and a
+write edge writes its contents into the SRAMs when it holds a result that
+has not been written. A result loaded at a read edge comes from a chained
+update, whose word is the word already in the register, so no unwritten
+result of another word is ever overwritten. An update that reads at a read
+edge the word held in the result register takes the register in place of
+the SRAM output, because the register is written only at the next write
+edge. When an update is in the read stage, the register is loaded at that
+read edge with the read stage's result, which is the newest version of the
+same word, so the forward compares the queue head's word with the word of
+the register, and the data always come from the register as it is loaded at that same read
+edge. That is the only forward. It compares word addresses, not bins, because the merge
+writes all four fields.
 
 The count-zero and threshold tests run on all four fields of both sources
 before the field select, which keeps the 13-bit compare off the select
 path. The new parity is taken from the old parity bit and the position of
 the lowest zero bit of the count, so no XOR tree follows the adder. The
 tail increment is 4 bits wide, because the tail of an open list never
-passes offset 56 of its chunk. The slice's chunk pointer moves one cycle
-after an allocation, which is still ahead of the bank's next loop.
+passes offset 56 of its chunk.
 
 The SRAM output is valid only in the cycle after the read, and the kit's
-model drives it unknown when ``ce_in`` is low. A bank therefore issues a
-read only when its own append FIFO and record FIFO, of 2 entries each,
-hold at most one entry each. The bank reads every second cycle, so the
-result of its previous read is already in them. Stalls further on reach
-the bank only through these FIFOs, and a stall holds the bank queue, never
-an update between its read and its result. An update lands at most five
-cycles after it reaches the head of its bank queue: up to two cycles
-waiting for a read edge and three to its write.
+model drives it unknown when ``ce_in`` is low. Each bank has an append
+FIFO and a record FIFO of 3 entries. A bank issues an update, by read or
+by chain, only when each of its two FIFOs holds at most 2 entries less the
+update in its read stage, counted on registered state only. A FIFO entry
+that a lane takes at the same edge is not counted as free, so the rule
+never depends on a ready input. The result of every update in flight
+therefore finds room, and a stall holds the bank queue, never an update
+between its read and its result. An update that the room rule does not
+hold lands at most five cycles after it reaches the head of its bank
+queue: up to two cycles waiting for a read edge and three to its write.
+Edges at which the room rule holds the head add to this, which happens
+when a lane serves both of its banks during a chained run.
+
+3.3 Chained issue
+-----------------
+
+A bank issues the head of its queue at a write edge when the head's word
+equals the word of the update in its read stage. The chained update reads
+no SRAM. Its read stage takes the result register, which holds the
+update ahead of it from the same edge on. A run of updates to one word
+therefore issues one a cycle, alternating read and chained issue, and
+returns to one every two cycles when the word changes.
+
+The word compare is made when the update enters its bank queue, not at
+issue. ``tile_xbar`` keeps the word of the last update queued for each
+bank and stores a same-word bit with each queue entry. At a write edge the
+bank chains when the head's same-word bit is set and an update (not a walk
+read) is in the read stage, because that update is the entry queued just
+before the head. The issue path is then one flop and three gates from the
+queue head, and the 8-bit compare stays off it. The same-word bit alone
+never starts a chain, because the entry queued before the head may have
+left long ago. A chain needs the read stage to hold an update, and after a
+core reset, a frame boundary, the walk or the clear the read stage holds
+none when the first update reaches the head.
+
+Chained updates share the bank's chunk allocation. Two updates of
+different bins in one word can each take a chunk in consecutive cycles,
+and the second must see the first one's allocation. The bank therefore
+keeps, besides the next chunk address and the slice-empty flag, the
+following chunk address and a flag that one chunk is left in the slice.
+The loop registers its allocation in one flop, and all chunk registers
+move together one edge later, the next chunk taking the following chunk's
+value. While that flop is set, the loop takes the following chunk and the
+one-left flag in place of the next chunk and the slice-empty flag. The
+select comes from a flop, so the loop's allocation result drives one flop
+only (review cases C-3 and R-2). A run of allocations in consecutive
+cycles therefore takes consecutive chunks, and the append that finds the
+one-left flag set after an allocation closes the list on exhaustion. The
+frame start loads every chunk register from the frame shadow, the
+one-left flag included, and clears the allocation flop, so no flag of an
+earlier frame survives.
+
+Chained issue is not used for the frame-end walk or the clear. A walk read
+issues at read edges only, and a walk read in the read stage never
+enables a chain.
 
 4 Lists and modes
 =================
@@ -229,8 +285,11 @@ line address, byte strobes and write sequence number. An age matrix orders
 the open lines. The append of each lane is looked up against the bins of
 the open lines. A bin has at most one open line, because its entries go to
 consecutive addresses. A miss takes a free line, and when no line is free
-the append waits in its lane register. A line is queued for writing when
-one of the following happens:
+the append waits in its lane register. The line that the port takes in a
+cycle counts as free in that cycle (section 5.2), and an allocation into
+it takes precedence over its release. When both lanes miss and one line
+is free, the lanes take it in turn. A line is queued for writing when one
+of the following happens:
 
 * its last word is written (four entries, or three entries and the link),
 * its bin closes (the close line),
@@ -238,13 +297,23 @@ one of the following happens:
   queued after the allocations of this cycle,
 * it is the oldest open line during the frame-end flush.
 
-A line that is written in a cycle is not evicted in that cycle. At most 6
-of the 8 lines therefore stay open, and a line is free for each lane, so
-that misses run at one line write a cycle when nothing combines
-(DR-1 of the Tegu-BIN design review). Evicting only when a miss finds no
-free line gave about 0.7 writes a cycle. A line that leaves before it is
-full is written with only the bytes it holds, and a later append to the
-same address opens the line again.
+A line that is written in a cycle is not evicted in that cycle. Early
+eviction keeps 2 lines free or queued before the allocations of a cycle,
+so usually 6 lines are open. All 8 can be open for a cycle: both lanes
+allocate and the oldest line is evicted, and in the next cycle the port
+takes the evicted line, one lane allocates it and the other writes into
+an open line. A line that leaves before it is full is written with
+only the bytes it holds, and a later append to the same address opens the
+line again. Misses then run at one line write a cycle when nothing
+combines (DR-1 of the Tegu-BIN design review).
+
+A queued line keeps its storage until the port takes it. Without the
+release at the take, the line that the port takes in a cycle would be
+free only in the next one, and in the sustained workload both lanes
+missing with one free line stalled a lane in about 1,090 cycles over
+seeds 1 to 10 (reference model). The release at the take removes 86% of
+these stalls for a few gates, where a separate write queue of 4 lines
+would remove 99% for about 650 flops.
 
 Lines get an 8-bit write sequence number when they are queued, in each
 cycle first the line of lane 0, then that of lane 1, then the evicted
@@ -256,34 +325,54 @@ bank.
 5.2 AXI4 port
 -------------
 
-There is no separate write queue. A queued line keeps its storage until
-the port takes it, and the port takes the line whose sequence number
-equals its send counter, so lines leave in sequence order.
+Lines are written in sequence order. As lines get their numbers, their
+indices enter an in-order queue of 8 entries of 3 bits, and the head of
+the queue is the line that the port takes next. The port takes it when
+its staging register is empty and fewer than 40 writes are outstanding.
+Both conditions, and the head, are registered state, so neither a ready
+input nor the sequence compare reaches the line buffer's allocation
+(review case R-1).
 
-The port presents one write at a time. AW and W of a write are loaded in
-the same cycle and each is held until it is accepted, and the next write
-is loaded only after both handshakes. At most 48 writes are loaded and not
-yet answered, which covers one write a cycle at a 32-cycle response
-latency with margin. Because AW and W always travel together, the L2 never
-holds an AW without its W, or a W without its AW. ``m_axi_awready`` and
-``m_axi_wready`` pass two or three gates to their flops, because a
-valid/ready master must drop valid at the handshake edge.
-``m_axi_bvalid`` and ``m_axi_bresp`` are registered directly.
+A taken line goes straight into the AW and W registers when they are
+empty or their write completes in that cycle, and into the staging
+register otherwise. The staging register moves into the AW and W
+registers when their write completes. The port presents one write at a
+time. AW and W of a write are loaded in the same cycle and each is held
+until it is accepted, and the next write is loaded only after both
+handshakes. When AWREADY and WREADY stay high, a line is taken and
+presented every cycle and the staging register stays empty. Because AW
+and W always travel together, the L2 never holds an AW without its W, or
+a W without its AW. ``m_axi_awready`` and ``m_axi_wready`` pass two or
+three gates to their flops and to the load enables of the AW, W and
+staging registers, because a valid/ready master must drop valid at the
+handshake edge. ``m_axi_bvalid`` and ``m_axi_bresp`` are registered
+directly.
+
+At most 40 writes are outstanding. A write is counted from its take to
+its response, and the loop from a take to the counted response is 35
+cycles at a 32-cycle response latency, so 40 covers one write a cycle
+with 5 cycles of margin. The reference model's sustained workload peaks
+at 34 and the large-triangle case at 35.
 
 Responses are counted in order, and each is passed to the mode unit with
 its own 8-bit sequence number, so the fence test is an exact match. No
-more than 56 numbers are waiting at a time (48 writes outstanding and 8
+more than 48 numbers are waiting at a time (40 writes outstanding and 8
 lines), so a number is never reused while it waits.
 
-A FIFO of 48 x 28 bits keeps address bits 31:4 of every outstanding write
-for ERROR_ADDR. Bits 39:32 come from the frame's ADDR_HI, which cannot
-change while a write of the frame is outstanding. The channel flops, the
-address FIFO and the outstanding count are reset only by the port reset. A
-core reset alone therefore lets the port finish the write it presents and
-accept every outstanding response, and responses are accepted and dropped
-while CLEARING is set. One W follows each AW across the reset, and no
-response is left over to release a later tail token. ``m_axi_bready``
-falls one edge after ``m_axi_aresetn`` is sampled low.
+A FIFO of 40 x 28 bits keeps address bits 31:4 of every outstanding write
+for ERROR_ADDR, loaded at the take. Bits 39:32 come from the frame's
+ADDR_HI, which cannot change while a write of the frame is outstanding.
+The channel flops, the address FIFO and the outstanding count are reset
+only by the port reset. A core reset alone therefore lets the port finish
+the write it presents and accept every outstanding response, and
+responses are accepted and dropped while CLEARING is set. A line in the
+staging register has not been presented, so the core reset discards it
+with the write-combining buffer, and gives back its count and its entry
+of the address FIFO. No AW follows the write that the reset finds (review
+case R-5). One W follows each AW across the reset, and no response is
+left over to release a later tail token. No line is taken while the core
+reset is asserted. ``m_axi_bready`` falls one edge after
+``m_axi_aresetn`` is sampled low.
 
 6 Mode unit
 ===========
@@ -309,10 +398,10 @@ FIFO of 8 table entries waiting for one, and it pairs the two heads, so
 the numbers and entries of a bank pair in close order. A number can
 therefore arrive before its placeholder, for instance while the
 placeholder waits behind direct records of its bank, and it then waits in
-the FIFO. At most 3 numbers of a bank can wait (the bank's record FIFO of
-2 and the lane register), so 4 entries are enough. A write response marks
-the waiting number or the paired entry whose number equals its own, and
-the tail token leaves at the earliest in the cycle after the response.
+the FIFO. At most 4 numbers of a bank can wait (section 6.2). A write
+response marks the waiting number or the paired entry whose number equals
+its own, and the tail token leaves at the earliest in the cycle after the
+response.
 
 A direct record of a pending bin goes to the hold FIFO of its lane, and
 any other direct record passes to the output. Held records leave from the
@@ -327,19 +416,35 @@ deadlock, because the fences depend only on write responses.
 6.2 Sizes
 ---------
 
-The pending table holds 8 bins and the hold buffer 96 records, as two
-FIFOs of 48, one for each lane. The hold buffer is sized for four bins
-that cross together, one in each bank. Each of them can receive one record
-every two cycles, which is one record a cycle on each lane. From a close
-to the release of its tail token takes about 48 cycles at a 32-cycle
-write-response latency: about 12 cycles through the bank output, the line
-buffer and the port, 32 cycles to the response, and about 4 cycles to see
-the response and send the token. One record a cycle over 48 cycles is 48
-records a lane. The pending table allows twice as many bins as can cross
-together, because a released bin stays in the table while its held
-records drain. A placeholder that finds the table full, or a held record
-that finds its FIFO full, waits in its lane register and stalls both banks
-of the lane through their record FIFOs.
+The pending table holds 12 bins and the hold buffer 64 records, as two
+FIFOs of 32, one for each lane. Both are sized from the reference model's
+sustained workload on seeds 1 to 10 with chained issue (section 13.5).
+
+A bin stays in the pending table from its close placeholder until its
+tail token and every held record have left, which is about 48 cycles at a
+32-cycle write-response latency: about 12 cycles through the bank output,
+the line buffer and the port, 32 cycles to the response, and about 4
+cycles to see the response and send the token. With a table of unlimited
+size the workload keeps at most 12 to 15 bins pending. The throughput
+stops rising at 12 entries (2,009 to 2,031 updates per 1,000 cycles),
+while 10 entries leave seed 2 at 1,999 and 8 entries at 1,986.
+
+A bin that has just closed can receive one record a cycle once its bank
+chains, so one lane can fill its hold FIFO at one record a cycle for
+about 48 cycles. The workload's peak is 27 records on a lane (model) and
+18 on the testbench's seed 1 before the change. The FIFOs of 32 records
+hold that peak with 5 records of margin, and the throughput with FIFOs
+of 24 to 48 records differs by at most 2 updates per 1,000 cycles. A
+placeholder that finds the table full, or a held record that finds its
+FIFO full, waits in its lane register and stalls both banks of the lane
+through their record FIFOs, so a full table or FIFO costs throughput and
+never order.
+
+For each bank the mode unit keeps a FIFO of 4 arrived sequence numbers and
+a FIFO of table entries waiting for one (section 6.1). A bank has at most
+4 closes whose number can wait for the placeholder: 3 in its record FIFO
+and 1 in the lane register, so the FIFO of 4 numbers is exactly full in
+the worst case.
 
 6.3 Direct stream
 -----------------
@@ -891,22 +996,26 @@ skew of ``clk``'s port registers          sign-off     57.5 ps (r07)
 13.1 Bounds
 -----------
 
-Each bank takes one update every two cycles, so the block applies two tile
-updates a cycle when the updates are spread evenly over the four banks. The
-walker covers one window a cycle, which holds at most one tile of each
-bank. It spends a cycle on each window it evaluates, sends only windows
-with a covered tile, and ends a row after a window that one edge with
-A at most 0 rejects by itself. The walker holds a window only while the
-queue of a bank that the window covers is full, so a window that has
-left the walker never holds back the next one.
+Each bank takes one update every two cycles across words and one a cycle
+through a run of one word (section 3.3), so the block applies two tile
+updates a cycle when the updates are spread evenly over the four banks,
+and more when they come in runs of one word. The walker covers one window
+a cycle, which holds at most one tile of each bank. It spends a cycle on
+each window it evaluates, sends only windows with a covered tile, and
+ends a row after a window that one edge with A at most 0 rejects by
+itself. The walker holds a window only while the queue of a bank that the
+window covers is full, so a window that has left the walker never holds
+back the next one.
 
-In list mode the AXI4 port writes one line a cycle, so list-mode throughput
-is min(2, appends per line write) updates a cycle. A large triangle whose
-bins are all below the threshold touches each bin once, combines nothing
-and runs at one update a cycle, whatever the write-combining depth. Direct
-mode carries two records a beat and is not bounded this way. Tail tokens
-and frame markers take direct-stream slots, so frame ends are kept out of
-the measured window and crossings inside it are counted.
+In list mode the AXI4 port writes one line a cycle, so list-mode
+throughput is min(2, appends per line write) updates a cycle, and each of
+the two append lanes takes at most one append a cycle. A large triangle
+whose bins are all below the threshold touches each bin once, combines
+nothing and runs at one update a cycle, whatever the write-combining
+depth. Direct mode is bounded by the direct stream's two records a beat,
+one beat a cycle. Tail tokens and frame markers take direct-stream slots,
+so frame ends are kept out of the measured window and crossings inside it
+are counted.
 
 13.2 Sustained workload
 -----------------------
@@ -938,9 +1047,11 @@ The reference model draws each vertex offset from the corner uniformly in
 Two further cases check the bounds of section 13.1. In the unbalanced mesh
 case, THRESHOLD is 0 and the primitives are 64-pixel quads on even tiles
 over 16 x 16 tiles in row order, each quad split by its diagonal from the
-north-west corner into two triangles. One quad loads the banks 2, 1, 1, 2,
-so the rate is 1.5 updates a cycle. The window runs from primitive 1,000
-to primitive 3,000 of 4,000. In the large-triangle case, THRESHOLD is 64
+north-west corner into two triangles. One quad loads the banks 2, 1, 1, 2.
+Without chained issue the busier banks limit the rate to 1.5 updates a
+cycle. With it, their two updates of one bin chain, and the rate reaches
+the direct stream's bound of 2 updates a cycle. The window runs from
+primitive 1,000 to primitive 3,000 of 4,000. In the large-triangle case, THRESHOLD is 64
 and 48 triangles cover the north-west and south-east halves of a
 16 x 16-tile square in turn, each with the whole square as its tile box. Every append is then a write of its own, and
 the window runs from primitive 8 to primitive 40.

@@ -14,6 +14,7 @@ module bin_bank #(
   output logic           update_ready,
   input  logic [11:0]    update_bin,
   input  logic [31:0]    update_entry,
+  input  logic           update_same_word,
 
   // frame shadow
   input  logic [31:6]    shadow_list_base,
@@ -73,6 +74,7 @@ module bin_bank #(
 
   localparam int          APPEND_WIDTH     = 102;
   localparam int          RECORD_WIDTH     = 46;
+  localparam int          OUTPUT_DEPTH     = 3;
 
   localparam logic        BANK_ROW         = BANK[1];
   localparam logic        BANK_COLUMN      = BANK[0];
@@ -110,13 +112,24 @@ module bin_bank #(
   logic [63:0]  result_count;
   logic [127:0] result_tail;
 
+  logic         read_update;
+  logic         read_walk;
+  logic         read_busy;
+  logic         chain_issue;
   logic         update_issue;
   logic         walk_issue;
   logic [7:0]   update_word;
   logic [7:0]   read_word;
 
-  assign output_room  = ~append_count[1] & ~record_count[1];
-  assign update_ready = ~write_slot & ~walk_active & ~clear_active & output_room;
+  // Room counts the result still in the read stage, and never a pop at the
+  // same edge, so that no lane ready reaches the issue path.
+  assign read_busy    = read_update | read_walk;
+  assign output_room  = (append_count != 2'd3) & ~(append_count[1] & read_busy) & (record_count != 2'd3) & ~(record_count[1] & read_busy);
+
+  // A write edge issues the head only when it continues the word of the
+  // update in the read stage, which is the entry queued just before it.
+  assign chain_issue  = write_slot & update_same_word & read_update;
+  assign update_ready = (~write_slot | chain_issue) & ~walk_active & ~clear_active & output_room;
   assign update_issue = update_valid & update_ready;
   assign walk_issue   = ~write_slot & walk_active & ~clear_active & output_room;
 
@@ -136,7 +149,7 @@ module bin_bank #(
   logic [127:0] tail_read_data;
 
   assign ram_write        = clear_active | (write_slot & result_valid);
-  assign ram_enable       = ram_write | update_issue | walk_issue;
+  assign ram_enable       = ram_write | (update_issue & ~write_slot) | walk_issue;
   assign ram_address      = clear_active ? clear_address : (write_slot ? result_word : read_word);
   assign count_write_data = clear_active ? 64'd0 : result_count;
   assign tail_write_data  = clear_active ? 128'd0 : result_tail;
@@ -163,8 +176,6 @@ module bin_bank #(
   // Read stage registers
   // ---------------------------------------------------------------------------
 
-  logic         read_update;
-  logic         read_walk;
   logic         read_forward;
   logic [3:0]   read_field;
   logic [3:0]   select_ram;
@@ -196,7 +207,8 @@ module bin_bank #(
 
   // The word written at the next edge is still in the result register, so an
   // update of the same word takes it from there in place of the SRAM data.
-  assign update_forward = result_valid & ~walk_active & (result_word == update_word);
+  // A chained update always does, because its SRAM is not read.
+  assign update_forward = write_slot | (result_valid & ~walk_active & (result_word == update_word));
   assign update_field   = 4'b0001 << update_bin[2:1];
 
   always_ff @(posedge read_clock) begin
@@ -216,21 +228,30 @@ module bin_bank #(
 
   logic         threshold_zero;
   logic [12:0]  threshold_last;
+  logic [31:6]  slice_base;
   logic [31:6]  next_chunk;
+  logic [31:6]  following_chunk;
   logic [19:0]  chunks_left;
   logic         slice_empty;
+  logic         one_left;
   logic         allocate_event;
   logic         allocate_taken;
+  logic [31:6]  chunk;
+  logic         chunk_none;
 
   always_ff @(posedge clk) begin
     threshold_zero <= shadow_threshold == 13'd0;
     threshold_last <= shadow_threshold - 13'd1;
   end
 
-  // The pointer moves one cycle after the allocation, which is still ahead of
-  // the next update's loop because a bank reads every second cycle.
+  assign slice_base = shadow_pool_base + 26'(shadow_slice_chunks * BANK);
+
+  // The registers move one edge after an allocation, so that the loop drives
+  // a single flop. A chained update right behind it takes the following chunk.
   always_ff @(posedge clk) begin
     if (reset) begin
+      allocate_taken <= 1'b0;
+    end else if (frame_start) begin
       allocate_taken <= 1'b0;
     end else begin
       allocate_taken <= allocate_event;
@@ -239,19 +260,28 @@ module bin_bank #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      next_chunk  <= '0;
-      chunks_left <= '0;
-      slice_empty <= 1'b1;
+      next_chunk      <= '0;
+      following_chunk <= '0;
+      chunks_left     <= '0;
+      slice_empty     <= 1'b1;
+      one_left        <= 1'b0;
     end else if (frame_start) begin
-      next_chunk  <= shadow_pool_base + 26'(shadow_slice_chunks * BANK);
-      chunks_left <= shadow_slice_chunks;
-      slice_empty <= shadow_slice_chunks == 20'd0;
+      next_chunk      <= slice_base;
+      following_chunk <= slice_base + 26'd1;
+      chunks_left     <= shadow_slice_chunks;
+      slice_empty     <= shadow_slice_chunks == 20'd0;
+      one_left        <= shadow_slice_chunks == 20'd1;
     end else if (allocate_taken) begin
-      next_chunk  <= next_chunk + 26'd1;
-      chunks_left <= chunks_left - 20'd1;
-      slice_empty <= chunks_left == 20'd1;
+      next_chunk      <= following_chunk;
+      following_chunk <= following_chunk + 26'd1;
+      chunks_left     <= chunks_left - 20'd1;
+      slice_empty     <= one_left;
+      one_left        <= chunks_left == 20'd2;
     end
   end
+
+  assign chunk      = allocate_taken ? following_chunk : next_chunk;
+  assign chunk_none = allocate_taken ? one_left : slice_empty;
 
   // ---------------------------------------------------------------------------
   // Bank loop
@@ -333,10 +363,10 @@ module bin_bank #(
   assign tail_next       = count_zero ? {read_first_chunk, 4'd1} : {tail[31:6], tail[5:2] + 4'd1};
   assign chunk_end       = ~count_zero & (tail[5:2] == 4'd14);
   assign threshold_close = ((select_ram & ram_last) | (select_result & result_last)) != 4'd0;
-  assign exhausted       = chunk_end & ~threshold_close & slice_empty;
+  assign exhausted       = chunk_end & ~threshold_close & chunk_none;
   assign close           = threshold_close | exhausted;
-  assign allocate        = chunk_end & ~threshold_close & ~slice_empty;
-  assign new_tail        = allocate ? {next_chunk, 6'd0} : {tail_next, 2'd0};
+  assign allocate        = chunk_end & ~threshold_close & ~chunk_none;
+  assign new_tail        = allocate ? {chunk, 6'd0} : {tail_next, 2'd0};
 
   // The stored parity of a list bin equals the parity of its count, and the
   // increment flips it when the lowest zero bit of the count is at an even
@@ -361,10 +391,12 @@ module bin_bank #(
     end else begin
       written_field = field;
     end
-    written_field[15] = written_field[15] ^ inject_parity;
+    written_field[15] = written_field[15] ^ inject_apply;
   end
 
-  assign inject_apply = read_update & inject_parity;
+  // Chained updates run in consecutive cycles, and the request clears only
+  // one edge after inject_done, so the done flag blocks a second use.
+  assign inject_apply = read_update & inject_parity & ~inject_done;
 
   // A bin with a parity error is disabled and its tail is never read again,
   // so the tail write leaves the parity check out of its select.
@@ -482,32 +514,36 @@ module bin_bank #(
 
   logic                     append_push;
   logic                     append_pop;
-  logic                     append_write_pointer;
-  logic                     append_read_pointer;
+  logic [1:0]               append_write_pointer;
+  logic [1:0]               append_read_pointer;
   logic [APPEND_WIDTH-1:0]  append_data;
-  logic [APPEND_WIDTH-1:0]  append_store [2];
-  logic [1:0]               append_clock;
+  logic [APPEND_WIDTH-1:0]  append_store [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0]  append_clock;
 
   assign append_push = read_update & list_add;
   assign append_pop  = append_valid & append_ready;
-  assign append_data = {read_bin, entry_address, read_entry, allocate, next_chunk, close};
+  assign append_data = {read_bin, entry_address, read_entry, allocate, chunk, close};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       append_count         <= '0;
-      append_write_pointer <= 1'b0;
-      append_read_pointer  <= 1'b0;
+      append_write_pointer <= '0;
+      append_read_pointer  <= '0;
     end else begin
-      append_count         <= append_count + {1'b0, append_push} - {1'b0, append_pop};
-      append_write_pointer <= append_write_pointer ^ append_push;
-      append_read_pointer  <= append_read_pointer ^ append_pop;
+      append_count <= append_count + {1'b0, append_push} - {1'b0, append_pop};
+      if (append_push) begin
+        append_write_pointer <= (append_write_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : append_write_pointer + 2'd1;
+      end
+      if (append_pop) begin
+        append_read_pointer <= (append_read_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : append_read_pointer + 2'd1;
+      end
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_append_entry
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_append_entry
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((append_push & (append_write_pointer == 1'(i))) | reset),
+      .enable      ((append_push & (append_write_pointer == 2'(i))) | reset),
       .test_enable (scan_en),
       .gated_clock (append_clock[i])
     );
@@ -530,11 +566,11 @@ module bin_bank #(
 
   logic                     record_push;
   logic                     record_pop;
-  logic                     record_write_pointer;
-  logic                     record_read_pointer;
+  logic [1:0]               record_write_pointer;
+  logic [1:0]               record_read_pointer;
   logic [RECORD_WIDTH-1:0]  record_data;
-  logic [RECORD_WIDTH-1:0]  record_store [2];
-  logic [1:0]               record_clock;
+  logic [RECORD_WIDTH-1:0]  record_store [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0]  record_clock;
   logic [11:0]              walk_bin;
 
   assign walk_bin    = {read_word_q[7:3], BANK_ROW, read_word_q[2:0], walk_field, BANK_COLUMN};
@@ -554,19 +590,23 @@ module bin_bank #(
   always_ff @(posedge clk) begin
     if (reset) begin
       record_count         <= '0;
-      record_write_pointer <= 1'b0;
-      record_read_pointer  <= 1'b0;
+      record_write_pointer <= '0;
+      record_read_pointer  <= '0;
     end else begin
-      record_count         <= record_count + {1'b0, record_push} - {1'b0, record_pop};
-      record_write_pointer <= record_write_pointer ^ record_push;
-      record_read_pointer  <= record_read_pointer ^ record_pop;
+      record_count <= record_count + {1'b0, record_push} - {1'b0, record_pop};
+      if (record_push) begin
+        record_write_pointer <= (record_write_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : record_write_pointer + 2'd1;
+      end
+      if (record_pop) begin
+        record_read_pointer <= (record_read_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : record_read_pointer + 2'd1;
+      end
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_record_entry
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_record_entry
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((record_push & (record_write_pointer == 1'(i))) | reset),
+      .enable      ((record_push & (record_write_pointer == 2'(i))) | reset),
       .test_enable (scan_en),
       .gated_clock (record_clock[i])
     );
@@ -616,5 +656,24 @@ module bin_bank #(
   end
 
   assign bank_idle = ~read_update & ~read_walk & ~result_valid & ~walk_active & (append_count == 2'd0) & (record_count == 2'd0);
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // output FIFOs
+  assert property (@(posedge clk) disable iff (reset) append_push |-> append_count != 2'(OUTPUT_DEPTH));
+  assert property (@(posedge clk) disable iff (reset) record_push |-> record_count != 2'(OUTPUT_DEPTH));
+
+  // chained issue
+  assert property (@(posedge clk) disable iff (reset) (update_issue & write_slot) |-> read_update & (update_word == read_word_q));
+
+  // unwritten result
+  assert property (@(posedge clk) disable iff (reset) (result_load & result_valid & ~write_slot) |-> read_word_q == result_word);
+
+  // Each allocation takes the chunk after those already handed out in the
+  // frame, and the count of chunks left moves once for every allocation.
+  assert property (@(posedge clk) disable iff (reset) allocate_event |-> ~chunk_none & (chunk == slice_base + {6'd0, shadow_slice_chunks - chunks_left + 20'(allocate_taken)}));
+  assert property (@(posedge clk) disable iff (reset) ~$past(reset) & ~$past(frame_start) |-> (allocate_taken == $past(allocate_event)) & (chunks_left == $past(chunks_left) - 20'($past(allocate_taken))));
 
 endmodule

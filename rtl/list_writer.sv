@@ -3,7 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module list_writer #(
-  parameter int LINES = 8
+  parameter int LINES       = 8,
+  parameter int OUTSTANDING = 40
 ) (
   input  logic                clk,
   input  logic                reset,
@@ -169,6 +170,8 @@ module list_writer #(
   logic [1:0][LINES-1:0]           target;
   logic [1:0]                      push;
   logic [1:0][3:0]                 new_slots;
+  logic [LINES-1:0]                head;
+  logic                            write_taken;
   logic [LINES-1:0]                free;
   logic [LINES-1:0]                first_free;
   logic [LINES-1:0]                last_free;
@@ -187,9 +190,9 @@ module list_writer #(
     end
   end
 
-  // free lines from both ends
+  // The line that the port takes in this cycle counts as free.
   always_comb begin
-    free       = ~line_valid;
+    free       = ~line_valid | (head & {LINES{write_taken}});
     first_free = free & ~(free - 1'b1);
     last_free  = '0;
     for (int l = 0; l < LINES; l++) begin
@@ -305,28 +308,27 @@ module list_writer #(
   // Lines
   // ---------------------------------------------------------------------------
 
-  logic [LINES-1:0]  head;
-  logic              write_taken;
-  logic [7:0]        send_sequence;
-
   for (genvar l = 0; l < LINES; l++) begin : g_line
     logic        header_clock;
     logic [3:0]  slot_clock;
     logic [3:0]  slot_write;
 
+    // An allocation into the taken line wins over its release, and leaves
+    // the line open unless the same append queues it.
     always_ff @(posedge clk) begin
       if (reset) begin
         line_valid[l]  <= 1'b0;
         line_queued[l] <= 1'b0;
-      end else if (write_taken & head[l]) begin
-        line_valid[l]  <= 1'b0;
-        line_queued[l] <= 1'b0;
       end else begin
+        if (write_taken & head[l]) begin
+          line_valid[l]  <= 1'b0;
+          line_queued[l] <= 1'b0;
+        end
         for (int j = 0; j < 2; j++) begin
           if (target[j][l]) begin
-            line_valid[l] <= 1'b1;
+            line_valid[l]  <= 1'b1;
+            line_queued[l] <= push[j];
             if (push[j]) begin
-              line_queued[l]   <= 1'b1;
               line_sequence[l] <= lane_sequence[j];
             end
           end
@@ -414,6 +416,73 @@ module list_writer #(
   end
 
   // ---------------------------------------------------------------------------
+  // Write order
+  // ---------------------------------------------------------------------------
+
+  // Queued lines enter a shift queue of line indices in number order, and
+  // the port takes the line in its first entry. The head is then a decode
+  // of flops, which keeps the release at the take short.
+  localparam int INDEX_WIDTH = $clog2(LINES);
+  localparam int ORDER_COUNT = $clog2(LINES + 1);
+
+  logic [LINES-1:0][INDEX_WIDTH-1:0]  order_index;
+  logic [ORDER_COUNT-1:0]             order_count;
+  logic [ORDER_COUNT-1:0]             order_count_next;
+  logic [ORDER_COUNT-1:0]             order_base;
+  logic                               order_valid;
+  logic [2:0]                         order_push;
+  logic [2:0][INDEX_WIDTH-1:0]        order_new;
+  logic [2:0][ORDER_COUNT-1:0]        order_position;
+
+  // lane 0, lane 1, then the evicted line, as they are numbered
+  always_comb begin
+    order_new = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (target[0][l]) begin
+        order_new[0] = order_new[0] | INDEX_WIDTH'(l);
+      end
+      if (target[1][l]) begin
+        order_new[1] = order_new[1] | INDEX_WIDTH'(l);
+      end
+      if (evict_line[l]) begin
+        order_new[2] = order_new[2] | INDEX_WIDTH'(l);
+      end
+    end
+  end
+
+  assign order_push        = {evict, push[1], push[0]};
+  assign order_base        = order_count - ORDER_COUNT'(write_taken);
+  assign order_position[0] = order_base;
+  assign order_position[1] = order_base + ORDER_COUNT'(push[0]);
+  assign order_position[2] = order_base + ORDER_COUNT'(push[0]) + ORDER_COUNT'(push[1]);
+  assign order_count_next  = order_base + ORDER_COUNT'(push[0]) + ORDER_COUNT'(push[1]) + ORDER_COUNT'(evict);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_count <= '0;
+      order_valid <= 1'b0;
+    end else begin
+      order_count <= order_count_next;
+      order_valid <= order_count_next != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINES - 1; i++) begin
+      if (write_taken) begin
+        order_index[i] <= order_index[i+1];
+      end
+    end
+    for (int i = 0; i < LINES; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (order_push[k] & (order_position[k] == ORDER_COUNT'(i))) begin
+          order_index[i] <= order_new[k];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Write queue head
   // ---------------------------------------------------------------------------
 
@@ -427,7 +496,7 @@ module list_writer #(
     write_data    = '0;
     write_slots   = '0;
     for (int l = 0; l < LINES; l++) begin
-      head[l] = line_valid[l] & line_queued[l] & (line_sequence[l] == send_sequence);
+      head[l] = order_valid & (order_index[0] == INDEX_WIDTH'(l));
       if (head[l]) begin
         write_address = write_address | line_address[l];
         write_data    = write_data | line_data[l];
@@ -436,15 +505,7 @@ module list_writer #(
     end
   end
 
-  assign write_valid = head != '0;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      send_sequence <= '0;
-    end else if (write_taken) begin
-      send_sequence <= send_sequence + 8'd1;
-    end
-  end
+  assign write_valid = order_valid;
 
   assign writer_idle = (line_valid == '0) & (lane_valid == 2'b00) & port_idle;
 
@@ -453,7 +514,7 @@ module list_writer #(
   // ---------------------------------------------------------------------------
 
   axi_write_port #(
-    .OUTSTANDING (48)
+    .OUTSTANDING (OUTSTANDING)
   ) u_port (
     .clk                 (clk),
     .reset               (reset),
@@ -490,5 +551,39 @@ module list_writer #(
     .m_axi_bid           (m_axi_bid),
     .m_axi_bresp         (m_axi_bresp)
   );
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // send counter, read by the assertions only
+  logic [7:0]  send_sequence;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_sequence <= '0;
+    end else if (write_taken) begin
+      send_sequence <= send_sequence + 8'd1;
+    end
+  end
+
+  order_no_overflow : assert property (@(posedge clk) disable iff (reset) order_count_next <= ORDER_COUNT'(LINES));
+
+  order_holds_queued : assert property (@(posedge clk) disable iff (reset) order_count == ORDER_COUNT'($countones(line_valid & line_queued)));
+
+  head_in_sequence : assert property (@(posedge clk) disable iff (reset)
+    order_valid |-> line_valid[order_index[0]] & line_queued[order_index[0]] & (line_sequence[order_index[0]] == send_sequence));
+
+  one_line_one_lane : assert property (@(posedge clk) disable iff (reset) ~(allocate[0] & allocate[1] & ((allocate_line[0] & allocate_line[1]) != '0)));
+
+  for (genvar l = 0; l < LINES; l++) begin : g_line_check
+    queued_numbered : assert property (@(posedge clk) disable iff (reset)
+      line_valid[l] & line_queued[l] |-> 8'(line_sequence[l] - send_sequence) < 8'(next_sequence - send_sequence));
+
+    for (genvar m = l + 1; m < LINES; m++) begin : g_pair
+      numbers_distinct : assert property (@(posedge clk) disable iff (reset)
+        ~(line_valid[l] & line_queued[l] & line_valid[m] & line_queued[m] & (line_sequence[l] == line_sequence[m])));
+    end
+  end
 
 endmodule

@@ -3,8 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module mode_unit #(
-  parameter int TABLE = 8,
-  parameter int HOLD  = 96
+  parameter int TABLE = 12,
+  parameter int HOLD  = 64
 ) (
   input  logic                clk,
   input  logic                reset,
@@ -57,6 +57,11 @@ module mode_unit #(
   // most the bank's record queue and the lane register.
   localparam int SEQUENCE_DEPTH = 4;
   localparam int QUEUE          = 3;
+
+  // A bank has at most 5 table entries waiting for their numbers: 3 closes
+  // in its append FIFO, 1 in the list writer's lane and 1 number registered.
+  localparam int WAITING         = 8;
+  localparam int WAITING_POINTER = $clog2(WAITING);
 
   // ---------------------------------------------------------------------------
   // Lanes
@@ -216,10 +221,10 @@ module mode_unit #(
   logic [3:0]                    match_written;
 
   for (genvar k = 0; k < 4; k++) begin : g_bank
-    logic [TABLE-1:0][SLOT_WIDTH-1:0]       slot_store;
-    logic [SLOT_WIDTH-1:0]                  slot_write_pointer;
-    logic [SLOT_WIDTH-1:0]                  slot_read_pointer;
-    logic [SLOT_WIDTH:0]                    slot_count;
+    logic [WAITING-1:0][SLOT_WIDTH-1:0]     slot_store;
+    logic [WAITING_POINTER-1:0]             slot_write_pointer;
+    logic [WAITING_POINTER-1:0]             slot_read_pointer;
+    logic [WAITING_POINTER:0]               slot_count;
     logic                                   slot_push;
     logic [SLOT_WIDTH-1:0]                  slot_new;
     logic [SEQUENCE_DEPTH-1:0][7:0]         sequence_store;
@@ -257,9 +262,9 @@ module mode_unit #(
         sequence_read_pointer  <= '0;
         sequence_count         <= '0;
       end else begin
-        slot_write_pointer     <= slot_write_pointer + SLOT_WIDTH'(slot_push);
-        slot_read_pointer      <= slot_read_pointer + SLOT_WIDTH'(match[k]);
-        slot_count             <= slot_count + (SLOT_WIDTH+1)'(slot_push) - (SLOT_WIDTH+1)'(match[k]);
+        slot_write_pointer     <= slot_write_pointer + WAITING_POINTER'(slot_push);
+        slot_read_pointer      <= slot_read_pointer + WAITING_POINTER'(match[k]);
+        slot_count             <= slot_count + (WAITING_POINTER+1)'(slot_push) - (WAITING_POINTER+1)'(match[k]);
         sequence_write_pointer <= sequence_write_pointer + 2'(close_sequence_valid[k]);
         sequence_read_pointer  <= sequence_read_pointer + 2'(match[k]);
         sequence_count         <= sequence_count + 3'(close_sequence_valid[k]) - 3'(match[k]);
@@ -282,6 +287,12 @@ module mode_unit #(
         end
       end
     end
+
+    slots_no_overflow : assert property (@(posedge clk) disable iff (reset)
+      slot_push & ~match[k] |-> slot_count < (WAITING_POINTER+1)'(WAITING));
+
+    numbers_no_overflow : assert property (@(posedge clk) disable iff (reset)
+      close_sequence_valid[k] & ~match[k] |-> sequence_count < 3'(SEQUENCE_DEPTH));
   end
 
   // ---------------------------------------------------------------------------
@@ -301,10 +312,20 @@ module mode_unit #(
     logic [HOLD_POINTER-1:0]                    read_pointer;
     logic [HOLD_COUNT-1:0]                      count;
     logic [LANE_HOLD-1:0][SLOT_WIDTH+31:0]      store;
+    logic [SLOT_WIDTH+31:0]                     head;
 
     assign hold_room[j] = count != HOLD_COUNT'(LANE_HOLD);
     assign hold_push[j] = is_hold[j] & hold_room[j];
-    assign {hold_slot[j], hold_payload[j]} = store[read_pointer];
+
+    // one-hot read, an indexed read of the store maps to a wide shifter
+    always_comb begin
+      head = '0;
+      for (int i = 0; i < LANE_HOLD; i++) begin
+        head = head | ({(SLOT_WIDTH+32){read_pointer == HOLD_POINTER'(i)}} & store[i]);
+      end
+    end
+
+    assign {hold_slot[j], hold_payload[j]} = head;
     assign hold_empty[j] = count == '0;
     assign hold_ready[j] = ~hold_empty[j] & pending_sent[hold_slot[j]];
 

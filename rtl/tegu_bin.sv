@@ -167,6 +167,7 @@ module tegu_bin (
   logic [3:0]                update_ready;
   logic [3:0][11:0]          update_bin;
   logic [3:0][31:0]          update_entry;
+  logic [3:0]                update_same_word;
 
   // bank control
   logic                      bank_frame_start;
@@ -312,22 +313,23 @@ module tegu_bin (
   );
 
   tile_xbar u_tile_xbar (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .window_valid (window_valid),
-    .window_ready (window_ready),
-    .window_mask  (window_mask),
-    .window_x     (window_x),
-    .window_y     (window_y),
-    .window_entry (window_entry),
-    .update_valid (update_valid),
-    .update_ready (update_ready),
-    .update_bin   (update_bin),
-    .update_entry (update_entry),
-    .setup_idle   (setup_idle),
-    .walk_idle    (walk_idle),
-    .front_idle   (front_idle)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .window_valid     (window_valid),
+    .window_ready     (window_ready),
+    .window_mask      (window_mask),
+    .window_x         (window_x),
+    .window_y         (window_y),
+    .window_entry     (window_entry),
+    .update_valid     (update_valid),
+    .update_ready     (update_ready),
+    .update_bin       (update_bin),
+    .update_entry     (update_entry),
+    .update_same_word (update_same_word),
+    .setup_idle       (setup_idle),
+    .walk_idle        (walk_idle),
+    .front_idle       (front_idle)
   );
 
   // ---------------------------------------------------------------------------
@@ -342,6 +344,7 @@ module tegu_bin (
     .update_ready        (update_ready[0]),
     .update_bin          (update_bin[0]),
     .update_entry        (update_entry[0]),
+    .update_same_word    (update_same_word[0]),
     .shadow_list_base    (shadow_list_base),
     .shadow_pool_base    (shadow_pool_base),
     .shadow_slice_chunks (shadow_slice_chunks),
@@ -383,6 +386,7 @@ module tegu_bin (
     .update_ready        (update_ready[1]),
     .update_bin          (update_bin[1]),
     .update_entry        (update_entry[1]),
+    .update_same_word    (update_same_word[1]),
     .shadow_list_base    (shadow_list_base),
     .shadow_pool_base    (shadow_pool_base),
     .shadow_slice_chunks (shadow_slice_chunks),
@@ -424,6 +428,7 @@ module tegu_bin (
     .update_ready        (update_ready[2]),
     .update_bin          (update_bin[2]),
     .update_entry        (update_entry[2]),
+    .update_same_word    (update_same_word[2]),
     .shadow_list_base    (shadow_list_base),
     .shadow_pool_base    (shadow_pool_base),
     .shadow_slice_chunks (shadow_slice_chunks),
@@ -465,6 +470,7 @@ module tegu_bin (
     .update_ready        (update_ready[3]),
     .update_bin          (update_bin[3]),
     .update_entry        (update_entry[3]),
+    .update_same_word    (update_same_word[3]),
     .shadow_list_base    (shadow_list_base),
     .shadow_pool_base    (shadow_pool_base),
     .shadow_slice_chunks (shadow_slice_chunks),

@@ -20,6 +20,7 @@ module tile_xbar (
   input  logic [3:0]        update_ready,
   output logic [3:0][11:0]  update_bin,
   output logic [3:0][31:0]  update_entry,
+  output logic [3:0]        update_same_word,
 
   // idle of the front end
   input  logic              setup_idle,
@@ -58,12 +59,46 @@ module tile_xbar (
   assign push         = {4{window_valid & window_ready}} & bank_need;
 
   // ---------------------------------------------------------------------------
+  // Same-word bit
+  // ---------------------------------------------------------------------------
+
+  // The bit compares an entry with the one queued just before it for the same
+  // bank, so the bank's chain decision needs no word compare at issue.
+  logic [3:0][7:0]          bank_word;
+  logic [3:0][7:0]          last_word;
+  logic [3:0]               last_valid;
+  logic [3:0]               same_word;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_word[bank] = {bank_bin[bank][11:7], bank_bin[bank][5:3]};
+      same_word[bank] = last_valid[bank] & (bank_word[bank] == last_word[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_valid <= '0;
+    end else begin
+      last_valid <= last_valid | push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (push[bank]) begin
+        last_word[bank] <= bank_word[bank];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Bank queues
   // ---------------------------------------------------------------------------
 
   // Each queue shifts toward entry 0 on a pop, so the head comes straight from a flop.
   logic [3:0][QUEUE_DEPTH-1:0]        filled;
-  logic [3:0][QUEUE_DEPTH-1:0][43:0]  slot;
+  logic [3:0][QUEUE_DEPTH-1:0][44:0]  slot;
   logic [3:0]                         pop;
 
   assign pop = update_valid & update_ready;
@@ -80,17 +115,18 @@ module tile_xbar (
       end
     end
 
-    assign queue_full[bank]   = filled[bank][QUEUE_DEPTH-1];
-    assign update_valid[bank] = filled[bank][0];
-    assign update_bin[bank]   = slot[bank][0][43:32];
-    assign update_entry[bank] = slot[bank][0][31:0];
+    assign queue_full[bank]       = filled[bank][QUEUE_DEPTH-1];
+    assign update_valid[bank]     = filled[bank][0];
+    assign update_same_word[bank] = slot[bank][0][44];
+    assign update_bin[bank]       = slot[bank][0][43:32];
+    assign update_entry[bank]     = slot[bank][0][31:0];
 
     for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_slot
       logic         next_filled;
       logic         write_in_place;
       logic         slot_enable;
       logic         slot_clock;
-      logic [43:0]  data;
+      logic [44:0]  data;
 
       if (index == 0) begin : g_bottom
         assign next_filled = 1'b1;
@@ -111,7 +147,7 @@ module tile_xbar (
       // A push in the cycle of a pop lands one slot lower, behind the shifted entries.
       if (index == QUEUE_DEPTH - 1) begin : g_top
         always_ff @(posedge slot_clock) begin
-          data <= {bank_bin[bank], window_entry};
+          data <= {same_word[bank], bank_bin[bank], window_entry};
         end
       end else begin : g_inner
         logic  write_after_pop;
@@ -122,7 +158,7 @@ module tile_xbar (
           if (pop[bank] & ~write_after_pop) begin
             data <= slot[bank][index + 1];
           end else begin
-            data <= {bank_bin[bank], window_entry};
+            data <= {same_word[bank], bank_bin[bank], window_entry};
           end
         end
       end

@@ -38,6 +38,9 @@ step core_status_fault make --no-print-directory core-status-fault
 # Function: lock, design, bench, coverage and mutants on the RTL
 step signoff_function signoff run signoff/tegu_bin.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
+# Locked mesh run, a listed miss in signoff/pending
+step bench_mesh bash scripts/bench_mesh.sh
+
 # Flow through global placement, with its own checks
 step flow_global_place make --no-print-directory ci-flow THREADS="$threads"
 
