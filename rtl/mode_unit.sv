@@ -310,24 +310,46 @@ module mode_unit #(
   for (genvar j = 0; j < 2; j++) begin : g_hold
     logic [HOLD_POINTER-1:0]                    write_pointer;
     logic [HOLD_POINTER-1:0]                    read_pointer;
+    logic [HOLD_POINTER-1:0]                    next_read_pointer;
     logic [HOLD_COUNT-1:0]                      count;
     logic [LANE_HOLD-1:0][SLOT_WIDTH+31:0]      store;
-    logic [SLOT_WIDTH+31:0]                     head;
+    logic [31:0]                                head_payload;
+    logic [SLOT_WIDTH-1:0]                      head_slot;
+    logic [SLOT_WIDTH-1:0]                      next_slot;
+    logic                                       head_load;
 
-    assign hold_room[j] = count != HOLD_COUNT'(LANE_HOLD);
-    assign hold_push[j] = is_hold[j] & hold_room[j];
+    assign hold_room[j]      = count != HOLD_COUNT'(LANE_HOLD);
+    assign hold_push[j]      = is_hold[j] & hold_room[j];
+    assign next_read_pointer = (read_pointer == HOLD_POINTER'(LANE_HOLD - 1)) ? '0 : read_pointer + 1'b1;
 
-    // one-hot read, an indexed read of the store maps to a wide shifter
+    // one-hot reads, an indexed read of the store maps to a wide shifter
     always_comb begin
-      head = '0;
+      head_payload = '0;
+      next_slot    = '0;
       for (int i = 0; i < LANE_HOLD; i++) begin
-        head = head | ({(SLOT_WIDTH+32){read_pointer == HOLD_POINTER'(i)}} & store[i]);
+        head_payload = head_payload | ({32{read_pointer == HOLD_POINTER'(i)}} & store[i][31:0]);
+        next_slot    = next_slot | ({SLOT_WIDTH{next_read_pointer == HOLD_POINTER'(i)}} & store[i][SLOT_WIDTH+31:32]);
       end
     end
 
-    assign {hold_slot[j], hold_payload[j]} = head;
-    assign hold_empty[j] = count == '0;
-    assign hold_ready[j] = ~hold_empty[j] & pending_sent[hold_slot[j]];
+    // The head's table slot has its own register, so that the store read stays
+    // off the path through pending_sent and the beat grant. It loads on every
+    // pop and on a push into an empty buffer, and takes the pushed slot when
+    // at most one record is held.
+    assign head_load = hold_pop[j] | (hold_push[j] & hold_empty[j]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head_slot <= '0;
+      end else if (head_load) begin
+        head_slot <= (count <= HOLD_COUNT'(1)) ? hit_slot[j] : next_slot;
+      end
+    end
+
+    assign hold_slot[j]    = head_slot;
+    assign hold_payload[j] = head_payload;
+    assign hold_empty[j]   = count == '0;
+    assign hold_ready[j]   = ~hold_empty[j] & pending_sent[hold_slot[j]];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -339,11 +361,14 @@ module mode_unit #(
           write_pointer <= (write_pointer == HOLD_POINTER'(LANE_HOLD - 1)) ? '0 : write_pointer + 1'b1;
         end
         if (hold_pop[j]) begin
-          read_pointer <= (read_pointer == HOLD_POINTER'(LANE_HOLD - 1)) ? '0 : read_pointer + 1'b1;
+          read_pointer <= next_read_pointer;
         end
         count <= count + HOLD_COUNT'(hold_push[j]) - HOLD_COUNT'(hold_pop[j]);
       end
     end
+
+    head_matches_store : assert property (@(posedge clk) disable iff (reset)
+      ~hold_empty[j] |-> head_slot == store[read_pointer][SLOT_WIDTH+31:32]);
 
     for (genvar i = 0; i < LANE_HOLD; i++) begin : g_entry
       logic                    entry_clock;
