@@ -60,3 +60,4 @@ r18,2026-12-25,ea6a4db,eco round 1,11.8,0.0,10.1,0,0,87772,13006.3,633 scan and 
 r18,2026-12-25,ea6a4db,sign-off,11.8,0.0,10.1,,,63302,,signoff run on final inside make signoff: SIGNOFF FAIL (26 passed; routing and lvs failed only on 5 pending rows of r16's short and corner spacing with nothing under them: 0 routing violations 0 shorts 0 opens; open goals bench 1904 of 1990); hold SS 20.7 FF 10.1; IR 0.64/0.67%; clock slew 41.3 ps; port skew 26.2 ps; rule check passes
 r22,2026-12-26,uncommitted,route check,,,,,,,,route step of the route check stage on r18's final.odb at 8 threads and lowest priority beside r18's sign-off: first pass at 20% with 0 markers when the kernel stopped it at 28.3 GB (raised OOM score)
 r18,2026-12-26,8ef06c0,sign-off,11.8,0.0,10.1,,,63302,,signoff run from a fresh clone of 8ef06c0 (five stale pending rows removed) over r18's final database and views: SIGNOFF OPEN (28 passed; open goals bench 1904 of 1990); routing 0 violations 0 shorts 0 opens; lvs 0 shorts 0 opens; make -n final found every stage stamp unchanged
+r23,2026-12-26,333a5ec,eco round 1,11.8,0.0,10.1,0,0,87772,13006.3,ECO stage repeated from r18's 8_drt.odb at 12 threads: final.odb final.def final.v eco.wires and every report identical to r18; SPEF equal after its date line; same router markers 22954 2152 1171 46 1 1 0; route 86.2 min against 61.7 on a busier machine
