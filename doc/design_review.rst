@@ -48,11 +48,11 @@ passes, and runs marked later do not exist yet.
      - serious
      - Bank queues of 8, early row end, a defined sustained workload. The
        read-write alternation is a requirement and stays.
-     - workload, with 1,904 updates per 1,000 cycles against the goal of
-       1,990. This is a listed miss. The reference model predicted 1,910
-       to 1,938, and the cause is uneven bank load over short stretches
-       while the walker waits for a full bank queue. The mesh run reaches
-       the bound of 1,500 updates per 1,000 cycles.
+     - workload, with 2,016 updates per 1,000 cycles on seed 1 and 2,008
+       to 2,031 on seeds 1 to 10 against the goal of 1,990, after chained
+       issue (C-1 to C-5) and the release of the taken line (R-1 to R-6);
+       the design before them measured 1,904. The mesh run reaches 2,000
+       updates per 1,000 cycles, the direct stream's bound.
    * - DR-3
      - At threshold 6 only the close line is written, and its response
        releases the tail token before the earlier line is written.

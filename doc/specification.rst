@@ -67,12 +67,13 @@ front end        ``prim_in``, ``edge_setup``, ``cov_walk``,   19,500    3,700   
                  edge values with six 18 x 6 multipliers, one
                  window a cycle with 12 edge evaluators,
                  crossbar and bank queues
-``bin_bank`` x 4 bank pipeline, forward, count, mode, tail,   4 x 3,500 4 x 650  4 x 3,480 4 x 693
-                 chunk allocation
+``bin_bank`` x 4 bank pipeline, chained issue, forward,       4 x 3,500 4 x 650  4 x 3,480 4 x 693
+                 count, mode, tail, chunk allocation
 ``list_writer``  write-combining buffer (8 lines), two lanes, 8,000     2,200    10,090    3,353
-                 AXI4 write port with a 48-address error FIFO
-``mode_unit``    pending table (8 bins), sequence FIFOs, hold 9,000     4,500    14,170    4,681
-                 buffer (2 x 48 records), output queue
+                 AXI4 write port with a staging register and
+                 a 40-address error FIFO
+``mode_unit``    pending table (12 bins), sequence FIFOs,     9,000     4,500    14,170    4,681
+                 hold buffer (2 x 32 records), output queue
 ``frame_ctrl``   frame sequencer, reset clear                 1,000     100      212       56
 ``reg_file``     AXI4-Lite slave, staged registers, interrupt 2,500     450      1,500     262
 ``core_status``  committed configuration, frame shadow,       1,000     250      1,460     598
@@ -83,14 +84,19 @@ whole design                                                  about     about   
                                                               64,000    13,800
 ================ ============================================ ========= ======== ========= ========
 
-The whole design has 68,528 generic cells, 15,867 flops and 279 clock
-gates. The first flow synthesis gives 67,974 cells, 15,873 flops and
+The synthesis columns give the first synthesis, before the throughput
+change of section 13.5. The flow synthesis of the design with that change
+gives 65,236 cells, 15,821 flops, 252 clock gates and 9,700.1 um2 (run
+r25), against 68,318 cells and 9,870.6 um2 before it (run r18).
+
+The whole design had 68,528 generic cells, 15,867 flops and 279 clock
+gates at the first synthesis. The first flow synthesis gives 67,974 cells, 15,873 flops and
 9,822 um2. The design is therefore about 68,000 cells before placement,
 against the planned 50,000, and the repair buffers are still to come. The
 excess comes mainly from the hold buffer of 96 records (3,360 of the mode
 unit's flops), the FIFO of 48 write addresses that the AXI4 port keeps for
 ERROR_ADDR, and the product trees of the edge setup. A held record keeps
-its 32-bit payload and the 3-bit index of its pending entry.
+its 32-bit payload and the 4-bit index of its pending entry.
 
 The write-combining depth stays at 8 lines. The list writer evicts early
 and usually keeps 6 of its 8 lines open (section 5.1), and at 4 lines the
@@ -287,22 +293,24 @@ the open lines. A bin has at most one open line, because its entries go to
 consecutive addresses. A miss takes a free line, and when no line is free
 the append waits in its lane register. The line that the port takes in a
 cycle counts as free in that cycle (section 5.2), and an allocation into
-it takes precedence over its release. When both lanes miss and one line
-is free, the lanes take it in turn. A line is queued for writing when one
+it takes precedence over its release. The allocated line is then open,
+or queued with a new number when the same append fills or closes it, and
+never keeps its old number (review case R-3). When both lanes miss and
+one line is free, the lanes take it in turn. A line is queued for writing when one
 of the following happens:
 
 * its last word is written (four entries, or three entries and the link),
 * its bin closes (the close line),
-* it is the oldest open line and fewer than 2 lines would be free or
-  queued after the allocations of this cycle,
+* it is the oldest open line, no lane writes into it in this cycle, and
+  fewer than 2 lines would be free or queued after the allocations of
+  this cycle, the line that the port takes counted once,
 * it is the oldest open line during the frame-end flush.
 
-A line that is written in a cycle is not evicted in that cycle. Early
-eviction keeps 2 lines free or queued before the allocations of a cycle,
-so usually 6 lines are open. All 8 can be open for a cycle: both lanes
-allocate and the oldest line is evicted, and in the next cycle the port
-takes the evicted line, one lane allocates it and the other writes into
-an open line. A line that leaves before it is full is written with
+Early eviction usually leaves 6 lines open. All 8 can be open for a
+cycle: both lanes allocate and the oldest line is evicted, and in the
+next cycle the port takes the evicted line, one lane allocates it and the
+other writes into the oldest open line, which is therefore not evicted
+(review case R-6). A line that leaves before it is full is written with
 only the bytes it holds, and a later append to the same address opens the
 line again. Misses then run at one line write a cycle when nothing
 combines (DR-1 of the Tegu-BIN design review).
@@ -1059,92 +1067,105 @@ the window runs from primitive 8 to primitive 40.
 13.4 Predicted and measured figures
 -----------------------------------
 
-The reference model's predictions (``python3 model/reference.py workload
---seed N`` and the ``mesh`` and ``large`` commands) and the testbench's
-figures are given in the following table. The model keeps the planned
-list writer and mode unit, with a write queue of 4 lines, eviction on
-demand and an output queue of 16 records.
+The reference model follows the RTL cycle by cycle: the walker's window
+register, the room rule on registered FIFO state, chained issue, the list
+writer's lane registers, early eviction, the release of the line that the
+port takes and sequence order, the AXI4 port with its response timing,
+and the mode unit's pending table, sequence FIFOs and hold FIFOs. By
+default it replays the testbench's own triangles for a seed (``--stream
+bench``), and ``--stream model`` gives the draw of section 13.2. Its port
+takes a line while no write is held on AW or W, which equals the RTL's
+staging rule (section 5.2) when AWREADY and WREADY stay high, as in every
+case of this section. The predictions for the design (``python3
+model/reference.py workload --seed N --chain --bank-output 3
+--pending-bins 12 --free-on-take``, and the ``mesh`` and ``large``
+commands with the same options) and the testbench's figures are given in
+the following table.
 
 ============================ ================ ============== ============
 Case                         updates_per      appends_per    crossings
                              kcycle           write          in window
 ============================ ================ ============== ============
-workload, seed 1             1,932            2.50           110
-workload, seeds 1 to 10      1,910 to 1,938   2.49 to 2.50   109 to 115
-workload, testbench, seed 1  1,904            2.49           120
-unbalanced mesh              1,500            -              0
-mesh, testbench, seed 13     1,500            -              0
-large triangle               1,003            1.00           0
-large, testbench, seed 14    1,001            1.00           0
+workload, seed 1             2,015            2.49           117
+workload, seeds 1 to 10      2,009 to 2,031   2.46 to 2.51   101 to 117
+workload, testbench, seed 1  2,016            2.49           120
+workload, testbench, 1 to 10 2,008 to 2,031   2.47 to 2.51   103 to 120
+unbalanced mesh              2,000            -              0
+mesh, testbench, seed 13     2,000            -              0
+large triangle               1,002            1.00           0
+large, testbench, seed 14    1,002            1.00           0
 ============================ ================ ============== ============
 
-The testbench reaches the bound of section 13.1 in both further cases,
-1,500 updates per 1,000 cycles on the unbalanced mesh and 1,000 on the
-large triangle, within the 0.5% that the window edges allow.
+The testbench meets the goal of 1,990 updates per 1,000 cycles on seed 1
+and on every seed from 1 to 10, and the model is within 0.3% of it on
+every seed. The mesh case reaches the direct stream's bound of 2,000
+(section 13.3), which the locked testbench's mesh run, written for the
+design before chained issue, checks against 1,500 and reports as a
+failure (Tegu-BIN verification, section 4.2). The large triangle stays at
+the port's bound of one update a cycle at one append a write.
 
-The testbench measures 1,904 updates per 1,000 cycles, below the goal of
-1,990 and just below the model's range, which is a listed miss (DR-2 of
-the Tegu-BIN design review). The model predicts that the sustained workload stays about 3% below the
-goal of 1,990. The loss is in the banks, which lie idle for about 4% of
-their read slots in the window. A triangle covers each tile of its square
-with a probability of about 0.73, so the four banks receive unequal
-numbers of updates over short stretches. The walker stalls a whole window
-while any of its queues is full, and a bank whose queue has run empty in
-the meantime loses its slots. With bank queues of 8 entries this alone
-costs about 3%. Bank queues of 16 entries raise the model's prediction by
-about 30, and of 32 entries with a pending table of 16 bins and the
-model's write queue at 8 lines to about 1,980. The write-combining depth
-does not matter here in the model (2.3 appends a write at 4 lines, 2.5 at
-8 or 12).
+13.5 Throughput change
+----------------------
 
-13.5 Throughput attempts
-------------------------
+The design before this change measured 1,904 updates per 1,000 cycles on
+seed 1, and the model, made to follow the RTL, gives 1,905 for it and
+1,895 to 1,908 on seeds 1 to 10. Its banks lay idle while the walker
+waited for another bank's full queue. Three changes were tried earlier.
+Write merge gained nothing once a bank issues on registered state, and
+deeper bank queues reached 2,000 at most for about 17,500 cells. Chained
+issue with a pending table of 12 was built apart from the design and
+measured 1,980 on seed 1, which the model reproduces, and it added 3,761
+cells.
 
-Three changes were predicted with the reference model on seeds 1 to 10 of
-the sustained workload, with the same triangles, window and response
-latency. The model options are ``--merge`` (write merge: one read-write
-pair applies the queue head and the next update of the same word),
-``--bank-queue`` and ``--pending-bins`` (deeper queues), and ``--chain``
-(chained issue: an update of the word just read issues in the write slot
-from the result register). With ``--state-room`` a bank issues on the
-state of its output FIFOs and read stage only, as the RTL must, and the
-lanes take one append and one record a cycle (``--lane-rate 1``). The
-predictions under that rule are given in the following table.
+In that design the append lanes stall mostly when both lanes miss and
+only one line is free, with the second spare line queued and waiting for
+the port. The choices for the list writer were judged by the model's
+stall counts, summed over seeds 1 to 10 with chained issue and a pending
+table of 8, as the following table shows.
 
-=================================== ============================== ============ =======================
-Change                              Options                        Seeds 1-10   Flops (estimate)
-=================================== ============================== ============ =======================
-frozen design                       (none)                         1,918-1,948  0
-write merge                         ``--merge``                    1,918-1,948  +480
-write merge, output FIFOs of 3      ``--merge --bank-output 3``    1,919-1,948  +1,070
-queues of 54, pending table of 12   ``--bank-queue 54``            1,990-2,000  +8,550
-                                    ``--pending-bins 12``
-chained issue, FIFOs of 3, table 8  ``--chain --bank-output 3``    2,017-2,049  about +900
-chained issue, FIFOs of 3, table 12 ``... --pending-bins 12``      2,020-2,052  +1,224 (synthesis)
-=================================== ============================== ============ =======================
+======================================= ============== ============== ==================
+Form                                    Both-miss      Seeds 1-10     Flops (estimate)
+                                        stalls
+======================================= ============== ============== ==================
+no change                               1,087 / 1,088  1,951-1,989    0
+eviction on the count of free lines     47,322         1,100-1,136    0
+10 or 12 lines                          about 1,090    1,946-1,988    about 460 or 920
+separate write queue of 4 lines         4 / 10         1,992-2,027    about 650
+release of the line that the port takes 150 / 148      1,986-2,022    about 10
+======================================= ============== ============== ==================
 
-Write merge gains nothing in the model once a bank issues on registered
-state, and its second update path would lengthen the bank loop by an
-estimated 100 ps. Deeper
-queues reach 2,000 at most, because each bank still takes one update every
-two cycles, and cost about 17,500 cells. Chained issue lets a bank take one
-update a cycle through a run of one word, and the mesh case then reaches
-2,000. A review of chained issue found that output FIFOs of 2 remove its
-gain, and four more faults (cases C-1 to C-5 of the Tegu-BIN design review).
+Evicting on the count of free lines makes every eviction call for the
+next one, so combining falls to 1.1 appends a write. More lines do not
+help, because the eviction rule and not the depth sets the number of
+spare lines. The release of the taken line removes 86% of the stalls for
+a few gates, and it was chosen. The remaining loss with a table of 8 is
+the full pending table, 875 stalled record-lane cycles over the ten
+seeds, and seed 2 stays at 1,986. The table is therefore sized at 12
+(section 6.2), and the change is predicted at 2,009 to 2,031 on every
+seed.
 
-Chained issue was built with those fixes, as RTL outside the frozen design.
-It passed the bench, the mutant draw (28 of 30 and 18 of 20) and coverage
-(99.5% of lines, 98.6% of branches), and the workload run measured 1,980
-updates per 1,000 cycles on seed 1. The remaining loss is in
-``list_writer``: its append lanes were idle in 7.4% of cycles, stalled
-mostly with both lanes missing and one free line. Synthesis gave 1,224 more
-flops and 3,761 more cells (+664 um2). In the frozen outline that raises the
-starting utilization by about 2 points, outside the 52% target and its 1%
-margin, and the goal would still be missed. The change is therefore not
-part of the design, and the workload goal stands as a listed miss at 1,904.
-Reaching 1,990 needs chained issue at a lower area (a pending table of 8
-costs about 300 flops less and predicts 2,017 to 2,049) together with a
-list writer that takes both lanes' misses in one cycle.
+The change adds about 920 um2 of scan-netlist cells, and the starting
+utilization could grow by about 330 um2 within its 1-point margin in the
+frozen outline. The rest was recovered at its cause in three steps, each
+measured by synthesis and the floorplan's own utilization figure on the
+design before the change, as the following table shows. A fourth step,
+logic of the register file, frame control and mode unit mapped for area
+in a second ABC run, cost 260 um2 more than it saved, because the split
+itself costs 395 um2, and it is not used.
+
+======================================================== ============== ==========
+Step                                                     Cells (um2)    Flops
+======================================================== ============== ==========
+one-hot reads of the ERROR_ADDR store and the hold FIFOs -278           0
+(an indexed read maps to a shifter over the array)
+outstanding-write bound 40 in place of 48 (section 5.2)  -183           -224
+hold FIFOs of 2 x 32 records in place of 2 x 48          -633           -1,124
+(section 6.2)
+======================================================== ============== ==========
+
+With the change and the three steps, the floorplan's starting
+utilization is 51.64% (run r25, 10,856.8 um2 of cells), against 52.11%
+before the change (run r18, 11,031.6 um2).
 
 14 Verification
 ===============
@@ -1271,7 +1292,15 @@ sign-off, r07: setup -20.6 ps from                not changed at the freeze. Syn
 ================================================= ==========================================
 
 A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded here with that reason.
+test, and is recorded here with that reason. The freeze moved once, for
+the throughput change of section 13.5, because sign-off's goal of 1,990
+tile updates per 1,000 cycles failed at 1,904. The change was reviewed
+before its RTL (Tegu-BIN design review, cases R-1 to R-6), and the RTL of
+release 1.2 is frozen at commit 14cdbd2 with the same outline. The
+placement of the change showed one new path over the limit, from a hold
+FIFO's read pointer through the 32-entry read to the pending table (-15.3
+ps at the slow corner, run r24), and the head slot of each hold FIFO now
+comes from a register.
 
 17 Known weaknesses
 ===================
@@ -1282,9 +1311,12 @@ The following points are known and not yet resolved.
   or three gates before their flops, because a valid/ready sender must see
   the handshake in the cycle it happens. In run r03 the path from
   ``m_axi_awready`` to the AXI4 port's send counter missed by 2.1 ps at the
-  slow corner, and it met timing in run r10.
-* The sustained workload reaches 1,904 tile updates per 1,000 cycles
-  against 1,990 (section 13).
+  slow corner, and it met timing in run r10. Since the port takes lines on
+  registered state (section 5.2), the ready inputs reach only the channel
+  flops and load enables, at +119.8 ps after placement (run r24).
+* The locked testbench's mesh run checks the rate of the design before
+  chained issue, 1,500 updates per 1,000 cycles, and fails at 2,000. It
+  is run on its own and listed as a miss (section 13.4).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
 * ``clk``'s port registers spread by 47.3 ps at the slow corner on the

@@ -70,17 +70,26 @@ endef
 $(eval $(call fault,sequence_without_fifo,list_protocol,s/SEQUENCE_FIFO    : true/SEQUENCE_FIFO    : false/,sequence number for a bin with no pending entry))
 $(eval $(call fault,shared_sequence_fifo,list_protocol,s/FIFO_PER_BANK    : true/FIFO_PER_BANK    : false/,sequence number paired with the wrong bin))
 $(eval $(call fault,tail_without_response,list_protocol,s/pending\[s\]\.numbered & pending\[s\]\.written & !pending/pending[s].numbered \& !pending/,tail token before its list is in memory))
-$(eval $(call fault,response_not_noted,list_protocol,s/          numbers\[k\]\.item\[j\]\.written := true;/          numbers[k].item[j].written := false;/,deadlock))
+$(eval $(call fault,response_not_noted,list_protocol,s/          numbers\[k\]\.item\[j\]\.written := true;/          numbers[k].item[j].written := false;/,response passed a waiting number))
 $(eval $(call fault,held_record_passes,list_protocol,s/    elsif s < PENDING_BINS then/    elsif false then/,direct record before its tail token))
-$(eval $(call fault,full_line_kept,list_protocol,s/elsif lineFull(r\.entry$(comma) r\.link) then/elsif false then/,resident line is never full))
+$(eval $(call fault,full_line_kept,list_protocol,s/elsif lineFull(r\.entry$(comma) r\.link) then/elsif false then/,open line is never full))
 $(eval $(call fault,refill_from_line_start,list_protocol,s/      lines\[i\]\.first := r\.entry;/      lines[i].first := r.entry - r.entry % CHUNK_ENTRIES % 2;/,list entry written out of order or twice))
-$(eval $(call fault,no_frame_end_flush,list_protocol,s/(ending & forall k : BankId do requests\[k\]\.count = 0 endforall)/false/,deadlock))
+$(eval $(call fault,no_frame_end_flush,list_protocol,s/  return ending & forall k : BankId do requests\[k\]\.count = 0 endforall;/  return false;/,deadlock))
 $(eval $(call fault,walk_without_tokens,list_protocol,s/    if !direct\[b\] & count\[b\] > 0 then/    if false then/,tail token lost))
-$(eval $(call fault,number_after_placeholder,list_protocol,s/    requests\[k\]\.count > 0 &/    requests[k].count > 0 \& (requests[k].item[0].kind = APPEND | paths[k].count = 0) \&/,before its placeholder. not hit))
-$(eval $(call fault,forward_by_bin,bank_pipeline,s/FORWARD_BY_WORD : true/FORWARD_BY_WORD : false/,update lost or applied twice))
-$(eval $(call fault,read_when_busy,bank_pipeline,s/READ_WHEN_FREE  : true/READ_WHEN_FREE  : false/,result register overwritten while its message waits))
-$(eval $(call fault,four_cycle_bound,bank_pipeline,s/LANDING_CYCLES  : 5;/LANDING_CYCLES  : 4;/,more than five cycles))
-$(eval $(call fault,close_one_late,bank_pipeline,s/        elsif loaded\.count = THRESHOLD then/        elsif loaded.count = THRESHOLD + 1 then/,message kind does not match the count))
-$(eval $(call fault,sram_output_dropped,bank_pipeline,s/        dout      := sram\[wordOf(queue\[0\])\];/        undefine dout;/,SRAM output used while unknown))
-$(eval $(call fault,update_not_counted,bank_pipeline,s/      issued\[push\] := issued\[push\] + 1;/      issued[push] := issued[push];/,every update lands and leaves once))
-$(eval $(call fault,never_read,bank_pipeline,s/      canRead := queueCount > 0 & room &/      canRead := false \&/,bank drains))
+$(eval $(call fault,number_after_placeholder,list_protocol,s/    if requests\[k\]\.count > 0 then/    if requests[k].count > 0 \& (requests[k].item[0].kind = APPEND | paths[k].count = 0) then/,before its placeholder. not hit))
+$(eval $(call fault,taken_line_stays_queued,list_protocol,s/TAKEN_LINE_REOPENS  : true/TAKEN_LINE_REOPENS  : false/,allocation into the taken line left it queued under its old number))
+$(eval $(call fault,take_newest_line,list_protocol,s/    c\.pick := 0;/    c.pick := fifoCount - 1;/,write leaves out of sequence order))
+$(eval $(call fault,release_without_take,list_protocol,s/RELEASE_NEEDS_TAKE  : true/RELEASE_NEEDS_TAKE  : false/,allocation into a line that the port has not taken))
+$(eval $(call fault,staged_write_dropped,list_protocol,s/STAGING_PORT_RESET  : true/STAGING_PORT_RESET  : false/,every write taken and not answered is staged))
+$(eval $(call fault,forward_by_bin,bank_pipeline,s/FORWARD_BY_WORD   : true/FORWARD_BY_WORD   : false/,update lost or applied twice))
+$(eval $(call fault,room_without_stage,bank_pipeline,s/ROOM_COUNTS_STAGE : true/ROOM_COUNTS_STAGE : false/,output FIFO overflow))
+$(eval $(call fault,fifos_of_two,bank_pipeline,s/FIFO_DEPTH        : 3;/FIFO_DEPTH        : 2;/,issue held while each FIFO holds at most one entry))
+$(eval $(call fault,result_at_write_edge,bank_pipeline,s/LOAD_AT_READ_EDGE : true/LOAD_AT_READ_EDGE : false/,update lost or applied twice))
+$(eval $(call fault,forward_before_chain,bank_pipeline,s/FORWARD_NEWEST    : true/FORWARD_NEWEST    : false/,update lost or applied twice))
+$(eval $(call fault,chunk_moves_late,bank_pipeline,s/CHUNK_SAME_EDGE   : true/CHUNK_SAME_EDGE   : false/,chunk given twice))
+$(eval $(call fault,same_word_stale,bank_pipeline,s/      lastWord := wordOf(push);/      lastWord := lastWord;/,chained update of another word))
+$(eval $(call fault,four_cycle_bound,bank_pipeline,s/LANDING_CYCLES    : 5;/LANDING_CYCLES    : 4;/,more than five cycles))
+$(eval $(call fault,close_one_late,bank_pipeline,s/    if index + 1 = THRESHOLD then/    if index + 1 = THRESHOLD + 1 then/,message kind does not match the count))
+$(eval $(call fault,sram_output_dropped,bank_pipeline,s/        dout := sram\[wordOf(head)\];/        undefine dout;/,SRAM output used while unknown))
+$(eval $(call fault,update_not_counted,bank_pipeline,s/      outstanding\[push\] := outstanding\[push\] + 1;/      outstanding[push] := outstanding[push];/,message with no update in flight))
+$(eval $(call fault,append_never_taken,bank_pipeline,s/    (!laneAppend | appendCount > 0) \&/    !laneAppend \&/,bank drains))

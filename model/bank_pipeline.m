@@ -1,33 +1,46 @@
 -- ---------------------------------------------------------------------------
--- bank_pipeline.m    One bin bank, cycle by cycle
+-- bank_pipeline.m    One bin bank with chained issue, cycle by cycle
 -- ---------------------------------------------------------------------------
 
 -- ===========================================================================
 -- Sizes
 -- ===========================================================================
 
+-- A chunk holds one entry and its link, so every append below the threshold
+-- allocates. Two slice chunks let two bins of one word allocate in
+-- consecutive cycles and a third bin find the slice empty.
 const
-  WORD_COUNT      : 2;
-  BINS_PER_WORD   : 4;
-  QUEUE_DEPTH     : 2;
-  UPDATE_LIMIT    : 6;
-  THRESHOLD       : 2;
-  LANDING_CYCLES  : 5;
+  WORD_COUNT        : 2;
+  BINS_PER_WORD     : 2;
+  QUEUE_DEPTH       : 2;
+  FIFO_DEPTH        : 3;
+  UPDATE_LIMIT      : 6;
+  THRESHOLD         : 2;
+  CHUNK_ENTRIES     : 1;
+  SLICE_CHUNKS      : 2;
+  LANDING_CYCLES    : 5;
 
-  -- With false the forward compares bins and the read ignores the result
-  -- register, which reproduces the two hazards the pipeline rules remove.
-  FORWARD_BY_WORD : true;
-  READ_WHEN_FREE  : true;
+  -- Each switch set to false brings back one hazard that the pipeline rules
+  -- remove: a forward by bin, a room rule that ignores the read stage, a
+  -- chained result that waits for a write edge, a forward from the register
+  -- as it stood before the edge, and chunk registers that move one cycle
+  -- after the allocation.
+  FORWARD_BY_WORD   : true;
+  ROOM_COUNTS_STAGE : true;
+  LOAD_AT_READ_EDGE : true;
+  FORWARD_NEWEST    : true;
+  CHUNK_SAME_EDGE   : true;
 
 type
   WordId      : 0 .. WORD_COUNT - 1;
   FieldId     : 0 .. BINS_PER_WORD - 1;
   BinId       : 0 .. WORD_COUNT * BINS_PER_WORD - 1;
   BinChoice   : 0 .. WORD_COUNT * BINS_PER_WORD;
-  Count       : 0 .. UPDATE_LIMIT;
+  Count       : 0 .. THRESHOLD;
+  Updates     : 0 .. UPDATE_LIMIT;
   Age         : 0 .. LANDING_CYCLES + 1;
+  ChunkId     : 0 .. SLICE_CHUNKS + 1;
   Mode        : enum { LIST, DIRECT };
-  MessageKind : enum { APPEND, CLOSE, DIRECT_RECORD };
 
   Field : record
     count : Count;
@@ -35,38 +48,70 @@ type
   end;
   Word : array [FieldId] of Field;
 
-  Result : record
+  QueueEntry : record
+    bin      : BinId;
+    sameWord : boolean;
+  end;
+
+  Stage : record
     valid   : boolean;
     bin     : BinId;
-    word    : Word;
-    written : boolean;
-    waiting : boolean;
-    kind    : MessageKind;
-    count   : Count;
+    forward : boolean;
     age     : Age;
   end;
 
+  Result : record
+    valid : boolean;
+    word  : WordId;
+    bin   : BinId;
+    data  : Word;
+    age   : Age;
+  end;
+
+  AppendEntry : record
+    bin   : BinId;
+    count : Count;
+    close : boolean;
+  end;
+
+  RecordEntry : record
+    bin   : BinId;
+    close : boolean;
+  end;
+
 var
-  -- bank queue
-  queue      : array [0 .. QUEUE_DEPTH - 1] of BinId;
-  queueCount : 0 .. QUEUE_DEPTH;
-  headAge    : Age;
-  stalled    : boolean;
+  -- bank queue and its same-word compare
+  queue          : array [0 .. QUEUE_DEPTH - 1] of QueueEntry;
+  queueCount     : 0 .. QUEUE_DEPTH;
+  lastWord       : WordId;
+  headAge        : Age;
+  stalled        : boolean;
 
   -- SRAM and pipeline
-  sram       : array [WordId] of Word;
-  readEdge   : boolean;
-  readValid  : boolean;
-  readBin    : BinId;
-  readAge    : Age;
-  dout       : Word;
-  result     : Result;
+  sram           : array [WordId] of Word;
+  readEdge       : boolean;
+  stage          : Stage;
+  dout           : Word;
+  result         : Result;
+
+  -- output FIFOs
+  appendFifo     : array [0 .. FIFO_DEPTH - 1] of AppendEntry;
+  appendCount    : 0 .. FIFO_DEPTH;
+  recordFifo     : array [0 .. FIFO_DEPTH - 1] of RecordEntry;
+  recordCount    : 0 .. FIFO_DEPTH;
+
+  -- chunk allocation
+  nextChunk      : ChunkId;
+  followingChunk : ChunkId;
+  chunksLeft     : 0 .. SLICE_CHUNKS;
+  chunkMoveDue   : boolean;
 
   -- checks
-  pushed     : 0 .. UPDATE_LIMIT;
-  issued     : array [BinId] of Count;
-  landed     : array [BinId] of Count;
-  delivered  : array [BinId] of Count;
+  pushed         : Updates;
+  expected       : array [BinId] of Field;
+  outstanding    : array [BinId] of Updates;
+  appended       : array [BinId] of Count;
+  allocated      : 0 .. SLICE_CHUNKS;
 
 -- ===========================================================================
 -- Helpers
@@ -84,7 +129,15 @@ end;
 
 function idle() : boolean;
 begin
-  return pushed = UPDATE_LIMIT & queueCount = 0 & !readValid & !result.valid;
+  return pushed = UPDATE_LIMIT & queueCount = 0 & !stage.valid &
+         !result.valid & appendCount = 0 & recordCount = 0 & !chunkMoveDue;
+end;
+
+procedure clearStage();
+begin
+  undefine stage;
+  stage.valid := false;
+  undefine dout;
 end;
 
 procedure clearResult();
@@ -93,40 +146,170 @@ begin
   result.valid := false;
 end;
 
-procedure deliver();
-var b : BinId;
+procedure moveChunk();
 begin
-  b := result.bin;
-  if result.count != delivered[b] + 1 then
-    error "update message lost, repeated or out of order";
-  endif;
-  if (result.count < THRESHOLD & result.kind != APPEND) |
-     (result.count = THRESHOLD & result.kind != CLOSE) |
-     (result.count > THRESHOLD & result.kind != DIRECT_RECORD) then
-    error "message kind does not match the count";
-  endif;
-  delivered[b] := result.count;
-  result.waiting := false;
+  nextChunk      := followingChunk;
+  followingChunk := followingChunk + 1;
+  chunksLeft     := chunksLeft - 1;
 end;
 
--- every field of the word holds exactly the updates that landed
-procedure writeResult();
-var w : WordId;
-    b : BinId;
+-- every field of the merged word must hold all updates registered so far
+procedure checkBase(w : WordId; base : Word);
+var b : BinId;
 begin
-  w := wordOf(result.bin);
-  sram[w] := result.word;
-  result.written := true;
-  landed[result.bin] := landed[result.bin] + 1;
-  if result.age + 1 > LANDING_CYCLES then
-    error "update landed more than five cycles after reaching the queue head";
-  endif;
   for f : FieldId do
     b := w * BINS_PER_WORD + f;
-    if sram[w][f].count != landed[b] then
+    if isundefined(base[f].count) then
+      error "SRAM output used while unknown";
+    endif;
+    if base[f].count != expected[b].count | base[f].mode != expected[b].mode then
       error "update lost or applied twice";
     endif;
   endfor;
+end;
+
+procedure takeAppend();
+var item : AppendEntry;
+begin
+  item := appendFifo[0];
+  if item.count != appended[item.bin] + 1 then
+    error "append lost, repeated or out of order";
+  endif;
+  if outstanding[item.bin] = 0 then
+    error "message with no update in flight";
+  endif;
+  appended[item.bin]    := item.count;
+  outstanding[item.bin] := outstanding[item.bin] - 1;
+  for j : 0 .. FIFO_DEPTH - 2 do
+    if j + 1 < appendCount then
+      appendFifo[j] := appendFifo[j + 1];
+    endif;
+  endfor;
+  appendCount := appendCount - 1;
+  undefine appendFifo[appendCount];
+end;
+
+-- a close placeholder travels beside its append and is not counted
+procedure takeRecord();
+var item : RecordEntry;
+begin
+  item := recordFifo[0];
+  if !item.close then
+    if outstanding[item.bin] = 0 then
+      error "message with no update in flight";
+    endif;
+    outstanding[item.bin] := outstanding[item.bin] - 1;
+  endif;
+  for j : 0 .. FIFO_DEPTH - 2 do
+    if j + 1 < recordCount then
+      recordFifo[j] := recordFifo[j + 1];
+    endif;
+  endfor;
+  recordCount := recordCount - 1;
+  undefine recordFifo[recordCount];
+end;
+
+procedure pushAppend(b : BinId; c : Count; close : boolean);
+begin
+  if appendCount = FIFO_DEPTH then
+    error "output FIFO overflow";
+  endif;
+  if !close & c >= THRESHOLD then
+    error "message kind does not match the count";
+  endif;
+  appendFifo[appendCount].bin   := b;
+  appendFifo[appendCount].count := c;
+  appendFifo[appendCount].close := close;
+  appendCount := appendCount + 1;
+end;
+
+procedure pushRecord(b : BinId; close : boolean);
+begin
+  if recordCount = FIFO_DEPTH then
+    error "output FIFO overflow";
+  endif;
+  recordFifo[recordCount].bin   := b;
+  recordFifo[recordCount].close := close;
+  recordCount := recordCount + 1;
+end;
+
+-- ===========================================================================
+-- Bank loop
+-- ===========================================================================
+
+-- The read stage ends here. The update is merged into its word, an
+-- allocating append takes its chunk, and the message is pushed into the
+-- output FIFOs.
+procedure bankLoop(previous : Result; var loaded : Result);
+var base      : Word;
+    w         : WordId;
+    f         : FieldId;
+    b         : BinId;
+    index     : Count;
+    allocates : boolean;
+begin
+  b := stage.bin;
+  w := wordOf(b);
+  f := fieldOf(b);
+  if stage.forward then
+    base := previous.data;
+  else
+    base := dout;
+  endif;
+  checkBase(w, base);
+
+  loaded.valid := true;
+  loaded.word  := w;
+  loaded.bin   := b;
+  loaded.data  := base;
+  loaded.age   := stage.age + 1;
+  allocates    := false;
+
+  if base[f].mode = DIRECT then
+    pushRecord(b, false);
+  else
+    index := base[f].count;
+    loaded.data[f].count := index + 1;
+    if index + 1 = THRESHOLD then
+      loaded.data[f].mode := DIRECT;
+      pushAppend(b, index + 1, true);
+      pushRecord(b, true);
+    elsif (index + 1) % CHUNK_ENTRIES != 0 then
+      pushAppend(b, index + 1, false);
+    elsif chunksLeft = 0 then
+      if allocated != SLICE_CHUNKS then
+        error "list closed with a chunk left in the slice";
+      endif;
+      loaded.data[f].mode := DIRECT;
+      pushAppend(b, index + 1, true);
+      pushRecord(b, true);
+    else
+      if nextChunk < allocated then
+        error "chunk given twice";
+      endif;
+      if nextChunk != allocated | allocated = SLICE_CHUNKS then
+        error "chunk skipped or outside the slice";
+      endif;
+      allocated := allocated + 1;
+      allocates := true;
+      pushAppend(b, index + 1, false);
+    endif;
+  endif;
+
+  expected[b] := loaded.data[f];
+
+  -- chunk registers
+  if chunkMoveDue then
+    moveChunk();
+  endif;
+  chunkMoveDue := false;
+  if allocates then
+    if CHUNK_SAME_EDGE then
+      moveChunk();
+    else
+      chunkMoveDue := true;
+    endif;
+  endif;
 end;
 
 -- ===========================================================================
@@ -134,116 +317,122 @@ end;
 -- ===========================================================================
 
 -- One rule firing is one rising edge. Edges alternate read and write, the
--- upstream may push one update, the downstream ready may drop on any edge,
--- and room reserved downstream for a new result may be missing at a read.
-ruleset push : BinChoice; ready : boolean; room : boolean do
+-- crossbar may push one update, and each lane may take the head of its
+-- FIFO.
+ruleset push : BinChoice; laneAppend : boolean; laneRecord : boolean do
   rule "clock edge"
     !idle() &
-    (push = WORD_COUNT * BINS_PER_WORD | (pushed < UPDATE_LIMIT & queueCount < QUEUE_DEPTH))
+    (push = WORD_COUNT * BINS_PER_WORD | (pushed < UPDATE_LIMIT & queueCount < QUEUE_DEPTH)) &
+    (!laneAppend | appendCount > 0) &
+    (!laneRecord | recordCount > 0)
   ==>
-  var accepted  : boolean;
-      canRead   : boolean;
+  var previous  : Result;
+      loaded    : Result;
+      inStage   : 0 .. 1;
+      room      : boolean;
+      eligible  : boolean;
+      issue     : boolean;
       stallEdge : boolean;
       newHead   : boolean;
-      base      : Word;
-      f         : FieldId;
-      loaded    : Result;
+      head      : BinId;
   begin
-    -- downstream handshake
-    accepted := result.valid & result.waiting & ready;
-    if accepted then
-      deliver();
-    endif;
+    previous := result;
 
-    stallEdge := false;
-    newHead   := false;
+    -- issue decision on registered state
+    inStage := 0;
+    if stage.valid & ROOM_COUNTS_STAGE then
+      inStage := 1;
+    endif;
+    room := appendCount + inStage <= FIFO_DEPTH - 1 &
+            recordCount + inStage <= FIFO_DEPTH - 1;
 
     if readEdge then
-      -- read edge
-      canRead := queueCount > 0 & room &
-                 (!READ_WHEN_FREE | !result.valid | !result.waiting);
-      stallEdge := queueCount > 0 & !canRead;
+      eligible := queueCount > 0;
+    else
+      eligible := queueCount > 0 & queue[0].sameWord & stage.valid;
+      if eligible & wordOf(queue[0].bin) != wordOf(stage.bin) then
+        error "chained update of another word";
+      endif;
+    endif;
+    issue     := eligible & room;
+    stallEdge := eligible & !issue;
 
-      if result.valid & result.written & !result.waiting then
-        clearResult();
-      elsif result.valid & !result.written then
+    -- With the lanes keeping up a FIFO holds at most the entry pushed at
+    -- the previous edge, so a stricter rule loses the chain's throughput.
+    if stallEdge & appendCount <= 1 & recordCount <= 1 then
+      error "issue held while each FIFO holds at most one entry";
+    endif;
+
+    -- lanes
+    if laneAppend then
+      takeAppend();
+    endif;
+    if laneRecord then
+      takeRecord();
+    endif;
+
+    -- register to the SRAM at a write edge
+    if !readEdge & result.valid then
+      sram[result.word] := result.data;
+      if result.age + 1 > LANDING_CYCLES then
+        error "update landed more than five cycles after reaching the queue head";
+      endif;
+      clearResult();
+    endif;
+
+    -- read stage ends
+    if stage.valid then
+      bankLoop(previous, loaded);
+      if !readEdge then
+        result := loaded;
+      elsif LOAD_AT_READ_EDGE then
+        if previous.valid & previous.word != loaded.word then
+          error "unwritten result of another word overwritten";
+        endif;
+        if previous.valid & previous.age + 1 > loaded.age then
+          loaded.age := previous.age + 1;
+        endif;
+        result := loaded;
+      elsif result.valid then
         result.age := result.age + 1;
       endif;
+    elsif readEdge & result.valid then
+      result.age := result.age + 1;
+    endif;
+    clearStage();
 
-      if canRead then
-        readValid := true;
-        readBin   := queue[0];
-        readAge   := headAge;
-        dout      := sram[wordOf(queue[0])];
-        for j : 0 .. QUEUE_DEPTH - 1 do
-          if j + 1 < queueCount then
-            queue[j] := queue[j + 1];
-          endif;
-        endfor;
-        queueCount := queueCount - 1;
-        undefine queue[queueCount];
-        newHead := queueCount > 0;
+    -- SRAM read or chained issue
+    newHead := false;
+    if issue then
+      head := queue[0].bin;
+      stage.valid := true;
+      stage.bin   := head;
+      stage.age   := headAge + 1;
+      if !readEdge then
+        stage.forward := true;
+      elsif !FORWARD_NEWEST & previous.valid & previous.word = wordOf(head) then
+        stage.forward := false;
+        dout := previous.data;
+      elsif result.valid &
+            ((FORWARD_BY_WORD & result.word = wordOf(head)) |
+             (!FORWARD_BY_WORD & result.bin = head)) then
+        stage.forward := true;
+      else
+        stage.forward := false;
+        dout := sram[wordOf(head)];
       endif;
 
-    else
-      -- write edge: held result to the SRAM, new result from the bank loop
-      if result.valid & !result.written then
-        writeResult();
-      endif;
-
-      if readValid then
-        if result.valid &
-           ((FORWARD_BY_WORD & wordOf(result.bin) = wordOf(readBin)) |
-            (!FORWARD_BY_WORD & result.bin = readBin)) then
-          base := result.word;
-        else
-          if isundefined(dout[0].count) then
-            error "SRAM output used while unknown";
-          endif;
-          base := dout;
+      for j : 0 .. QUEUE_DEPTH - 2 do
+        if j + 1 < queueCount then
+          queue[j] := queue[j + 1];
         endif;
-
-        if result.valid & result.waiting then
-          error "result register overwritten while its message waits";
-        endif;
-
-        f := fieldOf(readBin);
-        loaded.valid   := true;
-        loaded.bin     := readBin;
-        loaded.word    := base;
-        loaded.written := false;
-        loaded.waiting := true;
-        if base[f].count = UPDATE_LIMIT then
-          error "count range too small";
-        endif;
-        loaded.word[f].count := base[f].count + 1;
-        loaded.count := base[f].count + 1;
-        if base[f].mode = DIRECT then
-          loaded.kind := DIRECT_RECORD;
-        elsif loaded.count = THRESHOLD then
-          loaded.kind := CLOSE;
-          loaded.word[f].mode := DIRECT;
-        else
-          loaded.kind := APPEND;
-        endif;
-        loaded.age := readAge + 1;
-        result := loaded;
-      elsif result.valid & result.written & !result.waiting then
-        clearResult();
-      endif;
-
-      readValid := false;
-      undefine readBin;
-      undefine readAge;
-      undefine dout;
+      endfor;
+      queueCount := queueCount - 1;
+      undefine queue[queueCount];
+      newHead := queueCount > 0;
     endif;
 
-    -- read stage and result ages
-    if readValid then
-      readAge := readAge + 1;
-    endif;
-
-    -- head age leaves out a stalled read edge and the write edge after it
+    -- head age leaves out a held issue and the write edge after a held read
     if queueCount > 0 & !newHead then
       if !stallEdge & !stalled then
         if headAge = LANDING_CYCLES + 1 then
@@ -252,14 +441,16 @@ ruleset push : BinChoice; ready : boolean; room : boolean do
         headAge := headAge + 1;
       endif;
     endif;
-    stalled := stallEdge;
+    stalled := stallEdge & readEdge;
 
-    -- upstream push
+    -- crossbar push with its same-word bit
     if push < WORD_COUNT * BINS_PER_WORD then
-      queue[queueCount] := push;
+      queue[queueCount].bin      := push;
+      queue[queueCount].sameWord := wordOf(push) = lastWord;
+      lastWord := wordOf(push);
       queueCount := queueCount + 1;
       pushed := pushed + 1;
-      issued[push] := issued[push] + 1;
+      outstanding[push] := outstanding[push] + 1;
       if queueCount = 1 then
         newHead := true;
       endif;
@@ -283,35 +474,59 @@ startstate
 begin
   undefine queue;
   queueCount := 0;
+  lastWord   := 0;
   undefine headAge;
-  stalled := false;
+  stalled    := false;
   for w : WordId do
     for f : FieldId do
       sram[w][f].count := 0;
       sram[w][f].mode  := LIST;
     endfor;
   endfor;
-  readEdge  := true;
-  readValid := false;
-  undefine readBin;
-  undefine readAge;
-  undefine dout;
+  readEdge := true;
+  clearStage();
   clearResult();
+  undefine appendFifo;
+  appendCount := 0;
+  undefine recordFifo;
+  recordCount := 0;
+  nextChunk      := 0;
+  followingChunk := 1;
+  chunksLeft     := SLICE_CHUNKS;
+  chunkMoveDue   := false;
   pushed := 0;
   for b : BinId do
-    issued[b]    := 0;
-    landed[b]    := 0;
-    delivered[b] := 0;
+    expected[b].count := 0;
+    expected[b].mode  := LIST;
+    outstanding[b]    := 0;
+    appended[b]       := 0;
   endfor;
+  allocated := 0;
 end;
 
 invariant "every update lands and leaves once"
   idle() ->
     forall b : BinId do
-      sram[wordOf(b)][fieldOf(b)].count = issued[b] &
-      landed[b] = issued[b] &
-      delivered[b] = issued[b]
+      sram[wordOf(b)][fieldOf(b)].count = expected[b].count &
+      sram[wordOf(b)][fieldOf(b)].mode = expected[b].mode &
+      outstanding[b] = 0
     endforall;
 
 liveness "bank drains"
   idle();
+
+-- The cases that the fixes of the chained issue rely on must stay reachable.
+cover "output FIFO full"
+  appendCount = FIFO_DEPTH | recordCount = FIFO_DEPTH;
+
+cover "chained update allocates after its word's allocation"
+  readEdge & stage.valid & result.valid & result.bin != stage.bin &
+  result.data[fieldOf(result.bin)].count = 1 &
+  result.data[fieldOf(result.bin)].mode = LIST &
+  expected[stage.bin].count = 0 & chunksLeft > 0;
+
+cover "chained update finds the slice just emptied"
+  readEdge & stage.valid & result.valid & result.bin != stage.bin &
+  result.data[fieldOf(result.bin)].count = 1 &
+  result.data[fieldOf(result.bin)].mode = LIST &
+  expected[stage.bin].count = 0 & chunksLeft = 0;
