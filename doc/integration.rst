@@ -352,8 +352,11 @@ so every timing figure through an SRAM pin, the SRAM share of the power and
 the drop at the SRAMs are estimates. The kit has no SRAM layout, so DRC and
 LVS of the block leave the SRAMs out.
 
-The block is not signed off: the throughput goal of the specification
-stays open (1,904 of 1,990 tile updates per 1,000 cycles). In run r18
-sign-off found no routing marker, short or open, and its drc group
-passed. The misses that stand open are listed with their figures
+The views described here are release 1.1's (run r18). That block is not
+signed off: the throughput goal of the specification stays open in it
+(1,904 of 1,990 tile updates per 1,000 cycles). In run r18 sign-off found
+no routing marker, short or open, and its drc group passed. The RTL of
+release 1.2 (commit 14cdbd2) meets the goal on the testbench (2,016) with
+the same outline and ports, and at most 40 writes outstanding on the
+AXI4 port in place of 48. Its views have not been built yet. The misses that stand open are listed with their figures
 in ``signoff/pending`` and in the README.

@@ -38,6 +38,26 @@ File                     Contents
 The test sequences are static methods of a class, because Verilator copies
 a module task into every caller and the bench then compiles for minutes.
 
+A second, directed testbench ``tegu_bin_directed_tb`` checks the
+throughput change of the Tegu-BIN specification, section 13.5: chained
+issue, the release of the line that the port takes, the staging register
+and the new sizes. It was written from the specification and the review
+findings, and it reuses the locked bench's components, models and checks
+unchanged. Its own files are given in the following table.
+
+============================== ===============================================
+File                           Contents
+============================== ===============================================
+``tegu_bin_directed_tb.sv``    clocks, resets, design, the locked components,
+                               and a port monitor: writes outstanding (at
+                               most 40), records, tail tokens and writes,
+                               chunk links read from W data, error responses
+                               on a chosen write
+``tegu_bin_directed_tests.sv`` the directed sequences, with a list model that
+                               gives the exact tail address and chunk links
+                               of every bin
+============================== ===============================================
+
 2 Models
 ========
 
@@ -138,10 +158,12 @@ the link, the frames and the memory.
 
 The runs are listed in the following table with what each one covers.
 Findings are those of the Tegu-BIN design review. The first twelve are
-the runs of design.json. A bench may have twelve runs at most, so mesh and
-large run as a second bench of the same top (``[[extra_bench]]`` in the
+the runs of design.json. A bench may have twelve runs at most, so large
+runs as a second bench of the same top (``[[extra_bench]]`` in the
 sign-off configuration), which the coverage and mutant checks run and
-the bench check does not.
+the bench check does not. The mesh run checks the rate of the design
+before chained issue and fails on the design (section 4.2), so it runs
+alone (``scripts/bench_mesh.sh``), as a listed miss.
 
 ============== ============================================================= ==============
 Run            Checks                                                        Covers
@@ -198,10 +220,60 @@ random         eight frames of random thresholds, pool sizes, triangles,     sec
                coefficients and rectangles, list reads delayed up to 3,000
                cycles, so that the next frame waits for the release
 mesh           4,000 triangles of the unbalanced mesh, threshold 0; window   DR-2
-               figures and the bound of section 4.2
+               figures and the bound of section 4.2 (listed miss)
 large          48 halves of a 16 x 16-tile square, threshold 64; window      DR-1
                figures and the bound of section 4.2
 ============== ============================================================= ==============
+
+The directed runs, a third bench in the coverage and mutant checks, are
+listed in the following table. Each checks its outcome exactly, lists,
+tails, records, tokens and counters included, and each was seen to fail
+once on a wrong expectation in a copy.
+
+================== ========================================================= ==============
+Run                Checks                                                    Covers
+================== ========================================================= ==============
+chain_run          128 updates to one word of bank 0: one record a cycle     C-1
+                   at threshold 0 (112 within 114 cycles), and at least 960
+                   updates per 1,000 cycles in list mode
+chain_forward      runs of one word, its neighbours and other words, with    C-2, C-1
+                   the patterns of the model's traces (two updates of one
+                   bin then the other bin of the word, and the reverse), at
+                   thresholds 0, 2, 5, 7 and 8191, with backpressure; a run
+                   of 16 takes exactly 16 cycles
+chain_cross        the threshold crossed in a chained run, with the bin's    section 6.1
+                   next update chained behind it, and responses held 600
+                   cycles; the token leaves first and the list holds exactly
+                   THRESHOLD entries
+chunk_pair         15th entries of two bins of one word back to back, runs   C-3, R-2
+                   of three and four allocations, SLICE_CHUNKS 1,000, 1, 2
+                   and 1,000 in turn; every chunk address, link and
+                   POOL_EXHAUSTED exact
+lanes_miss         every window misses on both lanes, AWREADY and WREADY     R-3, section
+                   held low, then one of them; no lost or doubled append,    5.1
+                   at most 40 outstanding, 392 writes in 400 cycles
+error_pair         an error response on a line written twice, and on a       DR-10
+                   write staged behind a presented one; ERROR_ADDR exact
+reset_staged       core resets with a write presented, lines queued, one     R-5, DR-5
+                   staged and a chain running; exactly one AW and W follow
+                   the reset; port and core resets together and alone, an
+                   access in the first cycle after each
+fence_evict        an early-evicted line and the close line of the same      DR-3
+                   bin, with responses held; the token waits for the close
+                   line's response
+outstanding_limit  40 outstanding writes at a 300-cycle response latency,    section 5.2
+                   and no loss of rate at 32 cycles
+pending_full       12 pending bins, a direct bin of another lane passes, a   section 6.2
+                   13th close holds its lane only
+hold_full          a closed bin chained at one update a cycle with its       section 6.2
+                   response held (about 88 held records) and a second
+                   pending bin on the lane
+inject_chain       ERROR_INJECT with two chained updates of one word, and    R-4
+                   of one bin; only the first gets the bad parity
+miss_take          1,024 one-tile primitives on distinct bins, every append  R-3
+                   a miss, so that allocations fall into the taken line;
+                   frame end, every list and LINE_WRITES exact
+================== ========================================================= ==============
 
 A sweep against an unknown latency (the commit race and the two clear
 races) must show both outcomes, and the outcome may change only once as
@@ -249,11 +321,17 @@ the bound of the specification's section 13.1 that the case reaches. The
 margin covers the window edges, as in the workload goal. The bounds are
 derived as follows.
 
-* Unbalanced mesh, 1,500. A quad gives six updates, two each to banks 0
-  and 3 and one each to banks 1 and 2. A bank takes one update every two
-  cycles, so banks 0 and 3 need four cycles for each quad, which is 1.5
-  updates a cycle. The walker needs one window a triangle, and the direct
-  stream carries two records a beat, so neither limits the case.
+* Unbalanced mesh, 1,500 in the locked bench. A quad gives six updates,
+  two each to banks 0 and 3 and one each to banks 1 and 2. A bank that
+  takes one update every two cycles needs four cycles for each quad at
+  banks 0 and 3, which is 1.5 updates a cycle. With chained issue the two
+  updates of one bin at those banks take consecutive cycles, and the
+  direct stream's two records a beat bound the case at 2,000, which the
+  design reaches. The locked check therefore fails on the design, with
+  ``BENCH FAIL ... mesh: 2000 tile updates per 1000 cycles, bound 1500,
+  accepted 1492 to 1507``, and ``scripts/bench_mesh.sh`` passes only on
+  that failure alone at a rate of 1,990 or more. The script was seen to
+  fail on the design before the change, where the run passes at 1,500.
 * Large triangle, 1,000. Each triangle touches each bin once and combines
   nothing, so every append is a line write of its own. The AXI4 port
   writes one line a cycle, and list-mode throughput is min(2, appends per
@@ -284,51 +362,58 @@ depth (``BANK_QUEUE_DEPTH`` in the bench), not on cycle counts.
 4.4 Figures
 -----------
 
-The figures of the three runs are given in the following table.
+The figures of the three runs are given in the following table, for
+commit 14cdbd2.
 
 ============ ========================== ========== ========== ========== ==============
 Run          Figure                     Value      Bound      Model      Note
 ============ ========================== ========== ========== ========== ==============
-workload     ``updates_per_kcycle``     1,904      2,000      1,932      goal 1,990 or
-                                                                         more, missed
-workload     ``appends_per_write``      2.49                  2.50
-workload     ``crossings_in_window``    120                   110
-mesh         ``updates_per_kcycle``     1,500      1,500      1,500      4,000 cycles
+workload     ``updates_per_kcycle``     2,016      2,000      2,015      goal 1,990 or
+                                                                         more, met
+workload     ``appends_per_write``      2.49                  2.49
+workload     ``crossings_in_window``    120                   117
+mesh         ``updates_per_kcycle``     2,000      2,000      2,000      checked against
+                                                                         1,500, listed
 mesh         ``crossings_in_window``    0                     0
-large        ``updates_per_kcycle``     1,001      1,000      1,003      4,340 cycles
+large        ``updates_per_kcycle``     1,002      1,000      1,002      4,340 cycles
 large        ``appends_per_write``      1.00                  1.00
 large        ``crossings_in_window``    0                     0
 ============ ========================== ========== ========== ========== ==============
 
-The workload run takes 10,457 cycles in all. The model column gives
-``python3 model/reference.py workload``, ``mesh`` and ``large``.
+The workload run takes 9,831 cycles in all. On seeds 1 to 10 it measures
+2,008 to 2,031 updates per 1,000 cycles, and the model 2,009 to 2,031.
+The model column gives ``python3 model/reference.py workload --chain
+--bank-output 3 --pending-bins 12 --free-on-take``, and ``mesh`` and
+``large`` with the same options. Before the throughput change the
+workload measured 1,904 and the mesh 1,500.
 
 5 Results
 =========
 
-The runs of ``signoff run -j 2 --only lock,design,bench`` gave the
-results in the following table, with the seconds of each run as Verilator
-reports them. All twelve runs pass, and they take 5.8 s of simulation
-together. The mesh and large runs were run alone with the same build
-command, and they pass in the coverage and mutant checks too.
+The runs of ``signoff run -j 2 --only design,bench,coverage,mutants`` at
+commit 14cdbd2 gave the results in the following table, with the seconds
+of each run as Verilator reports them. All twelve runs pass, and they
+take 6.8 s of simulation together. The large run and the thirteen
+directed runs pass in the coverage and mutant checks, and the mesh run
+fails its locked check as section 4.2 describes.
 
 ============== ==== ======== ======= ===================================
 Run            Seed Cycles   Seconds Result
 ============== ==== ======== ======= ===================================
-workload       1    10,457   0.27    pass
-crossings      2    9,829    0.32    pass
-thresholds     3    6,595    0.17    pass
-chunks         4    8,837    0.26    pass
-tokens         5    30,787   0.75    pass
-backpressure   6    33,559   1.04    pass
-errors         7    13,565   0.47    pass
-registers      8    8,943    0.34    pass
-reset_core     9    17,957   0.40    pass
-reset_reg      10   10,369   0.35    pass
-reset_all      11   23,827   0.81    pass
-random         12   16,637   0.61    pass
-mesh           13   9,097    0.22    pass
-large          14   7,745    0.24    pass
+workload       1    9,831    0.69    pass
+crossings      2    9,737    0.31    pass
+thresholds     3    6,459    0.25    pass
+chunks         4    8,121    0.30    pass
+tokens         5    30,729   1.00    pass
+backpressure   6    31,823   1.00    pass
+errors         7    13,479   0.45    pass
+registers      8    8,873    0.40    pass
+reset_core     9    17,823   0.57    pass
+reset_reg      10   10,279   0.42    pass
+reset_all      11   24,445   0.81    pass
+random         12   17,877   0.63    pass
+mesh           13                    listed miss (2,000 against 1,500)
+large          14                    pass
 ============== ==== ======== ======= ===================================
 
 Each run stays well inside the 10 s that design.json allows a run, so the
@@ -348,9 +433,9 @@ transfer taken while a frame start waits for a commit. The tokens run
 then passed.
 
 ``prim_ready`` now falls one edge after ``rst_n`` is sampled low, ahead of
-the retimed reset, and the bench checks it from that edge. The
-workload run misses the goal of 1,990 updates per 1,000 cycles, which is a
-listed miss of the design review (DR-2), and the run still passes.
+the retimed reset, and the bench checks it from that edge. The workload
+run met the goal of 1,990 updates per 1,000 cycles only after the
+throughput change. Before it the run passed at 1,904, a listed miss.
 
 The main checks were seen to fail on a behavioural stand-in of the block
 with one planted fault at a time (token before the response, direct record
@@ -417,6 +502,17 @@ beats for which a tail token, held records and records of both lanes
 compete, and the records that they carry are all checked. The product
 stage of edge setup is loaded only from a valid input stage and read only
 with its own valid bit, which the reset clears.
+
+After the throughput change, ``signoff run -j 2 --only
+design,bench,coverage,mutants`` at commit 14cdbd2, with the directed runs,
+reported the following, and the survivors were the same three, the mode
+unit's now at line 454::
+
+    PASS  coverage     3 of 3 items passed, 332 s
+    PASS  mutants      2 of 2 items passed, 810 s
+
+Coverage was 99.5% of lines and 98.3% of branches, and the draw caught 28
+of 30 and 19 of 20 by the design's own bench alone.
 
 The walker mutant waits on the bank queue of the window that it has
 already sent, whenever its output register is empty. In the backpressure
@@ -548,8 +644,10 @@ are the following:
 * the reference model's self-test,
 * ``make core-status`` and ``make core-status-fault`` (section 8),
 * ``signoff run --only lock,design,bench,coverage,mutants``, which runs
-  the twelve runs of design.json in the bench check and adds the mesh and
-  large runs in the coverage and mutant checks,
+  the twelve runs of design.json in the bench check and adds the large
+  run and the directed runs in the coverage and mutant checks,
+* ``scripts/bench_mesh.sh``, the mesh run alone, which passes only on the
+  listed failure of its rate check (section 4.2),
 * the scan flush, the four-state run and its damaged copy on the placed
   netlist (section 7).
 

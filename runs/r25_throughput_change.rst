@@ -1,0 +1,112 @@
+.. ---------------------------------------------------------------------------
+.. r25_throughput_change.rst    Chained issue and the taken-line release, to placement
+.. ---------------------------------------------------------------------------
+
+=====================================================================
+r24 and r25: the throughput change from the model to placement
+=====================================================================
+
+Release 1.1 missed sign-off's throughput goal: the sustained workload
+measured 1,904 tile updates per 1,000 cycles against 1,990. This record
+covers the change that closes it, from the reference model to the placed
+block. Run r24 is synthesis, floorplan and placement of the first RTL of
+the change (before the mode unit fix of section 4), at 4 threads. Run r25
+is ``make final`` in a fresh clone of 14cdbd2 at 12 threads, the flow of
+the release build, judged here at placement.
+
+1 Model
+=======
+
+The reference model was made to follow the RTL cycle by cycle and to
+replay the testbench's own triangles. It then gave 1,905 for the design
+before the change (testbench 1,904) and 1,980 for the chained-issue
+attempt of the specification's section 13.5 (testbench 1,980), both on
+seed 1. With chained issue and a pending table of 8, about 90% of the
+append-lane stalls came with both lanes missing and one free line, the
+second spare line being a queued line that waits for the port. Releasing
+the line that the port takes in the same cycle removed 86% of them for a
+few gates, and a pending table of 12 removed the rest of the loss. The
+model's figures are given in the Tegu-BIN specification, section 13.5.
+
+2 Review and RTL
+================
+
+The specification's changed sections and an RTL plan were reviewed before
+the RTL was written. The review found R-1 to R-6 (Tegu-BIN design review),
+among them the sequence compare in front of the release (R-1, about
+-430 ps), a line allocated at its take left queued (R-3) and a staged
+write presented after a core reset (R-5). A first form of the R-5 fix,
+which let the staged write complete, failed the locked testbench's
+reset_core and reset_all runs (``AXI4 write ... presented after a core
+reset``), so the core reset now discards the staged write with the
+write-combining buffer. The locked testbench's mesh run measures 2,000
+against its check of 1,500, which states the bound of the design before
+chained issue, and stands as a listed miss.
+
+3 Area
+======
+
+The change costs about 920 um2 of scan-netlist cells, against about 330
+um2 of room within the 1-point margin. Three steps, each measured by
+synthesis and the floorplan's utilization figure, recover the rest
+(specification, section 13.5), as the following table shows.
+
+=================================== ============ ============ ============
+Figure                              r18          r24          r25
+=================================== ============ ============ ============
+synthesis cells                     68,318       65,396       65,236
+synthesis area (um2)                9,870.6      9,703.8      9,700.1
+flops                               15,915       15,813       15,821
+floorplan cells (um2)               11,031.6     10,857.7     10,856.8
+starting utilization                52.11%       51.65%       51.64%
+=================================== ============ ============ ============
+
+4 Placement
+===========
+
+The place stage reported the following lines for r24 and r25::
+
+    r24: place  slow  wns    -19.6 ps  tns      -57.4 ps  hold     30.4 ps
+    r25: place  slow  wns     -9.1 ps  tns       -9.1 ps  hold     30.3 ps
+
+r24's second-worst paths ran from a hold FIFO's read pointer through its
+32-entry read and the grant logic to the pending table (-15.3 ps at
+``u_mode_unit.pending_valid[11]``). The head slot of each hold FIFO now
+comes from a register (14cdbd2), and in r25 the same endpoints have
++29.3 ps. The worst path of r25, -9.1 ps from ``u_cov_walk.step_y[18]``
+to ``u_cov_walk.edge_fail[4]``, lies in the walker, whose logic did not
+change. Release 1.1 had -2.6 ps on the same kind of path at this stage
+and closed it later in the flow. The worst path of each group named for
+the change is given in the following table (r25, slow corner, estimated
+wires).
+
+======================================= ============= ===========================================
+Group                                   Slack (ps)    Worst path
+======================================= ============= ===========================================
+bank loop, SRAM output to result        +20.0 to      ``u_bank2.u_count_ram`` ``rd_out[0]`` to
+register, banks 0 to 3                  +112.8        ``result_tail[51]``
+bank loop to the allocation flop (R-2)  +276.6        bank 3, SRAM output to ``allocate_taken``
+chunk registers                         +26.2         frame start to ``following_chunk[31]``
+chain select, same-word bit to issue    +599.3        ``u_bank1.update_same_word`` to the tail
+                                                      SRAM's ``ce_in``
+list writer allocation (R-1)            +49.1         lane register ``bin[7]`` to
+                                                      ``line_slots[15]``
+list writer line state and order queue  +32.8         lane register ``bin[7]`` to
+                                                      ``order_index[18]``
+AXI4 ready inputs                       +190.7        ``m_axi_awready`` to the output clock gate
+pending table (section 4)               +29.3         ``pending_sent[0]`` to ``pending_valid[0]``
+======================================= ============= ===========================================
+
+The chain select stays far from the loop, because its decision comes
+from flops. The list writer's allocation has +49.1 ps where release 1.1
+had +11.8 ps at sign-off, and the AXI4 ready inputs have +190.7 ps where
+they had +3.6 ps at placement (r18), since the take now uses registered
+state only.
+
+5 Not run
+=========
+
+The clock, route, ECO and sign-off stages of r25 are recorded in the
+runs table as far as they ran in this session. No release build of the
+change has been made, and neither gate-level runs nor equivalence were
+run on its netlists.

@@ -12,6 +12,20 @@ tile updates per cycle between them. It is one flat block on ASAP7 with an
 
 ![Layout of run r18's final database: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r18.png)
 
+Main carries the throughput change of release 1.2, which is not yet
+built or signed off. Chained issue lets a bank take one tile update a
+cycle through a run of one SRAM word, the list writer releases the line
+that the AXI4 port takes in the same cycle, and the pending table holds
+12 bins (specification, section 13.5). The testbench's sustained
+workload measures 2,016 tile updates per 1,000 cycles on seed 1 and 2,008
+to 2,031 on seeds 1 to 10, against the goal of 1,990 (commit 14cdbd2).
+Three measured steps recover the change's area, and starting utilization
+is 51.64% in the frozen outline (run r25). Placement of 14cdbd2 in the
+release flow gives -9.1 ps at the slow corner, on a walker path whose
+logic did not change (runs/r25_throughput_change.rst). The figures below
+are release 1.1's, from its build r18, except where a row names
+14cdbd2 or r25.
+
 Release 1.1 is commit 8ef06c0. Its build is run r18
 (runs/r18_release.rst): `make signoff` in a fresh clone of ea6a4db beside
 the locked limits, at 12 threads, from synthesis to the GDS, the hand-off
@@ -36,8 +50,9 @@ not made by one `make signoff` of its own commit: its build was made
 from ea6a4db, whose flow, constraints and RTL are the same files. The own rule check passes on the final database and on
 the delivered DEF: no clock trunk shape below M5 outside pin access (818
 in release 1.0), no padding overlap and no wire on a reserved track. The
-RTL is frozen (commit 089ab0a), with one threshold register per bank
-kept apart in synthesis. Release 1.0 was commit 33d4042, built by run r12
+RTL of release 1.1 was frozen at commit 089ab0a, with one threshold
+register per bank kept apart in synthesis, and the RTL of release 1.2 is
+frozen at 14cdbd2 with the same outline. Release 1.0 was commit 33d4042, built by run r12
 (runs/r12_release.rst).
 
 A first build of release 1.1, run r16 of 79a5d34 (runs/r16_release.rst),
@@ -72,9 +87,9 @@ its commit.
 |---|---|---|---|
 | Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +11.8 ps at SS in both modes | r18 sign-off, ea6a4db |
 | Hold | no negative slack at SS and FF, 8 ps uncertainty | +20.7 ps at SS, +16.9 ps at TT, +10.1 ps at FF in both modes | r18 sign-off, ea6a4db |
-| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 1,904 (miss); the chained-issue attempt measured 1,980 and is not part of the design (specification, section 13.5) | bench at 089ab0a RTL, r18 sign-off |
+| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 2,016 on seed 1, 2,008 to 2,031 on seeds 1 to 10 (release 1.1: 1,904, a miss) | bench at 14cdbd2 |
 | Size | about 50,000 placed cells and 8 macros | 63,302 cells in sign-off's count (buffers and ties aside), 87,772 at the final stage with hold and clock buffers, 8 macros | r18 |
-| Starting utilization | 52% | 52.11% at the floorplan (own design-figures check) | r18 |
+| Starting utilization | 52% | 51.64% at the floorplan (own design-figures check); release 1.1: 52.11% | r25 (14cdbd2), r18 |
 | Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r18 sign-off |
 | Scan chains | at most 1,000 flops | 20 chains, 264 to 824 flops | own checks of r18 |
 | SLVT share | at most 25% of instances | 0.96% | own checks of r18 |
@@ -87,8 +102,8 @@ its commit.
 | Static IR drop | at most 2% per rail | 0.64% VDD, 0.67% VSS, worst at bank 2's 256x64 SRAM | r18 sign-off |
 | Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | clean: 0 trunk shapes below M5 outside pin access (818 in r12), padding and reserved tracks clean | own rule check of r18, also on the delivered DEF |
 | Routing, DRC, LVS | no marker | routing: 0 violations, 0 shorts, 0 opens; lvs: 0 shorts, 0 opens; drc (258 rules) passes | r18 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r18 sign-off |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r18 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r18 sign-off; same counts at 14cdbd2 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r18 sign-off and 14cdbd2 |
 
 ## What is closed and what is open
 
@@ -97,17 +112,21 @@ Closed:
 - Specification, interface datasheet, design review table, Murphi models of
   the list protocol and the bank pipeline (`make model`), and the Python
   reference model (doc/, model/).
-- RTL at full size, frozen at 089ab0a with the outline above: four banks,
-  eight SRAM macros, the coverage unit with 12 edge evaluators, the 4x4
-  crossbar, the list writer with 8 write-combining lines and its AXI4 port,
-  the mode unit with an 8-bin pending table and a 96-record hold buffer,
-  frame control, and the register file (rtl/).
+- RTL at full size, frozen at 14cdbd2 with the outline above: four banks
+  with chained issue, eight SRAM macros, the coverage unit with 12 edge
+  evaluators, the 4x4 crossbar, the list writer with 8 write-combining
+  lines and its AXI4 port with a staging register and 40 outstanding
+  writes, the mode unit with a 12-bin pending table and a 64-record hold
+  buffer, frame control, and the register file (rtl/). Release 1.1's
+  RTL (089ab0a) had an 8-bin table, a 96-record hold buffer and 48
+  outstanding writes, without chained issue.
 - Self-checking testbench with twelve runs and two further throughput
-  runs (unbalanced mesh at 1,500 and large triangle at 1,001 updates per
-  1,000 cycles, each at its bound), all passing; mutants and coverage
-  pass, both in CI (tb/, doc/verification.rst). A unit run of core_status
-  checks that an event wins over a clear in the same cycle. Gate-level runs
-  from random starts pass on the synthesis and routed netlists.
+  runs, the large triangle at its bound and the unbalanced mesh, now a
+  listed miss; a directed testbench of 13 runs for the throughput change;
+  mutants and coverage pass, both in CI (tb/, doc/verification.rst). A
+  unit run of core_status checks that an event wins over a clear in the
+  same cycle. Gate-level runs from random starts passed on release 1.1's
+  synthesis and routed netlists (r18) and have not run on 14cdbd2.
 - Scan: 20 chains stitched by location and reordered by clock leaf after
   the clock trees. A scan flush through every chain and a four-state reset
   run on the gate netlist, each seen to fail on damaged netlists, in CI on
@@ -170,9 +189,23 @@ Closed since r07, each measured on the run named:
   mode and corner, scan chains; each read back by its consumer and each
   damaged copy caught, on r18's final database. doc/integration.rst is the
   datasheet for chip integration.
-- Bench runs of the unbalanced mesh (1,500) and large triangle (1,001), a
-  test that kills the walker mutant, and a core_status unit run in CI for
-  an event against a clear in the same cycle.
+- Bench runs of the unbalanced mesh and the large triangle (1,002 at
+  14cdbd2), a test that kills the walker mutant, and a core_status unit
+  run in CI for an event against a clear in the same cycle.
+- The throughput goal on the testbench (2,016 at 14cdbd2, section 13.5 of
+  the specification): the reference model follows the RTL cycle by cycle
+  and replays the testbench's triangles (1,905 against 1,904 before the
+  change), the change was reviewed before its RTL (cases R-1 to R-6 of
+  the design review), both Murphi models cover it (`make model`, 26
+  faulty copies caught), and a directed testbench of 13 runs covers the
+  review findings and the models' traces in the coverage and mutant
+  checks.
+- Repeatability of the ECO stage: run again from r18's routed database
+  at 12 threads, it gave r18's final database, DEF, netlist, wires and
+  reports byte for byte (run r23, runs/r23_eco_repeat.rst).
+- The GDS, DEF writes, pictures and hand-off views go by the content of
+  their scripts, as the flow stages do, so a fresh clone over a build
+  redoes nothing (1f42057).
 - Scan enable is timed in the shift mode as a core-clock input.
 - The M7 usage of r10 (12,102 um against 101,067 um in r12) came from its
   scan enable nets of up to 239 pins, whose repair in the global-route
@@ -182,25 +215,27 @@ Closed since r07, each measured on the run named:
   file for file through the detailed route and the trunk stage (section 8
   of each record).
 
-Open (the throughput goal is the one row in signoff/pending):
+Open (the mesh run is the one row in signoff/pending):
 
-- The sustained workload reaches 1,904 tile updates per 1,000 cycles
-  against 1,990. Of three attempts (specification, section 13.5), chained
-  issue measured 1,980 on the bench, limited by the list writer's free
-  lines, for 3,761 more cells that put starting utilization about 2 points
-  over its margin in the frozen outline, so it is not part of the design.
+- Release 1.2: no `make signoff` of the throughput change has been made.
+  Run r25, `make final` of 14cdbd2 at 12 threads, was judged at placement
+  (-9.1 ps at SS) and stopped where the session ended
+  (runs/r25_throughput_change.rst). Until a release build, the clock,
+  route, ECO, hand-off and sign-off figures above are release 1.1's.
+- The locked testbench's mesh run checks the rate of the design before
+  chained issue, 1,500 tile updates per 1,000 cycles, and fails at 2,000,
+  the direct stream's bound. It runs alone in CI (`scripts/bench_mesh.sh`)
+  and is listed in signoff/pending.
 - What a rebuild repeats: r18, a clean build of ea6a4db, gave r16's
   synthesis netlist byte for byte and every report of r16 through the
   global route, and r17's trunk wires byte for byte; r16 had repeated
   r12, r14 and r15 in the same way (runs/r16_release.rst and
-  runs/r18_release.rst, section 8). Two clean builds of 33d4042 had
-  diverged in the detailed route (final setup +8.6 and +4.4 ps at SS),
-  and the cause of that divergence was not found. The ECO stage has not
-  been built twice from the same database, so whether it repeats is not
-  known. r16 and r18, whose ECO stages started from the same cells and
-  382 of 384 trunk wires, with their own signal routes, ended 5.5 ps apart in setup at SS
-  (+17.3 and +11.8 ps), more than the 4.2 ps seen before; the 15 ps setup
-  margin left +11.8 ps.
+  runs/r18_release.rst, section 8), and the ECO stage repeats from one
+  routed database (r23). Two clean builds of 33d4042 had diverged in the
+  detailed route (final setup +8.6 and +4.4 ps at SS), and the cause of
+  that divergence was not found. r16 and r18, whose ECO stages started
+  from different routed databases, ended 5.5 ps apart in setup at SS
+  (+17.3 and +11.8 ps); the 15 ps setup margin left +11.8 ps.
 - The router left one M4 corner spacing in r16 without counting it, and
   why is not known; r18 had none. A route check stage that runs the
   router once more over the ECO's database in a fresh session was written
@@ -208,9 +243,6 @@ Open (the throughput goal is the one row in signoff/pending):
   runs/r20_route_check/), and is not in the flow.
 - The size is about 63,300 cells in sign-off's count, and 87,800 with hold
   and clock buffers, against the planned 50,000.
-- The GDS and the pictures are made again when their scripts' file dates
-  are newer than the build's files, as in a new clone; every flow stage
-  goes by content.
 - `scripts/check_floorplan.tcl` reads wires through a call that this
   OpenROAD lacks, so it serves placed databases only.
 
@@ -222,7 +254,9 @@ The test command, which `.ci/run` calls:
 
 It runs the reference model's self-test, the core_status unit run and its
 damaged copy, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its checks
+lock,design,bench,coverage,mutants` (with the large run and the directed
+testbench in coverage and mutants), the locked mesh run alone as a listed
+miss (`scripts/bench_mesh.sh`), the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
