@@ -61,3 +61,5 @@ r18,2026-12-25,ea6a4db,sign-off,11.8,0.0,10.1,,,63302,,signoff run on final insi
 r22,2026-12-26,uncommitted,route check,,,,,,,,route step of the route check stage on r18's final.odb at 8 threads and lowest priority beside r18's sign-off: first pass at 20% with 0 markers when the kernel stopped it at 28.3 GB (raised OOM score)
 r18,2026-12-26,8ef06c0,sign-off,11.8,0.0,10.1,,,63302,,signoff run from a fresh clone of 8ef06c0 (five stale pending rows removed) over r18's final database and views: SIGNOFF OPEN (28 passed; open goals bench 1904 of 1990); routing 0 violations 0 shorts 0 opens; lvs 0 shorts 0 opens; make -n final found every stage stamp unchanged
 r23,2026-12-26,333a5ec,eco round 1,11.8,0.0,10.1,0,0,87772,13006.3,ECO stage repeated from r18's 8_drt.odb at 12 threads: final.odb final.def final.v eco.wires and every report identical to r18; SPEF equal after its date line; same router markers 22954 2152 1171 46 1 1 0; route 86.2 min against 61.7 on a busier machine
+r24,2026-12-26,45d8f62,placement,-19.6,-57.4,30.4,,,74081,11471.6,first RTL of the throughput change (chained issue; release of the taken line; table 12; hold 2x32; 40 outstanding; one-hot reads) at 4 threads: synthesis 65396 cells 9703.8 um2 15813 flops; starting utilization 51.65%; worst paths in the walker (-19.6) and from a hold FIFO read pointer to the pending table (-15.3)
+r25,2026-12-26,14cdbd2,placement,-9.1,-9.1,30.3,,,73734,11433.8,make final of a fresh clone at 12 threads; synthesis 65236 cells 9700.1 um2 15821 flops 252 clock gates; starting utilization 51.64%; worst path in the walker; pending table +29.3 ps after the hold FIFO head register; bank loop +20.0 ps; list writer allocation +49.1 ps; AXI4 ready +190.7 ps
