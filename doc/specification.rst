@@ -925,18 +925,25 @@ Total, of 1,250                                                     660
 =================================================================== =====
 
 The SRAM figure rests on a typical-only model, so the loop budget is an
-estimate. The first synthesis puts the loop at about 800 ps, above its
-budget but within the period of 1,250 ps. The budgets of the other long paths are given in the following
-table.
+estimate. The first synthesis put the loop at about 800 ps, and the
+routed release 1.1 block at about 1,111 ps of data path from the clock
+(+19.4 ps of slack), so the plan's budgets are far below the measured
+paths. The budgets of the other long paths, and the slack that the
+placement of the throughput change gives them (run r25, estimated wires
+at the slow corner), are given in the following table.
 
-========================================================= ===========
-Path                                                      Budget (ps)
-========================================================= ===========
-bank loop                                                 660
-tail path (32-bit add, chunk-end test, allocation mux)    650
-edge evaluators, with the padding of their adders         700
-write-combining lookup, 8 tags against 2 requests         800
-========================================================= ===========
+========================================================= =========== ===========
+Path                                                      Budget (ps) Slack, r25
+========================================================= =========== ===========
+bank loop, SRAM output to the result register             660         +20.0 ps
+bank loop to the allocation flop (R-2)                    -           +276.6 ps
+chained issue, same-word bit to the issue (C-4)           500         +599.3 ps
+tail path (32-bit add, chunk-end test, allocation mux)    650         in the loop
+edge evaluators, with the padding of their adders         700         -9.1 ps
+write-combining lookup and allocation, 8 tags against 2   800         +49.1 ps
+requests, with the release of the taken line (R-1)
+AXI4 ready inputs to the port's flops and load enables    -           +190.7 ps
+========================================================= =========== ===========
 
 12.2 Ports
 ----------

@@ -262,8 +262,9 @@ supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
 tests/faults, and the scan flush, the four-state run and its damaged copy
 on the placed netlist. It ends with a line `ci: N passed, N failed`. On this
-machine it passed at 15e886a (11 steps, `.ci/run`, which calls `make ci
-THREADS=8`, from a clean clone with an empty HOME, in about 14 minutes).
+machine it passed at 89c6c25 (12 steps, `.ci/run`, which calls `make ci
+THREADS=8`, from a clean clone with an empty HOME, in about 19 minutes,
+beside a flow run at 12 threads).
 
 Other targets:
 
