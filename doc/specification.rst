@@ -226,9 +226,13 @@ select comes from a flop, so the loop's allocation result drives one flop
 only (review cases C-3 and R-2). A run of allocations in consecutive
 cycles therefore takes consecutive chunks, and the append that finds the
 one-left flag set after an allocation closes the list on exhaustion. The
-frame start loads every chunk register from the frame shadow, the
-one-left flag included, and clears the allocation flop, so no flag of an
-earlier frame survives.
+frame start loads the next chunk and both flags from the frame shadow,
+the one-left flag included, and clears the allocation flop, so no flag of
+an earlier frame survives. The following chunk is loaded in every cycle
+without an allocation from the next chunk plus one, so it follows a frame
+start one cycle later, which keeps a second adder off the path from the
+frame shadow. The allocation flop is clear in that cycle, so the loop
+never selects it early.
 
 Chained issue is not used for the frame-end walk or the clear. A walk read
 issues at read edges only, and a walk read in the read stage never

@@ -260,23 +260,34 @@ module bin_bank #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      next_chunk      <= '0;
-      following_chunk <= '0;
-      chunks_left     <= '0;
-      slice_empty     <= 1'b1;
-      one_left        <= 1'b0;
+      next_chunk  <= '0;
+      chunks_left <= '0;
+      slice_empty <= 1'b1;
+      one_left    <= 1'b0;
     end else if (frame_start) begin
-      next_chunk      <= slice_base;
-      following_chunk <= slice_base + 26'd1;
-      chunks_left     <= shadow_slice_chunks;
-      slice_empty     <= shadow_slice_chunks == 20'd0;
-      one_left        <= shadow_slice_chunks == 20'd1;
+      next_chunk  <= slice_base;
+      chunks_left <= shadow_slice_chunks;
+      slice_empty <= shadow_slice_chunks == 20'd0;
+      one_left    <= shadow_slice_chunks == 20'd1;
     end else if (allocate_taken) begin
-      next_chunk      <= following_chunk;
+      next_chunk  <= following_chunk;
+      chunks_left <= chunks_left - 20'd1;
+      slice_empty <= one_left;
+      one_left    <= chunks_left == 20'd2;
+    end
+  end
+
+  // The following chunk is one past the next chunk. After a frame start it
+  // is taken from the new next chunk one cycle later, which keeps a second
+  // adder off the path from the frame shadow, and allocate_taken, which the
+  // frame start clears, cannot select it in that cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      following_chunk <= '0;
+    end else if (allocate_taken & ~frame_start) begin
       following_chunk <= following_chunk + 26'd1;
-      chunks_left     <= chunks_left - 20'd1;
-      slice_empty     <= one_left;
-      one_left        <= chunks_left == 20'd2;
+    end else begin
+      following_chunk <= next_chunk + 26'd1;
     end
   end
 
