@@ -1307,11 +1307,14 @@ test, and is recorded here with that reason. The freeze moved once, for
 the throughput change of section 13.5, because sign-off's goal of 1,990
 tile updates per 1,000 cycles failed at 1,904. The change was reviewed
 before its RTL (Tegu-BIN design review, cases R-1 to R-6), and the RTL of
-release 1.2 is frozen at commit 14cdbd2 with the same outline. The
+release 1.2 is frozen at commit ec0b569 with the same outline. The
 placement of the change showed one new path over the limit, from a hold
 FIFO's read pointer through the 32-entry read to the pending table (-15.3
 ps at the slow corner, run r24), and the head slot of each hold FIFO now
-comes from a register.
+comes from a register (14cdbd2). The global route of 14cdbd2 (run r25)
+had its worst path from the frame shadow through two 26-bit adds to a
+bank's following chunk (+1.6 ps), and the following chunk now follows the
+next chunk one cycle after a frame start (ec0b569, section 3.3).
 
 17 Known weaknesses
 ===================

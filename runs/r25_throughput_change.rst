@@ -103,10 +103,38 @@ had +11.8 ps at sign-off, and the AXI4 ready inputs have +190.7 ps where
 they had +3.6 ps at placement (r18), since the take now uses registered
 state only.
 
-5 Not run
+5 Clock trees and global route
+==============================
+
+The clock and global-route stages of r25 reported the following lines,
+against r18's at the same stages (+19.8 ps and 8.8 ps hold at FF after the
+clock stage, +20.5 ps and 10.0 ps after the global route)::
+
+    cts trunk pins: 289 of 2652 close before, 144 loads moved, 0 not placed, 0 close after
+    cts    slow  wns     20.2 ps  tns        0.0 ps  hold     16.0 ps
+    cts    fast  wns    188.8 ps  tns        0.0 ps  hold      8.4 ps
+    grt    slow  wns      1.6 ps  tns        0.0 ps  hold     17.1 ps
+    grt    fast  wns    194.2 ps  tns        0.0 ps  hold      8.9 ps
+
+``reg_clk`` was padded to 7.3 ps of ``clk``'s mean, and the largest
+estimated insertion was 364.6 ps at a bank 1 SRAM (r18's estimate at this
+stage, 353.7 ps, became 310.5 ps on the extracted hand-off wires). The
+global route had no overflow. Its worst path ran from the frame shadow
+(``shadow_pool_base[10]``) through the two 26-bit adds of a bank's slice
+base and following chunk to ``u_bank1.following_chunk[31]``, at +1.6 ps
+with 35 ps of clock skew against it. The frame start loaded the following
+chunk from the shadow in the same cycle as the next chunk. Since ec0b569
+the following chunk is loaded from the next chunk plus one in every cycle
+without an allocation, one cycle after the frame start, which leaves one
+adder on that path. The next paths, at +2.7 to +7.6 ps, run from
+``m_axi_wready`` to the clones of the AXI4 port's output clock gate, as in
+release 1.1's clock stage.
+
+6 Not run
 =========
 
-The clock, route, ECO and sign-off stages of r25 are recorded in the
-runs table as far as they ran in this session. No release build of the
+The trunk, route, ECO and sign-off stages of r25 are recorded in the
+runs table as far as they ran before the session ended, on 14cdbd2,
+without the fix of ec0b569. No release build of the
 change has been made, and neither gate-level runs nor equivalence were
 run on its netlists.
