@@ -23,6 +23,19 @@ names, and runs of the directed testbench (Tegu-BIN verification,
 section 3) are marked directed. Every testbench run named in the table
 passes, and runs marked later do not exist yet.
 
+The review of the throughput change also worked through the following
+cases and found no fault in them: per-bin order through chains, forwards
+and runs that change word; the same-word bit after a walk, the clear, a
+frame boundary and a core reset; the output FIFO room rule against a
+close that pushes into both FIFOs; the landing bound; runs of chained
+allocations and exhaustion at the last chunk; a threshold crossed by a
+chained update with the bin's next update behind it; the sequence FIFO of
+4 and the entry FIFO of 8 of each bank; a full hold FIFO or table while a
+fence waits; the bound of 40 against 256 sequence numbers; the staging
+register's next state; ERROR_ADDR for a pair of writes to one line; both
+lanes missing with one free line and with none; and the three resets in
+an allocation, a chain or a staged write.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 36 18
