@@ -267,7 +267,7 @@ bench:
 SIGNOFF_THREADS := 12
 OWN_CHECKS := check-rules check-rules-fault clock-report clock-report-fault design-figures design-figures-fault \
   scan-flush scan-flush-fault four-state four-state-fault core-status core-status-fault check-handoff \
-  check-handoff-fault check-rules-handoff check-rules-handoff-fault
+  check-handoff-fault check-rules-handoff check-rules-handoff-fault bench-mesh
 signoff:
 	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory -j2 handoff

@@ -7,7 +7,7 @@ SIMS_DIR         := build/sims
 SCAN_FLUSH_CASES := $(wildcard tests/cases/scan_flush_*.py)
 FOUR_STATE_CASES := $(wildcard tests/cases/four_state_*.py)
 
-.PHONY: scan-flush scan-flush-fault four-state four-state-fault core-status core-status-fault
+.PHONY: scan-flush scan-flush-fault four-state four-state-fault core-status core-status-fault bench-mesh
 
 scan-flush:
 	python3 scripts/scan_flush.py --netlist $(NETLIST) --work $(SIMS_DIR)/scan_flush
@@ -60,3 +60,10 @@ core-status-fault:
 	@grep -q "the clear won over the event" $(STATUS_FAULT)/core_status.log \
 	  || { echo "core-status-fault: failed for another reason"; tail -5 $(STATUS_FAULT)/make.log; exit 1; }
 	@echo "core-status-fault: caught"; grep -m 3 "^STATUS FAIL" $(STATUS_FAULT)/core_status.log
+
+# ---------------------------------------------------------------------------
+# Locked mesh run, a listed miss
+# ---------------------------------------------------------------------------
+
+bench-mesh:
+	bash scripts/bench_mesh.sh $(SIMS_DIR)/bench_mesh

@@ -275,6 +275,7 @@ Other targets:
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, then every own check beside `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI; release 1.1's build took 5 h 17, release 1.0's 5 h 36 with sign-off after the own checks) |
 | `make check-rules`, `clock-report`, `design-figures`, `scan-flush`, `four-state` | own checks of the final views; each has a `-fault` target that must see it fail on damaged copies |
 | `make core-status`, `make core-status-fault` | unit run of core_status in Icarus, and the same run on a copy where the clear wins, which must fail |
+| `make bench-mesh` | the locked testbench's mesh run alone, which passes only on its listed failure (scripts/bench_mesh.sh) |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make model` | both Murphi models (installs rumur), outside CI |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
