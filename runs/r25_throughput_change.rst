@@ -130,7 +130,25 @@ adder on that path. The next paths, at +2.7 to +7.6 ps, run from
 ``m_axi_wready`` to the clones of the AXI4 port's output clock gate, as in
 release 1.1's clock stage.
 
-6 Not run
+6 Trunk route stage
+===================
+
+The trunk route stage routed 319 trunk nets (384 in r18) and needed three
+of its four passes, where r18 needed two. Pass 1 left 7 shapes outside the pin-access windows
+on 7 nets, pass 2 rerouted 6 of them and left 1, and pass 3 rerouted the
+last, a ``reg_clk`` padding net whose opening lay beside another's near
+the south edge::
+
+    trunk route: pass 1: 0 violations, 0 markers against the fence alone, 98 shapes off M5-M6 outside their net's openings on 53 nets, 7 outside the pin-access windows on 7 nets, 13.6 min
+    trunk route: pass 2: 0 violations, 0 markers against the fence alone, 88 shapes off M5-M6 outside their net's openings on 47 nets, 1 outside the pin-access windows on 1 nets, 28.7 min
+    trunk route: pass 3: 0 violations, 0 markers against the fence alone, 82 shapes off M5-M6 outside their net's openings on 46 nets, 0 outside the pin-access windows on 0 nets, 35.6 min
+    trunk route: 0 trunk shapes on or within spacing of another net's port pin
+
+A shape left after the fourth pass would not stop the stage, and the rule
+check would fail on it, so the number of passes is a risk for the release
+build.
+
+7 Not run
 =========
 
 The trunk, route, ECO and sign-off stages of r25 are recorded in the

@@ -65,3 +65,4 @@ r24,2026-12-26,45d8f62,placement,-19.6,-57.4,30.4,,,74081,11471.6,first RTL of t
 r25,2026-12-26,14cdbd2,placement,-9.1,-9.1,30.3,,,73734,11433.8,make final of a fresh clone at 12 threads; synthesis 65236 cells 9700.1 um2 15821 flops 252 clock gates; starting utilization 51.64%; worst path in the walker; pending table +29.3 ps after the hold FIFO head register; bank loop +20.0 ps; list writer allocation +49.1 ps; AXI4 ready +190.7 ps
 r25,2026-12-26,14cdbd2,clock trees,20.2,0.0,8.4,,,83029,12544.7,trunk pins 289 of 2652 close before and 0 after; reg_clk padded to 7.3 ps of clk's mean; largest estimated insertion 364.6 ps (bank 1 SRAM)
 r25,2026-12-26,14cdbd2,global route,1.6,0.0,8.9,0,,83421,12583.8,no overflow; worst path from the frame shadow through two 26-bit adds to u_bank1.following_chunk (fixed in ec0b569); next paths m_axi_wready to the output clock gate clones +2.7 ps
+r25,2026-12-26,14cdbd2,trunk route,,,,,0,,,319 trunk nets; passes 1 2 3 left 7 1 0 shapes outside the pin-access windows; 0 violations; 0 trunk shapes at other nets' port pins; 35.6 min; 17.7 GB
