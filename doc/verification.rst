@@ -597,6 +597,11 @@ gatesim             placed (r03)         96 of 96 runs pass after the bench fix
 scan-flush          routed (r07)         pass, 20 chains, 1,676 shifts, 167 s
 four-state          routed (r07)         pass, 31 s
 gatesim             routed (r07)         24 of 24 items pass in sign-off
+gatesim             synthesis and        24 of 24 items pass (``signoff run -D
+                    placed (r25)         stage=5_place --only gatesim,equiv``),
+                                         684 s; equiv 6 of 6 pass
+scan-flush          placed (CI, 89c6c25) pass
+four-state          placed (CI, 89c6c25) pass, and its damaged copy fails
 =================== ==================== ===========================================
 
 Shift timing is not covered by these runs, since the cells have no delay;
