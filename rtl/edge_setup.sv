@@ -243,17 +243,26 @@ module edge_setup (
   logic [2:0][32:0]      lane_constant;
   logic [2:0][3:0][32:0] lane_sum;
   logic [2:0][3:0][32:0] lane_carry;
+  logic [2:0][3:0][17:0] lane_low;
+  logic [2:0][3:0][15:0] lane_high;
+  logic [2:0][3:0][15:0] lane_high_carried;
 
+  // The final add is split at bit 17 and its upper half computed for both
+  // carries, because the 33-bit ripple set the block's worst placed path.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       lane_constant[i] = {product_c[i][40], product_c[i][40:9]};
       for (int lane = 0; lane < 4; lane++) begin
-        lane_column[i][lane] = 33'($signed(lane[0] ? product_column_second[i] : product_column_first[i]));
-        lane_row[i][lane]    = 33'($signed(lane[1] ? product_row_second[i] : product_row_first[i]));
-        lane_sum[i][lane]    = lane_column[i][lane] ^ lane_row[i][lane] ^ lane_constant[i];
-        lane_carry[i][lane]  = (lane_column[i][lane] & lane_row[i][lane]) | (lane_column[i][lane] & lane_constant[i]) | (lane_row[i][lane] & lane_constant[i]);
-        lanes[i][lane][8:0]  = product_c[i][8:0];
-        lanes[i][lane][41:9] = lane_sum[i][lane] + {lane_carry[i][lane][31:0], 1'b0};
+        lane_column[i][lane]       = 33'($signed(lane[0] ? product_column_second[i] : product_column_first[i]));
+        lane_row[i][lane]          = 33'($signed(lane[1] ? product_row_second[i] : product_row_first[i]));
+        lane_sum[i][lane]          = lane_column[i][lane] ^ lane_row[i][lane] ^ lane_constant[i];
+        lane_carry[i][lane]        = (lane_column[i][lane] & lane_row[i][lane]) | (lane_column[i][lane] & lane_constant[i]) | (lane_row[i][lane] & lane_constant[i]);
+        lane_low[i][lane]          = {1'b0, lane_sum[i][lane][16:0]} + {1'b0, lane_carry[i][lane][15:0], 1'b0};
+        lane_high[i][lane]         = lane_sum[i][lane][32:17] + lane_carry[i][lane][31:16];
+        lane_high_carried[i][lane] = lane_sum[i][lane][32:17] + lane_carry[i][lane][31:16] + 16'd1;
+        lanes[i][lane][8:0]        = product_c[i][8:0];
+        lanes[i][lane][25:9]       = lane_low[i][lane][16:0];
+        lanes[i][lane][41:26]      = lane_low[i][lane][17] ? lane_high_carried[i][lane] : lane_high[i][lane];
       end
     end
   end
