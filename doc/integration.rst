@@ -356,7 +356,7 @@ The views described here are release 1.1's (run r18). That block is not
 signed off: the throughput goal of the specification stays open in it
 (1,904 of 1,990 tile updates per 1,000 cycles). In run r18 sign-off found
 no routing marker, short or open, and its drc group passed. The RTL of
-release 1.2 (commit ec0b569) meets the goal on the testbench (2,016) with
+release 1.2 (commit 47cce72) meets the goal on the testbench (2,016) with
 the same outline and ports, and at most 40 writes outstanding on the
 AXI4 port in place of 48. Its views have not been built yet. The misses that stand open are listed with their figures
 in ``signoff/pending`` and in the README.

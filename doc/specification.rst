@@ -86,8 +86,8 @@ whole design                                                  about     about   
 
 The synthesis columns give the first synthesis, before the throughput
 change of section 13.5. The flow synthesis of the design with that change
-gives 65,236 cells, 15,821 flops, 252 clock gates and 9,700.1 um2 (run
-r25), against 68,318 cells and 9,870.6 um2 before it (run r18).
+gives 65,390 cells, 15,821 flops, 252 clock gates and 9,721.7 um2 (run
+r28), against 68,318 cells and 9,870.6 um2 before it (run r18).
 
 The whole design had 68,528 generic cells, 15,867 flops and 279 clock
 gates at the first synthesis. The first flow synthesis gives 67,974 cells, 15,873 flops and
@@ -933,20 +933,21 @@ estimate. The first synthesis put the loop at about 800 ps, and the
 routed release 1.1 block at about 1,111 ps of data path from the clock
 (+19.4 ps of slack), so the plan's budgets are far below the measured
 paths. The budgets of the other long paths, and the slack that the
-placement of the throughput change gives them (run r25, estimated wires
-at the slow corner), are given in the following table.
+placement of release 1.2's RTL gives them (run r28, estimated wires at
+the slow corner), are given in the following table.
 
 ========================================================= =========== ===========
-Path                                                      Budget (ps) Slack, r25
+Path                                                      Budget (ps) Slack, r28
 ========================================================= =========== ===========
-bank loop, SRAM output to the result register             660         +20.0 ps
-bank loop to the allocation flop (R-2)                    -           +276.6 ps
-chained issue, same-word bit to the issue (C-4)           500         +599.3 ps
+bank loop, SRAM output to the result register             660         +22.1 ps
+bank loop to the allocation flop (R-2)                    -           +250.8 ps
+chained issue, same-word bit to the issue (C-4)           500         +465.2 ps
 tail path (32-bit add, chunk-end test, allocation mux)    650         in the loop
-edge evaluators, with the padding of their adders         700         -9.1 ps
-write-combining lookup and allocation, 8 tags against 2   800         +49.1 ps
-requests, with the release of the taken line (R-1)
-AXI4 ready inputs to the port's flops and load enables    -           +190.7 ps
+edge evaluators and the walker's lane add                 700         +19.7 ps
+write-combining lookup, allocation and eviction, 8 tags   800         +22.7 ps
+against 2 requests, with the release of the taken line
+(R-1)
+AXI4 ready inputs to the port's flops and load enables    -           +195.1 ps
 ========================================================= =========== ===========
 
 12.2 Ports
@@ -1175,7 +1176,7 @@ hold FIFOs of 2 x 32 records in place of 2 x 48          -633           -1,124
 ======================================================== ============== ==========
 
 With the change and the three steps, the floorplan's starting
-utilization is 51.64% (run r25, 10,856.8 um2 of cells), against 52.11%
+utilization is 51.70% (run r28, 10,878.5 um2 of cells), against 52.11%
 before the change (run r18, 11,031.6 um2).
 
 14 Verification
@@ -1307,14 +1308,19 @@ test, and is recorded here with that reason. The freeze moved once, for
 the throughput change of section 13.5, because sign-off's goal of 1,990
 tile updates per 1,000 cycles failed at 1,904. The change was reviewed
 before its RTL (Tegu-BIN design review, cases R-1 to R-6), and the RTL of
-release 1.2 is frozen at commit ec0b569 with the same outline. The
+release 1.2 is frozen at commit 47cce72 with the same outline. The
 placement of the change showed one new path over the limit, from a hold
 FIFO's read pointer through the 32-entry read to the pending table (-15.3
 ps at the slow corner, run r24), and the head slot of each hold FIFO now
 comes from a register (14cdbd2). The global route of 14cdbd2 (run r25)
 had its worst path from the frame shadow through two 26-bit adds to a
 bank's following chunk (+1.6 ps), and the following chunk now follows the
-next chunk one cycle after a frame start (ec0b569, section 3.3).
+next chunk one cycle after a frame start (ec0b569, section 3.3). The
+placement of ec0b569 (run r27) had -25.7 ps on the 33-bit ripple of the
+walker's lane add in edge setup, a path that the change did not touch,
+and that add is now split at bit 17 with its upper half computed for both
+carries (47cce72), proved equal to the previous module. Its placement
+(run r28) has +19.7 ps.
 
 17 Known weaknesses
 ===================

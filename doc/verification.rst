@@ -363,7 +363,7 @@ depth (``BANK_QUEUE_DEPTH`` in the bench), not on cycle counts.
 -----------
 
 The figures of the three runs are given in the following table, for
-commit ec0b569 (the same figures as at 14cdbd2).
+commit 47cce72 (the same figures as at 14cdbd2).
 
 ============ ========================== ========== ========== ========== ==============
 Run          Figure                     Value      Bound      Model      Note

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. r25_throughput_change.rst    Chained issue and the taken-line release, to placement
+.. r25_throughput_change.rst    Throughput change, model to placement
 .. ---------------------------------------------------------------------------
 
 =====================================================================
-r24 and r25: the throughput change from the model to placement
+r24 to r28: the throughput change from the model to placement
 =====================================================================
 
 Release 1.1 missed sign-off's throughput goal: the sustained workload
@@ -148,11 +148,62 @@ A shape left after the fourth pass would not stop the stage, and the rule
 check would fail on it, so the number of passes is a risk for the release
 build.
 
-7 Not run
+7 Two more RTL fixes, runs r26 to r28
+=====================================
+
+Runs r26 and r27 placed ec0b569, the RTL with the fix of section 5, at 4
+and at 12 threads. Both gave the same placement report, to the last
+digit, so the placement does not depend on the thread count::
+
+    r26: place  slow  wns    -25.7 ps  tns      -32.6 ps  hold     30.3 ps
+    r27: place  slow  wns    -25.7 ps  tns      -32.6 ps  hold     30.3 ps
+
+The worst path was the 33-bit ripple of the walker's lane add in edge
+setup (``u_edge_setup.lane_constant[67]`` to
+``u_cov_walk.walk_lanes[461]``, 30 carry stages), a path that the change
+did not touch and that r18's placement had at -2.6 ps. The small netlist
+change of ec0b569 had moved it by 23 ps. Run r26 went on through the
+global route: +19.8 ps at SS and 10.0 ps of hold at FF, with the path of
+section 5 gone from the worst paths. The add is now split at bit 17 and
+its upper half computed for both carries (47cce72). The new module was
+proved equal to the old one with yosys (``equiv_induct``, 4,397 of 4,397
+cells proven), and a copy with a wrong upper carry left 192 cells
+unproven. Run r28 placed 47cce72 at 12 threads::
+
+    r28: place  slow  wns     19.7 ps  tns        0.0 ps  hold     30.7 ps
+
+The worst path of each group in r28 is given in the following table.
+
+======================================= ============= ===========================================
+Group                                   Slack (ps)    Worst path
+======================================= ============= ===========================================
+bank loop, SRAM output to result        +22.1 to      ``u_bank3.u_count_ram`` ``rd_out[6]`` to
+register, banks 0 to 3                  +62.2         ``result_count[28]``
+bank loop to the allocation flop (R-2)  +250.8        bank 1
+chunk registers                         +22.7         ``shadow_slice_chunks[0]`` to bank 2's
+                                                      ``next_chunk[28]``
+chain select, same-word bit to issue    +465.2        ``u_bank1.update_same_word`` to the bank's
+                                                      read stage
+list writer allocation (R-1)            +116.7        lane register ``bin[2]`` to
+                                                      ``line_valid[0]``
+list writer eviction and numbering      +22.7         lane register ``bin[2]`` to
+                                                      ``lane_sequence[7]``
+AXI4 ready inputs                       +195.1        ``m_axi_awready`` to ``line_write``
+pending table                           +22.9         a beat candidate to ``pending_valid[1]``
+walker lane add, block's worst path     +19.7         ``u_edge_setup.lane_constant[1]`` to
+                                                      ``u_cov_walk.walk_lanes[40]``
+======================================= ============= ===========================================
+
+The synthesis of 47cce72 has 65,390 cells and 9,721.7 um2, 21.6 um2 more
+than ec0b569, and starting utilization is 51.70%. Every run of both
+testbenches passes on it with the RTL assertions live.
+
+8 Not run
 =========
 
-The trunk, route, ECO and sign-off stages of r25 are recorded in the
+The detailed route, ECO and sign-off stages of r25 are recorded in the
 runs table as far as they ran before the session ended, on 14cdbd2,
-without the fix of ec0b569. No release build of the
+without the fixes of ec0b569 and 47cce72. Runs r27 and r28 stopped at
+placement, and r26 at the global route. No release build of the
 change has been made, and neither gate-level runs nor equivalence were
 run on its netlists.

@@ -66,3 +66,6 @@ r25,2026-12-26,14cdbd2,placement,-9.1,-9.1,30.3,,,73734,11433.8,make final of a 
 r25,2026-12-26,14cdbd2,clock trees,20.2,0.0,8.4,,,83029,12544.7,trunk pins 289 of 2652 close before and 0 after; reg_clk padded to 7.3 ps of clk's mean; largest estimated insertion 364.6 ps (bank 1 SRAM)
 r25,2026-12-26,14cdbd2,global route,1.6,0.0,8.9,0,,83421,12583.8,no overflow; worst path from the frame shadow through two 26-bit adds to u_bank1.following_chunk (fixed in ec0b569); next paths m_axi_wready to the output clock gate clones +2.7 ps
 r25,2026-12-26,14cdbd2,trunk route,,,,,0,,,319 trunk nets; passes 1 2 3 left 7 1 0 shapes outside the pin-access windows; 0 violations; 0 trunk shapes at other nets' port pins; 35.6 min; 17.7 GB
+r26,2026-12-26,ec0b569,global route,19.8,0.0,10.0,0,,,,ec0b569 at 4 threads through the global route: placement -25.7 ps (walker lane add); clock stage +7.0 ps; the frame-shadow path to following_chunk no longer among the worst
+r27,2026-12-26,ec0b569,placement,-25.7,-32.6,30.3,,,,,ec0b569 at 12 threads: the same placement report as r26 at 4 threads; worst path the 33-bit ripple of the walker's lane add (30 carry stages)
+r28,2026-12-26,47cce72,placement,19.7,0.0,30.7,,,73836,11443.3,47cce72 at 12 threads with the lane add split at bit 17 (carry select; proved equal by yosys equiv_induct); synthesis 65390 cells 9721.7 um2; starting utilization 51.70%; bank loop +22.1 ps; list writer eviction +22.7 ps

@@ -18,14 +18,13 @@ cycle through a run of one SRAM word, the list writer releases the line
 that the AXI4 port takes in the same cycle, and the pending table holds
 12 bins (specification, section 13.5). The testbench's sustained
 workload measures 2,016 tile updates per 1,000 cycles on seed 1 and 2,008
-to 2,031 on seeds 1 to 10, against the goal of 1,990 (commit ec0b569).
+to 2,031 on seeds 1 to 10, against the goal of 1,990 (commit 47cce72).
 Three measured steps recover the change's area, and starting utilization
-is 51.64% in the frozen outline (run r25). Placement of 14cdbd2 in the
-release flow gives -9.1 ps at the slow corner, on a walker path whose
-logic did not change (runs/r25_throughput_change.rst). Its global route
-showed one path of the change at +1.6 ps, which ec0b569 shortens. The
-figures below are release 1.1's, from its build r18, except where a row
-names ec0b569, 14cdbd2 or r25.
+is 51.70% in the frozen outline (run r28). Placement of 47cce72 in the
+release flow gives +19.7 ps at the slow corner (run r28), after two RTL
+fixes of paths that the development runs r25 to r27 showed
+(runs/r25_throughput_change.rst). The figures below are release 1.1's,
+from its build r18, except where a row names 47cce72 or a later run.
 
 Release 1.1 is commit 8ef06c0. Its build is run r18
 (runs/r18_release.rst): `make signoff` in a fresh clone of ea6a4db beside
@@ -53,7 +52,7 @@ the delivered DEF: no clock trunk shape below M5 outside pin access (818
 in release 1.0), no padding overlap and no wire on a reserved track. The
 RTL of release 1.1 was frozen at commit 089ab0a, with one threshold
 register per bank kept apart in synthesis, and the RTL of release 1.2 is
-frozen at ec0b569 with the same outline. Release 1.0 was commit 33d4042, built by run r12
+frozen at 47cce72 with the same outline. Release 1.0 was commit 33d4042, built by run r12
 (runs/r12_release.rst).
 
 A first build of release 1.1, run r16 of 79a5d34 (runs/r16_release.rst),
@@ -88,9 +87,9 @@ its commit.
 |---|---|---|---|
 | Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +11.8 ps at SS in both modes | r18 sign-off, ea6a4db |
 | Hold | no negative slack at SS and FF, 8 ps uncertainty | +20.7 ps at SS, +16.9 ps at TT, +10.1 ps at FF in both modes | r18 sign-off, ea6a4db |
-| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 2,016 on seed 1, 2,008 to 2,031 on seeds 1 to 10 (release 1.1: 1,904, a miss) | bench at ec0b569 |
+| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 2,016 on seed 1, 2,008 to 2,031 on seeds 1 to 10 (release 1.1: 1,904, a miss) | bench at 47cce72 |
 | Size | about 50,000 placed cells and 8 macros | 63,302 cells in sign-off's count (buffers and ties aside), 87,772 at the final stage with hold and clock buffers, 8 macros | r18 |
-| Starting utilization | 52% | 51.64% at the floorplan (own design-figures check); release 1.1: 52.11% | r25 (14cdbd2), r18 |
+| Starting utilization | 52% | 51.70% at the floorplan (own design-figures check); release 1.1: 52.11% | r28 (47cce72), r18 |
 | Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r18 sign-off |
 | Scan chains | at most 1,000 flops | 20 chains, 264 to 824 flops | own checks of r18 |
 | SLVT share | at most 25% of instances | 0.96% | own checks of r18 |
@@ -113,7 +112,7 @@ Closed:
 - Specification, interface datasheet, design review table, Murphi models of
   the list protocol and the bank pipeline (`make model`), and the Python
   reference model (doc/, model/).
-- RTL at full size, frozen at ec0b569 with the outline above: four banks
+- RTL at full size, frozen at 47cce72 with the outline above: four banks
   with chained issue, eight SRAM macros, the coverage unit with 12 edge
   evaluators, the 4x4 crossbar, the list writer with 8 write-combining
   lines and its AXI4 port with a staging register and 40 outstanding
@@ -191,9 +190,9 @@ Closed since r07, each measured on the run named:
   damaged copy caught, on r18's final database. doc/integration.rst is the
   datasheet for chip integration.
 - Bench runs of the unbalanced mesh and the large triangle (1,002 at
-  ec0b569), a test that kills the walker mutant, and a core_status unit
+  47cce72), a test that kills the walker mutant, and a core_status unit
   run in CI for an event against a clear in the same cycle.
-- The throughput goal on the testbench (2,016 at ec0b569, section 13.5 of
+- The throughput goal on the testbench (2,016 at 47cce72, section 13.5 of
   the specification): the reference model follows the RTL cycle by cycle
   and replays the testbench's triangles (1,905 against 1,904 before the
   change), the change was reviewed before its RTL (cases R-1 to R-6 of
@@ -219,8 +218,9 @@ Closed since r07, each measured on the run named:
 Open (the mesh run is the one row in signoff/pending):
 
 - Release 1.2: no `make signoff` of the throughput change has been made.
-  Run r25, `make final` of 14cdbd2 at 12 threads, was judged at placement
-  (-9.1 ps at SS) and stopped where the session ended
+  Development runs r25 to r28 took the change through placement (r28,
+  47cce72: +19.7 ps at SS), and r25 (14cdbd2) through the clock trees,
+  global route, trunk route and into the detailed route
   (runs/r25_throughput_change.rst). Until a release build, the clock,
   route, ECO, hand-off and sign-off figures above are release 1.1's.
 - The locked testbench's mesh run checks the rate of the design before
