@@ -512,7 +512,8 @@ unit's now at line 454::
     PASS  mutants      2 of 2 items passed, 810 s
 
 Coverage was 99.5% of lines and 98.3% of branches, and the draw caught 28
-of 30 and 19 of 20 by the design's own bench alone.
+of 30 and 19 of 20 by the design's own bench alone. The CI run at
+d010c40, with the RTL of 47cce72, gave the same figures.
 
 The walker mutant waits on the bank queue of the window that it has
 already sent, whenever its output register is empty. In the backpressure

@@ -148,6 +148,33 @@ A shape left after the fourth pass would not stop the stage, and the rule
 check would fail on it, so the number of passes is a risk for the release
 build.
 
+The detailed route around the fixed trunks then ended without a marker,
+in seven passes and 57.8 minutes at 12 threads with a peak of 33.3 GB,
+and left every trunk wire as the trunk stage had fixed it::
+
+    drt trunks: wires of 319 trunk nets unchanged
+    drt    slow  wns     -0.6 ps  tns       -1.1 ps  hold      0.3 ps
+    drt    fast  wns    210.9 ps  tns        0.0 ps  hold     -7.3 ps
+
+The router's marker counts by pass were 21,901, 2,010, 1,067, 18, 4, 4
+and 0 (r18: 22,778 to 0 in seven passes). Setup and hold before the ECO
+stage are close to r18's (-0.6 ps and -4.1 ps at the same stage).
+
+On its own extraction the ECO stage found -38.3 ps at the slow corner,
+where r18 had +15.2 ps, and 137 slew misses::
+
+    eco_before slow  wns    -38.3 ps  tns     -581.1 ps  hold      0.8 ps
+    eco_before   slew   137  cap     0
+
+The worst endpoints were entries of the ERROR_ADDR store in the AXI4
+port, from the list writer's head queue (``order_index``) through the
+line address mux to 40 x 28 store flops. The store is now written at the
+take from that mux, where release 1.1 wrote it a cycle later from the AW
+register, so the mux output drives 1,120 flop inputs. The repair resized
+9 cells and reached +17.9 ps on that extraction. Loading the store one
+cycle after the take from a register would take the mux off the path,
+and was not done in this session.
+
 7 Two more RTL fixes, runs r26 to r28
 =====================================
 

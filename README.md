@@ -102,8 +102,8 @@ its commit.
 | Static IR drop | at most 2% per rail | 0.64% VDD, 0.67% VSS, worst at bank 2's 256x64 SRAM | r18 sign-off |
 | Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | clean: 0 trunk shapes below M5 outside pin access (818 in r12), padding and reserved tracks clean | own rule check of r18, also on the delivered DEF |
 | Routing, DRC, LVS | no marker | routing: 0 violations, 0 shorts, 0 opens; lvs: 0 shorts, 0 opens; drc (258 rules) passes | r18 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r18 sign-off; same counts at 14cdbd2 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r18 sign-off and 14cdbd2 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r18 sign-off; same counts at 47cce72 (CI at d010c40) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | r18 sign-off and 47cce72 (CI at d010c40) |
 
 ## What is closed and what is open
 
@@ -263,8 +263,8 @@ supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
 tests/faults, and the scan flush, the four-state run and its damaged copy
 on the placed netlist. It ends with a line `ci: N passed, N failed`. On this
-machine it passed at 89c6c25 (12 steps, `.ci/run`, which calls `make ci
-THREADS=8`, from a clean clone with an empty HOME, in about 19 minutes,
+machine it passed at d010c40 (12 steps, `.ci/run`, which calls `make ci
+THREADS=8`, from a clean clone with an empty HOME, in about 18 minutes,
 beside a flow run at 12 threads).
 
 Other targets:
