@@ -220,7 +220,9 @@ Open (the mesh run is the one row in signoff/pending):
 - Release 1.2: no `make signoff` of the throughput change has been made.
   Development runs r25 to r28 took the change through placement (r28,
   47cce72: +19.7 ps at SS), and r25 (14cdbd2) through the clock trees,
-  global route, trunk route and into the detailed route
+  global route, trunk route (three passes) and detailed route (0
+  markers) into the ECO stage, whose extraction found -38.3 ps on the
+  ERROR_ADDR store that the port now writes at the take
   (runs/r25_throughput_change.rst). Until a release build, the clock,
   route, ECO, hand-off and sign-off figures above are release 1.1's.
 - The locked testbench's mesh run checks the rate of the design before
