@@ -175,6 +175,22 @@ register, so the mux output drives 1,120 flop inputs. The repair resized
 cycle after the take from a register would take the mux off the path,
 and was not done in this session.
 
+After its one round of repair and the route of every signal net again,
+the ECO stage ended with misses::
+
+    eco: misses left after 1 rounds
+    final  slow  wns     -9.8 ps  tns      -23.2 ps  hold     14.2 ps
+    final  fast  wns    201.4 ps  tns        0.0 ps  hold     10.5 ps
+    final        slew     2  cap     0
+
+The three failing endpoints are bank 2's loop, from the count SRAM's
+output to ``result_tail[60]``, ``[92]`` and ``[124]`` (-9.8, -7.9 and
+-5.5 ps). The SRAM's clock arrives at 300.1 ps and the result register's
+at 251.8 ps, so the tree costs the loop 48 ps. Clocking the SRAMs earlier
+would give the loop that time back, at the cost of the paths into the
+SRAMs, whose slack was not examined. The ERROR_ADDR store path was no
+longer among the failing ones.
+
 7 Two more RTL fixes, runs r26 to r28
 =====================================
 
@@ -228,9 +244,8 @@ testbenches passes on it with the RTL assertions live.
 8 Not run
 =========
 
-The detailed route, ECO and sign-off stages of r25 are recorded in the
-runs table as far as they ran before the session ended, on 14cdbd2,
-without the fixes of ec0b569 and 47cce72. Runs r27 and r28 stopped at
+Hand-off views, own checks and sign-off were not run on r25, which is
+14cdbd2 without the fixes of ec0b569 and 47cce72. Runs r27 and r28 stopped at
 placement, and r26 at the global route. No release build of the
 change has been made, and neither gate-level runs nor equivalence were
 run on its netlists.

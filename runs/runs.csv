@@ -70,3 +70,4 @@ r26,2026-12-26,ec0b569,global route,19.8,0.0,10.0,0,,,,ec0b569 at 4 threads thro
 r27,2026-12-26,ec0b569,placement,-25.7,-32.6,30.3,,,,,ec0b569 at 12 threads: the same placement report as r26 at 4 threads; worst path the 33-bit ripple of the walker's lane add (30 carry stages)
 r28,2026-12-26,47cce72,placement,19.7,0.0,30.7,,,73836,11443.3,47cce72 at 12 threads with the lane add split at bit 17 (carry select; proved equal by yosys equiv_induct); synthesis 65390 cells 9721.7 um2; starting utilization 51.70%; bank loop +22.1 ps; list writer eviction +22.7 ps
 r25,2026-12-26,14cdbd2,detailed route,-0.6,-1.1,-7.3,,0,83421,12583.8,signal route around the 319 fixed trunk nets: markers 21901 2010 1067 18 4 4 0 in 57.8 min at 12 threads; 33.3 GB; trunk wires unchanged; hold -7.3 ps at FF before the ECO (r18: -4.1)
+r25,2026-12-26,14cdbd2,eco round 1,-9.8,-23.2,10.5,0,0,84200,12649.2,extraction before repair -38.3 ps (ERROR_ADDR store written at the take) with 137 slew misses; 570 scan and 97 functional hold cells and 103 wire cells; route markers 22240 2043 1111 36 0 in 62 min 34.3 GB; misses left after 1 round: bank 2 loop SRAM to result_tail -9.8 ps with the SRAM clock 48 ps after the result register's; 2 slew misses

@@ -221,9 +221,11 @@ Open (the mesh run is the one row in signoff/pending):
   Development runs r25 to r28 took the change through placement (r28,
   47cce72: +19.7 ps at SS), and r25 (14cdbd2) through the clock trees,
   global route, trunk route (three passes) and detailed route (0
-  markers) into the ECO stage, whose extraction found -38.3 ps on the
-  ERROR_ADDR store that the port now writes at the take
-  (runs/r25_throughput_change.rst). Until a release build, the clock,
+  markers) and the ECO stage, which ended at -9.8 ps at SS and 2 slew
+  misses: bank 2's loop from its count SRAM to the result register, with
+  the SRAM clocked 48 ps after that register
+  (runs/r25_throughput_change.rst). Clocking the SRAMs earlier is the
+  next step before the release build. Until a release build, the clock,
   route, ECO, hand-off and sign-off figures above are release 1.1's.
 - The locked testbench's mesh run checks the rate of the design before
   chained issue, 1,500 tile updates per 1,000 cycles, and fails at 2,000,
