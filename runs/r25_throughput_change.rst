@@ -188,7 +188,10 @@ output to ``result_tail[60]``, ``[92]`` and ``[124]`` (-9.8, -7.9 and
 -5.5 ps). The SRAM's clock arrives at 300.1 ps and the result register's
 at 251.8 ps, so the tree costs the loop 48 ps. Clocking the SRAMs earlier
 would give the loop that time back, at the cost of the paths into the
-SRAMs, whose slack was not examined. The ERROR_ADDR store path was no
+SRAMs. On r25's final database with its extraction, those paths have at
+least 290 ps of setup slack at the slow corner (the ``ce_in`` pins of
+banks 1 and 3) and 11.4 to 18.6 ps of hold slack at the fast corner,
+which an earlier SRAM clock would raise. The ERROR_ADDR store path was no
 longer among the failing ones.
 
 7 Two more RTL fixes, runs r26 to r28
