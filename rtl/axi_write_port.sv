@@ -114,13 +114,15 @@ module axi_write_port #(
   assign output_load    = presented_done & ((staging_valid & ~reset) | write_taken);
   assign staging_load   = write_taken & ~presented_done;
 
+  // The valids fall one edge after m_axi_aresetn is sampled low, as bready
+  // does, ahead of the retimed port reset: AXI4 drives them low in reset.
   always_ff @(posedge clk) begin
     if (port_reset) begin
       m_axi_awvalid <= 1'b0;
       m_axi_wvalid  <= 1'b0;
     end else begin
-      m_axi_awvalid <= address_left | output_load;
-      m_axi_wvalid  <= data_left | output_load;
+      m_axi_awvalid <= (address_left | output_load) & ~port_reset_request;
+      m_axi_wvalid  <= (data_left | output_load) & ~port_reset_request;
     end
   end
 
@@ -298,6 +300,6 @@ module axi_write_port #(
 
   outstanding_bound : assert property (@(posedge clk) disable iff (port_reset) outstanding <= COUNT_WIDTH'(OUTSTANDING));
 
-  staged_only_behind_presented : assert property (@(posedge clk) disable iff (port_reset) staging_valid |-> (m_axi_awvalid | m_axi_wvalid));
+  staged_only_behind_presented : assert property (@(posedge clk) disable iff (port_reset | port_reset_request) staging_valid |-> (m_axi_awvalid | m_axi_wvalid));
 
 endmodule

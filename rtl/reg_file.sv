@@ -208,6 +208,13 @@ module reg_file (
           state <= IDLE;
         end
       endcase
+
+      // The response valids fall one edge after reg_rst_n is sampled low,
+      // ahead of the retimed reset: AXI4-Lite drives them low in reset.
+      if (!reg_rst_n) begin
+        s_axil_bvalid <= 1'b0;
+        s_axil_rvalid <= 1'b0;
+      end
     end
   end
 

@@ -54,8 +54,7 @@ if {$guided_nets} {
   lappend parasitic_faults "$guided_nets nets hold global-route guides that cannot be loaded"
 }
 
-# The 5% OCV derates are a margin of their own, so insertion delay is measured without them.
-unset_timing_derate
+# Insertion delay is measured with the SDC's derates, since its limit is stated under 5% OCV.
 sta::find_timing -full
 
 # A SPEF that leaves out the clock nets times the tree with bare pin loads, so every clock driver must be
@@ -145,7 +144,7 @@ verdict sinks "[llength $sinks] sinks: $flops_timed flops and [llength $sram_pin
 
 if {$sink_file ne ""} {
   set channel [open $sink_file w]
-  puts $channel "# sink clock [join $report_corners { }] (ps, late arrival of the rising edge, no derates)"
+  puts $channel "# sink clock [join $report_corners { }] (ps, late arrival of the rising edge, with the 5% OCV derates)"
   foreach sink $sinks {
     lassign $sink name inst clock values
     puts $channel [join [concat [list $name $clock] [lmap corner $report_corners {

@@ -124,8 +124,8 @@ foreach inst [$block getInsts] {
 global_connect
 puts "clock gates: $gates, $clones clones added"
 
-# Scan enable is a constant in both signed-off modes, so placement left its 16,000 loads unbuffered, and
-# its tree is built here. Its nets are held to 24 loads each: in run r10, built without a fanout limit,
+# Placement repairs the scan enable net for load and slew only, and its tree of 16,000 loads is built
+# here. Its nets are held to 24 loads each: in run r10, built without a fanout limit,
 # nets of up to 128 scan enable pins spread over the cloned gates of the mode unit read 232 ps of slew at
 # the far pin on global-route estimates and up to 487 ps once extracted (the limit is 320), since the
 # estimate undercounts the resistance of long M2 and M3 runs. The limit is lifted again afterwards, so
@@ -251,8 +251,8 @@ if {![llength $leaf_buffers]} {
   error "no free-running clk leaf buffers"
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, a sibling of the nearest leaf buffer, so that
-# it is clocked at the leaf level of the register tree.
+# Each SRAM gets a buffer of its own beside its clock pin, at first a sibling of the nearest leaf buffer.
+set sram_buffers {}
 set sram_index 0
 foreach pin $sram_pins {
   set macro [$pin getInst]
@@ -278,10 +278,56 @@ foreach pin $sram_pins {
   set buffer_x [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? [$macro_box xMin] - $outside : [$macro_box xMax] + $outside}]
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $pin $buffer]
   puts [format "SRAM clock %s from %s, beside %s" [$macro getName] [$buffer getName] [$best getName]]
   incr sram_index
 }
 global_connect
+
+# An SRAM clocked at the leaf level arrives about 50 ps after the registers, because of its own buffer
+# and the run to its pin, and its read path into the result registers then fails (run r25: -9.8 ps on
+# the bank loop, SRAM 48 ps late). The paths into the SRAMs have over 250 ps of setup to spare, so each
+# SRAM buffer moves up the tree, one level at a time, until its SRAM is clocked no later than the mean of
+# clk's registers at the slow corner.
+proc late_rise_arrival {pin_name} {
+  tee -variable report -quiet [list report_arrival -scene slow -digits 3 $pin_name]
+  foreach line [split $report \n] {
+    if {[regexp {^\(clk \^\) r [-0-9.]+:([-0-9.]+)} $line -> late]} {
+      return $late
+    }
+  }
+  error "no rising clk arrival at $pin_name"
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+for {set level 0} {$level < 4} {incr level} {
+  estimate_parasitics -placement
+  set aim   [mean_clock_arrival clk slow]
+  set moved 0
+  foreach item $sram_buffers {
+    lassign $item pin buffer
+    set pin_name "[[$pin getInst] getName]/clk"
+    set arrival [late_rise_arrival $pin_name]
+    set input   [[$buffer findITerm A] getNet]
+    set driver  ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    puts [format "SRAM clock %s: %.1f ps from %s, register mean %.1f ps" $pin_name $arrival [$input getName] $aim]
+    if {$arrival <= $aim || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+}
 
 source flow/tegu_bin/scan_order.tcl
 
@@ -418,6 +464,7 @@ report_size cts
 report_clock_latency -clock [all_clocks] -digits 1 > $build_dir/cts.latency.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/cts.paths.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $build_dir/cts.hold.rpt
+report_checks -path_delay max -from [get_ports scan_en] -digits 1 > $build_dir/cts.scan_enable.rpt
 check_constrained
 check_macros
 check_supplies
