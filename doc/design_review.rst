@@ -191,8 +191,8 @@ an allocation, a chain or a staged write.
        run.
      - serious
      - Separate port reset m_axi_aresetn, asserted only with the L2 side.
-       rst_n and reg_rst_n never clear the port. m_axi_bready falls one
-       edge after m_axi_aresetn is sampled low.
+       rst_n and reg_rst_n never clear the port. m_axi_bready is low
+       after the first clk edge that samples m_axi_aresetn low.
      - reset_all; reset_core
    * - S-4
      - The hold buffer was sized for one pending bin, while four can cross

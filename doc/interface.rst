@@ -202,7 +202,8 @@ Bits    Field     Meaning
 ======= ========= =========================================================
 47:46   -         0
 45:44   kind      0 empty, 1 primitive, 2 tail token, 3 frame marker
-43:32   bin       bin number 64 ty + tx (0 for a frame marker)
+43:32   bin       bin number 64 ty + tx, 0 for a frame marker and not
+                  defined for an empty record
 31:0    payload   see below
 ======= ========= =========================================================
 
@@ -229,8 +230,8 @@ bins are in no particular order beyond these.
 * The direct records of one bin are in primitive order.
 * If a bin's list was closed in the frame (section 5.2), its tail token
   precedes every direct record of that bin.
-* A tail token is sent only after every write of that bin's list has had
-  its write response.
+* A tail token is first presented only after every write of that bin's
+  list has had its write response.
 
 5 Lists in memory
 =================
@@ -261,8 +262,10 @@ of the next chunk's address. The first chunk of bin b is at
 LIST_BASE + 64 b. Later chunks come from four pool slices, one for each
 bank. Chunk j of bank k's slice is at
 POOL_BASE + 64 (SLICE_CHUNKS k + j), and a bank hands out j = 0, 1, 2 and
-so on within a frame. Addresses are 32-bit and wrap. Every AXI4 address
-carries ADDR_HI in bits 39:32.
+so on within a frame. Within one primitive, a bank's bins take chunks in
+the order in which its tiles arrive, ty ascending and then tx ascending.
+Addresses are 32-bit and wrap. Every AXI4 address carries ADDR_HI in bits
+39:32.
 
 When an append writes the 15th entry of a chunk and does not close the
 list, the bank takes the next chunk of its slice and writes its address
@@ -290,8 +293,8 @@ more than once when it leaves the write-combining buffer before it is
 full. The block presents AW and W of one write in the same cycle, holds
 each until it is accepted, and presents the next write only after both
 handshakes of the current write. At most 40 writes are outstanding.
-``m_axi_bready`` is high except during ``m_axi_aresetn``. Write responses
-must return in order.
+``m_axi_bready`` is high except around a port reset (section 7.4). Write
+responses must return in order.
 
 A write response of SLVERR or DECERR sets WRITE_ERROR. If WRITE_ERROR was
 clear, ERROR_ADDR takes the address of that write. The bin's tail token is
@@ -327,15 +330,18 @@ ERROR_INJECT lets software test this path.
 
 The registers are 32 bits wide on AXI4-Lite at ``reg_clk``. The slave
 takes one transaction at a time. A write needs both AW and W, which may
-come in either order, and a read needs AR. Byte strobes are honoured.
-Every response is OKAY. An unmapped offset reads 0 and ignores writes.
+come in either order, and a read needs AR. Address bits 1:0 are not read.
+Byte strobes are honoured, except by COMMIT and COUNTER_CLEAR (section
+6.2). Every response is OKAY. An unmapped offset reads 0 and ignores
+writes.
 
 6.2 Register map
 ----------------
 
 The registers are listed in the following table. Configuration registers
-are staged: a write changes only the staged copy, and COMMIT makes it the
-committed configuration that the next frame start uses.
+are staged. A write changes only the staged copy, which is also what a
+read returns, and COMMIT makes it the committed configuration that the
+next frame start uses.
 
 ====== ============== ====== ============ ===============================================
 Offset Name           Access Reset        Fields
@@ -346,24 +352,29 @@ Offset Name           Access Reset        Fields
 0x018  SLICE_CHUNKS   RW     0            19:0 chunks in each bank's pool slice
 0x01C  THRESHOLD      RW     0            12:0 list threshold T
 0x020  ADDR_HI        RW     0            7:0 AXI4 address bits 39:32
-0x024  COMMIT         WO     -            any write commits and arms, reads 0
+0x024  COMMIT         WO     -            any write commits and arms, whatever its
+                                          strobes, reads 0
 0x040  STATUS         RO/W1C 0            see section 6.4
 0x044  IRQ_ENABLE     RW     0            12:8 enable of each sticky bit
 0x048  ERROR_ADDR_LO  RO     0            first failing write address, 31:0
 0x04C  ERROR_ADDR_HI  RO     0            first failing write address, 39:32 in 7:0
 0x050  PARITY_BIN     RO     0            11:0 first bin found with a parity error
 0x054  ERROR_INJECT   WO     -            3:0 one bit for each bank, reads 0
-0x080  PRIMITIVES     RO     0            primitives binned
+0x080  PRIMITIVES     RO     0            primitives taken in an open frame, including
+                                          one whose box covers no tile
 0x084  TILE_UPDATES   RO     0            tile updates applied by the banks
 0x088  LIST_APPENDS   RO     0            entries appended to lists
-0x08C  LINE_WRITES    RO     0            AXI4 writes issued
+0x08C  LINE_WRITES    RO     0            AXI4 writes issued, not counting an AW
+                                          handshake during a core reset or the clear
+                                          after it
 0x090  DIRECT_RECORDS RO     0            primitive records sent on the direct stream
 0x094  TAIL_TOKENS    RO     0            tail tokens sent
 0x098  DROPPED_TOKENS RO     0            transfers accepted and dropped
 0x09C  CROSSINGS      RO     0            lists closed at the threshold or by exhaustion
 0x0A0  FRAMES         RO     0            frame-end markers sent
 0x0A4  DISABLED_DROPS RO     0            tile updates dropped for disabled bins
-0x0C0  COUNTER_CLEAR  WO     -            any write clears every counter, reads 0
+0x0C0  COUNTER_CLEAR  WO     -            any write clears every counter, whatever its
+                                          strobes, reads 0
 ====== ============== ====== ============ ===============================================
 
 The staged registers, IRQ_ENABLE and the reset values above belong to the
@@ -409,6 +420,8 @@ Bit   Name           Meaning
 ===== ============== ==================================================
 
 ``irq`` is high when any sticky bit and its IRQ_ENABLE bit are both set.
+It is loaded from them at every ``reg_clk`` edge, so it follows a change
+of either at the next ``reg_clk`` edge.
 
 Every counter is 32 bits wide and wraps. COUNTER_CLEAR clears all of
 them, and an event in the cycle of the clear is counted after it.
@@ -439,17 +452,25 @@ flop behind them is reset. Every clock gate is enabled while its reset is
 asserted. The resets may be asserted in any combination and at any time.
 At power-on all three must be asserted together.
 
+Edges of a reset are counted from edge 0, the first edge of its clock that
+samples the reset input low. For the core reset, edge 0 is the first
+``clk`` edge that samples ``rst_n`` or ``m_axi_aresetn`` low. The flops
+behind the retiming flops are reset from edge 2 on, and a few outputs are
+loaded low earlier from the reset input itself. An output that is low
+after edge n is loaded low at edge n, so a transfer on it can complete at
+edge n but at no later edge of the reset.
+
 7.2 Core reset
 --------------
 
 A core reset clears the pipelines, the write-combining buffer, the frame
-state, the committed configuration and ARMED, the status bits, ERROR_ADDR,
-PARITY_BIN and the counters. ``prim_ready`` is low from the first ``clk`` edge
-after ``rst_n`` is sampled low, ahead of the retimed reset, so the link
+state, the committed configuration and ARMED, the ERROR_INJECT bits still
+waiting, the status bits, ERROR_ADDR, PARITY_BIN and the counters.
+``prim_ready`` is low after edge 0, ahead of the retimed reset, so the link
 takes no transfer while the logic behind it is in reset. ``direct_valid``
-is low from the second edge. A beat that
-was presented on the direct stream is withdrawn, and the rasterizer must
-discard its partial state for this block.
+is low after edge 2. A beat that was presented on the direct stream is
+withdrawn, and the rasterizer must discard its partial state for this
+block.
 
 After ``rst_n`` rises, the block clears all eight bin memories by a
 write-only walk of 256 cycles, which reads nothing and sends nothing.
@@ -457,11 +478,13 @@ CLEARING is set during the walk. The AXI4 port is not reset by ``rst_n``.
 It completes the write that it presents (both AW and W are held until
 accepted) and accepts the responses of every write already issued,
 discarding them without setting WRITE_ERROR. A line that the port has
-taken but not yet presented is discarded with the write-combining buffer. The clear ends when the walk
-is done and no write is outstanding. ``prim_ready`` can rise only then.
+taken but not yet presented is discarded with the write-combining buffer.
+The clear ends when the walk is done and no write is outstanding.
+``prim_ready`` can rise only then.
 
 Register accesses work throughout a core reset. The core-domain registers
-read 0 while the core is in reset.
+read 0 while the core is in reset. A COMMIT or ERROR_INJECT write that
+meets a core reset is either applied after the reset or lost with it.
 
 7.3 Register reset
 ------------------
@@ -469,22 +492,27 @@ read 0 while the core is in reset.
 A register reset returns the staged registers, IRQ_ENABLE and the AXI4-Lite
 slave to their reset values, and holds ``irq`` low. The core keeps its
 frame state, committed configuration, ARMED, status bits and counters.
-The AXI4-Lite ready outputs are low during the reset and for two
-``reg_clk`` cycles after ``reg_rst_n`` rises. A register reset never
-causes a commit, a status clear or a counter clear. A COMMIT, STATUS or
-COUNTER_CLEAR write whose response was sent before ``reg_rst_n`` was
-sampled low has taken effect.
+``irq``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low after ``reg_clk``
+edge 0. The AXI4-Lite ready outputs are low after edge 2 at the latest,
+since a ready left high by the start state at power-on holds until the
+retimed reset clears it. They stay low for two ``reg_clk`` cycles after
+``reg_rst_n`` rises. A register reset never causes a commit, a status
+clear or a counter clear. A COMMIT, STATUS or COUNTER_CLEAR write whose
+response was sent before ``reg_rst_n`` was sampled low has taken effect.
 
 7.4 AXI4 port reset
 -------------------
 
 ``m_axi_aresetn`` must be asserted only when the L2 side of the AXI4
-interface is reset too. ``m_axi_bready`` is low from the first ``clk`` edge
-after it is sampled low. It clears the port, drops ``m_axi_awvalid`` and
-``m_axi_wvalid``, holds ``m_axi_bready`` low and forgets every outstanding
-write, and it also resets the core as ``rst_n`` does. Because ``rst_n``
-alone and ``reg_rst_n`` alone never clear the port, the L2 always receives
-exactly one W for each AW, and each write response it sends is accepted.
+interface is reset too. It clears the port and forgets every outstanding
+write, and it also resets the core as ``rst_n`` does. ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready`` are low after edge 0, ahead of the
+retimed port reset. ``m_axi_bready`` is high again after the second
+``clk`` edge that follows the first edge sampling ``m_axi_aresetn`` high.
+No write is outstanding then, so the late rise is harmless. Because
+``rst_n`` alone and ``reg_rst_n`` alone never clear the port, the L2
+always receives exactly one W for each AW, and each write response it
+sends is accepted.
 
 8 Meeting points
 ================
@@ -510,7 +538,7 @@ status clear and a new event               the event wins, the bit stays set
 counter clear and an event                 the counter reads 1 after the cycle
 write response in the cycle of a core      counted down by the port, discarded
 reset
-write response during m_axi_aresetn        not accepted (``m_axi_bready`` low)
+write response after m_axi_aresetn edge 0  not accepted (``m_axi_bready`` low)
 ERROR_INJECT and a frame-end walk write    the walk clears the word, the bit waits for the
                                            next tile update
 ERROR_INJECT and two updates of one bank   only the first update's bin gets the bad parity

@@ -383,8 +383,10 @@ with the write-combining buffer, and gives back its count and its entry
 of the address FIFO. No AW follows the write that the reset finds (review
 case R-5). One W follows each AW across the reset, and no response is
 left over to release a later tail token. No line is taken while the core
-reset is asserted. ``m_axi_bready`` falls one edge after
-``m_axi_aresetn`` is sampled low.
+reset is asserted. The flops of ``m_axi_awvalid``, ``m_axi_wvalid`` and
+``m_axi_bready`` also take the raw ``m_axi_aresetn``, so they fall ahead
+of the retimed port reset, at the edge that the Tegu-BIN interface,
+section 7.4, gives.
 
 6 Mode unit
 ===========
@@ -496,13 +498,14 @@ A frame end waits until the front end and the banks are idle, so every
 tile of the frame has been applied. The list writer then flushes every
 open line, oldest first, and the frame waits until every line is written
 and every write response is back. The banks then walk their 256 words.
-Each word is read again for every bin that needs a tail token or has a bad
-parity or the unused mode, one bin a read, and it is cleared after its
-last read. A word with nothing to report takes 2 cycles and each token or
-error adds 2 more, so a bank walks in 512 cycles plus 2 for every token
-and error. The banks start together and drift apart with their token
-counts. Walk tokens pass the mode unit as ordinary records, and a bank's
-walk waits through its room check when its record FIFO is full. When the
+A word is read once for each of its bins that needs a tail token or has a
+bad parity or the unused mode, one bin a read, or once if it has none, and
+it is cleared after its last read. A read takes 2 cycles, so a word takes
+2 cycles for each token or error in it, and 2 cycles if it has neither. A
+bank therefore walks in 512 cycles when no bin reports and in 2,048 cycles
+when every bin has a token. The banks start together and drift apart with
+their token counts. Walk tokens pass the mode unit as ordinary records, and
+a bank's walk waits through its room check when its record FIFO is full. When the
 banks are idle and the mode unit holds no pending bin, held record or lane
 record, the frame-end marker is offered. FRAME_DONE is set and the token
 is done when the marker beat is accepted on the direct stream, and the
@@ -566,9 +569,10 @@ see the reset. ``m_axi_aresetn`` resets the port and the core.
 After a core reset, ``frame_ctrl`` writes zeros into address 0 to 255 of
 all eight SRAMs, one address a cycle. CLEARING is set until the walk is
 done and the port has no write outstanding. The port keeps running through
-the core reset as described in section 5.2. ``prim_ready`` falls one edge
-after ``rst_n`` or ``m_axi_aresetn`` is sampled low, because its flop takes
-the raw reset inputs ahead of the retimed reset.
+the core reset as described in section 5.2. The flop of ``prim_ready``
+takes the raw ``rst_n`` and ``m_axi_aresetn``, so ``prim_ready`` falls
+ahead of the retimed reset, at the edge that the Tegu-BIN interface,
+section 7.2, gives.
 
 8.4 Modes
 ---------
@@ -1056,7 +1060,9 @@ reference model implement the same definition.
   LINE_WRITES counters. Frame ends are outside the window.
 * The figures are ``updates_per_kcycle`` (tile updates per 1,000 core
   cycles in the window), ``appends_per_write`` and ``crossings_in_window``.
-  The goal is at least 1,990 updates per 1,000 cycles.
+  The goal is at least 1,990 updates per 1,000 cycles on the mean over
+  draws of the triangles. A single draw spreads by about 1% either way,
+  so one draw can fall just below the goal.
 
 The reference model draws each vertex offset from the corner uniformly in
 0 to 1023 units on each axis, and gives primitive i the id i.
@@ -1256,8 +1262,9 @@ consistent with the Tegu-BIN interface.
   from the core reset.
 * A tail token leaves at the earliest in the cycle after the write
   response of its close line.
-* The frame-end walk takes 2 cycles for each word and 2 more for each
-  token or parity error, and waits while the bank's record FIFO is full.
+* The frame-end walk takes 2 cycles for each token or bin error in a
+  word, and 2 cycles for a word that has neither, and waits while the
+  bank's record FIFO is full.
 * Queued lines stay in the write-combining buffer, and there is no
   separate write queue. The output queue holds 3 beats.
 * A frame start that finds ARMED clear is held in the input register of

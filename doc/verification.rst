@@ -45,18 +45,21 @@ and the new sizes. It was written from the specification and the review
 findings, and it reuses the locked bench's components, models and checks
 unchanged. Its own files are given in the following table.
 
-============================== ===============================================
-File                           Contents
-============================== ===============================================
-``tegu_bin_directed_tb.sv``    clocks, resets, design, the locked components,
-                               and a port monitor: writes outstanding (at
-                               most 40), records, tail tokens and writes,
-                               chunk links read from W data, error responses
-                               on a chosen write
-``tegu_bin_directed_tests.sv`` the directed sequences, with a list model that
-                               gives the exact tail address and chunk links
-                               of every bin
-============================== ===============================================
+================================ ===============================================
+File                             Contents
+================================ ===============================================
+``tegu_bin_directed_tb.sv``      clocks, resets, design, the locked components,
+                                 and a port monitor: writes outstanding (at
+                                 most 40), records, tail tokens and writes,
+                                 chunk links read from W data, error responses
+                                 on a chosen write
+``tegu_bin_directed_tests.sv``   the directed sequences, with a list model that
+                                 gives the exact tail address and chunk links
+                                 of every bin
+``tegu_bin_reset_edge_tests.sv`` the AXI4 and AXI4-Lite valids at the edges of
+                                 the port and register resets, with the edge
+                                 monitor's records
+================================ ===============================================
 
 2 Models
 ========
@@ -94,9 +97,9 @@ on every cycle:
   only after both handshakes (an orphan AW or W fails at once)
 * no strobe that splits a 32-bit entry, and a link written only with the
   15th entry of its chunk
-* at most 48 writes outstanding, ``m_axi_bready`` high outside
-  ``m_axi_aresetn``, and low from the first edge after ``m_axi_aresetn``
-  is sampled low
+* at most 48 writes outstanding, and ``m_axi_bready`` low after the first
+  edge that samples ``m_axi_aresetn`` low and high from the fifth edge
+  that samples it high
 * every write inside the list or pool region of a live frame
 * no new write between a core reset and the next frame start
 
@@ -138,10 +141,11 @@ after its release, as section 6.3 of the interface asks.
 delayed apart in either order and random BREADY and RREADY in the register
 run. It fails on a response that is not OKAY, on a response with nothing
 outstanding, on BVALID, RVALID or RDATA that change before the handshake,
-and on a ready output during a register reset or in the two ``reg_clk``
-cycles after it. The test sequences keep the staged registers and
-IRQ_ENABLE, and compare STATUS, ERROR_ADDR, PARITY_BIN, every counter and
-``irq`` with the model at quiet points.
+and on a ready output that is high after edge 2 of a register reset
+(Tegu-BIN interface, section 7.1) or in the two ``reg_clk`` cycles after
+the reset. The test sequences keep the staged registers and IRQ_ENABLE,
+and compare STATUS, ERROR_ADDR, PARITY_BIN, every counter and ``irq``
+with the model at quiet points.
 
 2.5 Resets and watchdog
 -----------------------
@@ -273,7 +277,21 @@ inject_chain       ERROR_INJECT with two chained updates of one word, and    R-4
 miss_take          1,024 one-tile primitives on distinct bins, every append  R-3
                    a miss, so that allocations fall into the taken line;
                    frame end, every list and LINE_WRITES exact
+reset_edge_port    a write held on AW and W (both readies low) into a        interface
+                   6-cycle ``m_axi_aresetn``; ``m_axi_awvalid``,             section 7.4
+                   ``m_axi_wvalid`` and ``m_axi_bready`` low after edge 0
+                   and every later edge of the reset, then the same frame
+                   again with exact lists
+reset_edge_write   a THRESHOLD write response held (``s_axil_bready`` low)   interface
+                   into a 4-cycle ``reg_rst_n``; ``s_axil_bvalid`` low       section 7.3
+                   after edge 0 and every later edge; THRESHOLD reads 0
+reset_edge_read    an ID read response held (``s_axil_rready`` low) into a   interface
+                   4-cycle ``reg_rst_n``; ``s_axil_rvalid`` low after edge   section 7.3
+                   0 and every later edge
 ================== ========================================================= ==============
+
+The three reset edge runs fail on the design before the valids took the
+raw reset inputs, where the valids fell only after edge 2.
 
 A sweep against an unknown latency (the commit race and the two clear
 races) must show both outcomes, and the outcome may change only once as
@@ -432,10 +450,11 @@ commit. The bench check was changed with it, and it now fails on any
 transfer taken while a frame start waits for a commit. The tokens run
 then passed.
 
-``prim_ready`` now falls one edge after ``rst_n`` is sampled low, ahead of
-the retimed reset, and the bench checks it from that edge. The workload
-run met the goal of 1,990 updates per 1,000 cycles only after the
-throughput change. Before it the run passed at 1,904, a listed miss.
+``prim_ready`` is now low after the first edge that samples ``rst_n`` low,
+ahead of the retimed reset, and the bench checks it from the next edge.
+The workload run met the goal of 1,990 updates per 1,000 cycles only
+after the throughput change. Before it the run passed at 1,904, a listed
+miss.
 
 The main checks were seen to fail on a behavioural stand-in of the block
 with one planted fault at a time (token before the response, direct record

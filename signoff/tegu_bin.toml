@@ -107,13 +107,15 @@ files    = ["tb/tegu_bin_tb_pkg.sv", "tb/tegu_bin_tb_tests.sv", "tb/axi_memory.s
             "tb/raster_model.sv", "tb/reg_master.sv", "tb/tegu_bin_tb.sv"]
 plusargs = ["+test=large +seed=14"]
 
-# Directed cases of chained issue, the list writer and the AXI4 port
+# Directed cases of chained issue, the list writer, the AXI4 port and the AXI valids at reset edges
 [[extra_bench]]
 top      = "tegu_bin_directed_tb"
-files    = ["tb/tegu_bin_tb_pkg.sv", "tb/tegu_bin_tb_tests.sv", "tb/tegu_bin_directed_tests.sv", "tb/axi_memory.sv",
-            "tb/prim_driver.sv", "tb/raster_model.sv", "tb/reg_master.sv", "tb/tegu_bin_directed_tb.sv"]
+files    = ["tb/tegu_bin_tb_pkg.sv", "tb/tegu_bin_tb_tests.sv", "tb/tegu_bin_directed_tests.sv",
+            "tb/tegu_bin_reset_edge_tests.sv", "tb/axi_memory.sv", "tb/prim_driver.sv", "tb/raster_model.sv",
+            "tb/reg_master.sv", "tb/tegu_bin_directed_tb.sv"]
 plusargs = ["+test=chain_run +seed=21", "+test=chain_forward +seed=22", "+test=chain_cross +seed=23",
             "+test=chunk_pair +seed=24", "+test=lanes_miss +seed=25", "+test=error_pair +seed=26",
             "+test=reset_staged +seed=27", "+test=fence_evict +seed=28", "+test=outstanding_limit +seed=29",
             "+test=pending_full +seed=30", "+test=hold_full +seed=31", "+test=inject_chain +seed=32",
-            "+test=miss_take +seed=33"]
+            "+test=miss_take +seed=33", "+test=reset_edge_port +seed=34", "+test=reset_edge_write +seed=35",
+            "+test=reset_edge_read +seed=36"]

@@ -5,6 +5,7 @@
 module tegu_bin_directed_tb;
   import tegu_bin_tb_pkg::*;
   import tegu_bin_directed_tests::*;
+  import tegu_bin_reset_edge_tests::*;
 
   // =========================================================================
   // Clocks and resets
@@ -304,6 +305,28 @@ module tegu_bin_directed_tb;
   end
 
   // =========================================================================
+  // Reset edge monitor
+  // =========================================================================
+
+  // Number of the last edge that sampled the reset pin low, or -1. Each edge
+  // reads the outputs that the previous edge left, before it updates them.
+  int port_low_edge     = -1;
+  int register_low_edge = -1;
+
+  always @(posedge clk) begin
+    if (port_low_edge >= 0 || !m_axi_aresetn)
+      port_edge_seen(port_low_edge, m_axi_awvalid, m_axi_wvalid, m_axi_bready);
+    port_low_edge = m_axi_aresetn ? -1 : port_low_edge + 1;
+  end
+
+  always @(posedge reg_clk) begin
+    register_sampled(s_axil_bvalid, s_axil_rvalid);
+    if (register_low_edge >= 0 || !reg_rst_n)
+      register_edge_seen(register_low_edge, s_axil_bvalid, s_axil_rvalid);
+    register_low_edge = reg_rst_n ? -1 : register_low_edge + 1;
+  end
+
+  // =========================================================================
   // Watchdog
   // =========================================================================
 
@@ -337,7 +360,10 @@ module tegu_bin_directed_tb;
     failures = 0;
     last_progress = 0;
     $display("tegu_bin_directed_tb: test %s seed %0d", test, seed);
-    directed::run(test);
+    if (reset_edges::owns(test))
+      reset_edges::run(test);
+    else
+      directed::run(test);
     $finish;
   end
 
