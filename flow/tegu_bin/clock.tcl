@@ -284,11 +284,14 @@ foreach pin $sram_pins {
 }
 global_connect
 
-# An SRAM clocked at the leaf level arrives about 50 ps after the registers, because of its own buffer
-# and the run to its pin, and its read path into the result registers then fails (run r25: -9.8 ps on
-# the bank loop, SRAM 48 ps late). The paths into the SRAMs have over 250 ps of setup to spare, so each
-# SRAM buffer moves up the tree, one level at a time, until its SRAM is clocked no later than the mean of
-# clk's registers at the slow corner.
+# An SRAM clocked at the leaf level arrives 40 to 90 ps after the registers, because of its own buffer and
+# the run from the leaf net to its pin, and its read path into the result registers then fails (run r25:
+# -9.8 ps on the bank loop, the SRAM 48 ps late). The paths into the SRAMs have over 250 ps of setup to
+# spare. Each SRAM buffer is therefore fed by a strong tap buffer beside the driver of a net higher up the
+# tree, so that the run to the SRAM loads the tap and not the tree. The tap climbs from the level above
+# the leaf and stops at the first level at which the SRAM is clocked no later than the mean of clk's
+# registers at the slow corner, or at the root. Hung straight on a higher net, the SRAM buffers slowed
+# that net's registers by up to 50 ps.
 proc late_rise_arrival {pin_name} {
   tee -variable report -quiet [list report_arrival -scene slow -digits 3 $pin_name]
   foreach line [split $report \n] {
@@ -299,34 +302,73 @@ proc late_rise_arrival {pin_name} {
   error "no rising clk arrival at $pin_name"
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix]
+set sram_taps  {}
+set tap_index  0
+foreach item $sram_buffers {
+  lassign $item pin buffer
+  set net    [[$buffer findITerm A] getNet]
+  set levels {}
+  while {[set driver [net_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net   [[$driver findITerm A] getNet]
+    set above [net_driver $net]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+      break
+    }
+    lappend levels $net
+  }
+  if {![llength $levels]} {
+    error "[[$pin getInst] getName] has no buffered tree level above its leaf"
+  }
+  set tap     [odb::dbInst_create $block $tap_master sram_clock_tap_$tap_index]
+  set tap_net [odb::dbNet_create $block sram_clock_tap_net_$tap_index]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap_net
+  [$tap findITerm Y] connect $tap_net
+  $tap setPlacementStatus PLACED
+  lappend sram_taps [list $pin $tap $levels]
+  incr tap_index
+}
+global_connect
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-for {set level 0} {$level < 4} {incr level} {
-  estimate_parasitics -placement
-  set aim   [mean_clock_arrival clk slow]
-  set moved 0
-  foreach item $sram_buffers {
-    lassign $item pin buffer
-    set pin_name "[[$pin getInst] getName]/clk"
+estimate_parasitics -placement
+set aim [mean_clock_arrival clk slow]
+foreach item $sram_taps {
+  lassign $item pin tap levels
+  set pin_name "[[$pin getInst] getName]/clk"
+  set tried {}
+  foreach net $levels {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    $tap setLocation {*}[[net_driver $net] getLocation]
+    estimate_parasitics -placement
     set arrival [late_rise_arrival $pin_name]
-    set input   [[$buffer findITerm A] getNet]
-    set driver  ""
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+    lappend tried [format %.1f $arrival]
+    if {$arrival <= $aim} {
+      break
     }
-    puts [format "SRAM clock %s: %.1f ps from %s, register mean %.1f ps" $pin_name $arrival [$input getName] $aim]
-    if {$arrival <= $aim || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    incr moved
   }
-  if {!$moved} {
-    break
-  }
+  puts [format "SRAM clock %s: tap on %s at %.1f ps, register mean %.1f ps, levels tried %s" $pin_name \
+    [$net getName] $arrival $aim [join $tried " "]]
+}
+estimate_parasitics -placement
+foreach item $sram_taps {
+  lassign $item pin
+  set pin_name "[[$pin getInst] getName]/clk"
+  puts [format "SRAM clock %s: %.1f ps, register mean %.1f ps" $pin_name [late_rise_arrival $pin_name] \
+    [mean_clock_arrival clk slow]]
 }
 
 source flow/tegu_bin/scan_order.tcl
