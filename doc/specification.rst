@@ -975,7 +975,8 @@ every port in shift                             4,000
 ----------
 
 Insertion delay is at most 350 ps at every sink, flops and macros alike,
-with about 280 ps planned. The trunks run on M5 and M6 from the south
+with about 280 ps planned. It is the late arrival at the slow corner with
+the 5% OCV derate. The trunks run on M5 and M6 from the south
 pins. The ``clk`` and ``reg_clk`` trees are matched to the same mean
 insertion delay within 20 ps. Uncertainty is 40 ps for setup and 8 ps for
 hold, with 5% OCV.
@@ -988,9 +989,13 @@ The trees are built as follows (run r05 gives the trials behind them).
   root nets only, so each gate drives its registers directly and no
   gated register sits more than one gate below a leaf.
 * The SRAM clock pins are taken off before the tree is built. Each SRAM
-  then gets a buffer of its own, 3 um outside its pin edge, fed from the
-  input net of the nearest free-running leaf buffer, so the SRAMs are
-  clocked at the leaf level of the register tree.
+  then gets a buffer of its own, 3 um outside its pin edge, driven by a
+  BUFx12f tap that stands beside the driver of a free-running net of the
+  register tree. The tap takes the lowest net above the nearest leaf at
+  which the SRAM is clocked no later than the mean of ``clk``'s registers
+  at the slow corner. At the leaf level the run to the pin made the SRAMs
+  40 to 90 ps late, which the bank loop cannot spare, while the paths
+  into the SRAMs have over 250 ps of setup slack.
 * ``reg_clk`` is padded with buffers at its root until its mean insertion
   at the slow corner lies within half a buffer step (about 12 ps) of
   ``clk``'s.
