@@ -111,14 +111,23 @@ $(BUILD_DIR)/8_drt.odb: $(BUILD_DIR)/7_trunk.odb $(call stamp,drt,flow/tegu_bin/
 	ROUTE_STEP=detail $(OPENROAD) flow/tegu_bin/route.tcl > $(LOGS)/8_drt.log 2>&1 || { tail -30 $(LOGS)/8_drt.log; exit 1; }
 	@grep -E "^drt" $(LOGS)/8_drt.log
 
-# The stage extracts each corner in an openroad session of its own (flow/lib/extract.tcl).
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl flow/lib/extract.tcl flow/lib/trunk.tcl \
+# The stage extracts each corner in an openroad session of its own (flow/lib/extract.tcl). It writes the
+# final views, which are kept as 9_eco.* for the swap stage.
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/eco.tcl flow/lib/extract.tcl flow/lib/trunk.tcl \
     flow/tegu_bin/trunk.tcl flow/lib/trunk_route.tcl scripts/check_lib.tcl \
     flow/tegu_bin/flow_constraints.tcl flow/tegu_bin/rules.tcl $(SETTINGS) $(FUNC_SDC))
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/tegu_bin/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; \
 	  rm -f $@ $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def; exit 1; }
 	@grep -E "^(eco|final)" $(LOGS)/9_eco.log
+	for view in def v odb; do mv $(BUILD_DIR)/final.$$view $(BUILD_DIR)/9_eco.$$view; done
+
+# Flavour swaps for the slew misses that the ECO's route leaves, without a wire change
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_eco.odb $(call stamp,fix,flow/tegu_bin/fix.tcl flow/lib/extract.tcl \
+    $(SETTINGS) $(FUNC_SDC))
+	$(OPENROAD) flow/tegu_bin/fix.tcl > $(LOGS)/10_fix.log 2>&1 || { tail -30 $(LOGS)/10_fix.log; \
+	  rm -f $@ $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/fix.odb $(BUILD_DIR)/fix.def; exit 1; }
+	@grep -E "^(fix|final)" $(LOGS)/10_fix.log
 
 KIT_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
