@@ -48,34 +48,38 @@ foreach inst [$block getInsts] {
 }
 
 # Buffers go in front of its clock pin until the SRAM lies between 336 and 348 ps before derates, so over
-# 350 ps only with the 5% late derate. Each buffer's delay is read on the placement estimate, which the
-# short nets at the pin leave close to the report's own. Where the last buffer overshoots, another size of
-# it is tried.
+# 350 ps only with the 5% late derate. A BUFx4f drives the pin, and BUFx2 cells go in ahead of it, each
+# adding about 10 ps; where the last one overshoots, a stronger size of it is tried. Each step is read on
+# the placement estimate, which the short nets at the pin leave close to the report's own.
 set low    336.0
 set high   348.0
 set pin    [$sram findITerm clk]
-set net    [$pin getNet]
+set tree   [$pin getNet]
 set added  {}
 set pin_name "[$sram getName]/clk"
 lassign [$pin getAvgXY] found x y
 estimate_parasitics -placement
 set start [late_rise $pin_name]
 set total $base
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_suffix]
+set size  4f
+set head  $pin
 while {$total < $low && [llength $added] < 80} {
   set index  [expr {[llength $added] / 2}]
-  set cell   [odb::dbInst_create $block $master sram_clock_ocv_$index]
+  set cell   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$primary_suffix] \
+    sram_clock_ocv_$index]
   $cell setLocation [expr {$x - $x % 54}] [expr {$y - $y % 270}]
   $cell setPlacementStatus PLACED
-  $pin disconnect
-  [$cell findITerm A] connect $net
   set net [odb::dbNet_create $block sram_clock_ocv_net_$index]
   $net setSigType CLOCK
+  $head disconnect
+  $head connect $net
   [$cell findITerm Y] connect $net
-  $pin connect $net
+  [$cell findITerm A] connect $tree
+  set head [$cell findITerm A]
   lappend added $cell $net
   estimate_parasitics -placement
   set total [expr {$base + [late_rise $pin_name] - $start}]
+  set size 2
 }
 foreach size {3 4 4f 5 6f 8 10 12 12f 16f 24} {
   if {$total <= $high} {
