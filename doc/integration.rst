@@ -48,24 +48,27 @@ same source, each rising edge on a rising edge of ``clk``) enter on the
 south edge. Every path between them is timed as synchronous. Neighbours
 linked without synchronizers must match the insertion delay given in the
 following table, which was measured by ``make clock-report`` on the
-hand-off SPEF of run r18. TT was not measured by that script.
+hand-off SPEF of run r29. The figures are late arrivals of the rising edge
+with the SDC's 5% OCV derates, the conditions under which the limit is
+stated. TT was not measured by that script.
 
 ========== ======== ============= ============= =================================
 Clock      Corner   Mean (ps)     Max (ps)      Port-register skew (ps)
 ========== ======== ============= ============= =================================
-clk        SS       274.5         310.5         47.3 over 698 port registers
-clk        FF       162.1         192.5         36.9
-reg_clk    SS       276.5         285.4         18.5 over 217 port registers
-reg_clk    FF       175.0         185.8         19.7
+clk        SS       289.5         324.9         48.7 over 603 port registers
+clk        FF       170.8         204.8         41.3
+reg_clk    SS       290.1         295.8         11.8 over 217 port registers
+reg_clk    FF       181.5         186.5         10.0
 ========== ======== ============= ============= =================================
 
 The limit on insertion delay is 350 ps at SS at every sink. The two trees
-are built to the same mean within 20 ps at SS. In run r18 reg_clk's mean
-is 2.0 ps after clk's at SS and 12.9 ps after it at FF. Sign-off
+are built to the same mean within 20 ps at SS. In run r29 reg_clk's mean
+is 0.6 ps after clk's at SS and 10.6 ps after it at FF. Sign-off
 measured 26.2 ps of port-register skew for ``clk`` at SS (the largest
 distance of a port register from the mean) against its limit of 62.5 ps,
-and 41.3 ps of clock slew at TT. The SRAM clock pins hang from buffers at
-the leaf level of the ``clk`` register tree. The trunk nets of both trees
+and 41.3 ps of clock slew at TT. Each SRAM clock pin hangs from a buffer
+that a tap feeds from a net of the ``clk`` register tree, chosen so that
+the SRAM is clocked no later than the mean of ``clk``'s registers. The trunk nets of both trees
 run on M5 and M6, with wire below M5 only at pin access (section 8).
 
 3 Resets

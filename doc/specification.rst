@@ -1319,8 +1319,8 @@ A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded here with that reason. The freeze moved once, for
 the throughput change of section 13.5, because sign-off's goal of 1,990
 tile updates per 1,000 cycles failed at 1,904. The change was reviewed
-before its RTL (Tegu-BIN design review, cases R-1 to R-6), and the RTL of
-release 1.2 is frozen at commit 47cce72 with the same outline. The
+before its RTL (Tegu-BIN design review, cases R-1 to R-6), and its RTL
+was frozen at commit 47cce72 with the same outline. The
 placement of the change showed one new path over the limit, from a hold
 FIFO's read pointer through the 32-entry read to the pending table (-15.3
 ps at the slow corner, run r24), and the head slot of each hold FIFO now
@@ -1332,7 +1332,10 @@ placement of ec0b569 (run r27) had -25.7 ps on the 33-bit ripple of the
 walker's lane add in edge setup, a path that the change did not touch,
 and that add is now split at bit 17 with its upper half computed for both
 carries (47cce72), proved equal to the previous module. Its placement
-(run r28) has +19.7 ps.
+(run r28) has +19.7 ps. The AXI4 write valids and the AXI4-Lite response
+valids then took the raw reset inputs (683c465), because they stayed high
+for two edges into their resets, which AXI4 forbids. The RTL of release
+1.2 is that of 683c465.
 
 17 Known weaknesses
 ===================
@@ -1387,6 +1390,12 @@ The following points are known and not yet resolved.
   and about 130 of them exceeded the 0.32 ns slew limit on extracted wires
   (run r10). The clock stage now builds that tree at 24 loads a net, and
   sign-off found no SE pin over the limit in runs r11 and r12.
+* The scan enable tree, built by repair_design at 24 loads a net, runs
+  through a chain of 47 buffers from the port to the farthest SE pins,
+  5.1 ns at the slow corner on the clock stage's estimate (run r29). The
+  shift mode allows 6,000 ps less the uncertainty, which left 0.80 ns at
+  that stage. The flow now times that setup, so hold repair cannot use it
+  up, but the tree itself was not rebuilt.
 * The ECO stage's detailed route of the changed nets alone stopped with
   DRT-1231 (a pin without access point) at flops' SE and SI pins in runs
   r10 and r11. The stage therefore routes every net again from its guides,

@@ -71,3 +71,11 @@ r27,2026-12-26,ec0b569,placement,-25.7,-32.6,30.3,,,,,ec0b569 at 12 threads: the
 r28,2026-12-26,47cce72,placement,19.7,0.0,30.7,,,73836,11443.3,47cce72 at 12 threads with the lane add split at bit 17 (carry select; proved equal by yosys equiv_induct); synthesis 65390 cells 9721.7 um2; starting utilization 51.70%; bank loop +22.1 ps; list writer eviction +22.7 ps
 r25,2026-12-26,14cdbd2,detailed route,-0.6,-1.1,-7.3,,0,83421,12583.8,signal route around the 319 fixed trunk nets: markers 21901 2010 1067 18 4 4 0 in 57.8 min at 12 threads; 33.3 GB; trunk wires unchanged; hold -7.3 ps at FF before the ECO (r18: -4.1)
 r25,2026-12-26,14cdbd2,eco round 1,-9.8,-23.2,10.5,0,0,84200,12649.2,extraction before repair -38.3 ps (ERROR_ADDR store written at the take) with 137 slew misses; 570 scan and 97 functional hold cells and 103 wire cells; route markers 22240 2043 1111 36 0 in 62 min 34.3 GB; misses left after 1 round: bank 2 loop SRAM to result_tail -9.8 ps with the SRAM clock 48 ps after the result register's; 2 slew misses
+r29,2026-12-26,683c465,clock trees,12.2,0.0,14.5,,,82050,12470.9,first start of the release 1.2 build: SRAM buffers hung straight on higher tree nets one level at a time; after four steps three SRAMs still 13 to 36 ps after the register mean; stopped by hand in its global route
+r29,2026-12-26,58bc296,placement,18.9,0.0,30.9,,,74285,11494.1,release 1.2 build: make signoff of a fresh clone at 12 threads beside the locked limits; synthesis 65809 cells 9747.9 um2 15821 flops 252 clock gates
+r29,2026-12-26,58bc296,clock trees,9.3,0.0,9.3,,,80446,12355.2,SRAM clock taps on tree nets at 273.7 to 288.0 ps against a register mean of 292.6 ps (leaf level 306 to 336); 3187 hold buffers; scan enable setup +801.8 ps in the shift budget; worst path core_status into DROPPED_TOKENS
+r29,2026-12-26,58bc296,global route,20.6,0.0,9.8,0,,80656,12375.6,no overflow; worst path edge setup into the walker lanes; no bank loop path among the twenty worst
+r29,2026-12-26,58bc296,trunk route,,,,,0,,,315 trunk nets in 2 passes (10.8 and 22.1 min); 4 shapes outside the pin-access windows after pass 1 and 0 after pass 2; 0 trunk shapes at other nets' port pins; 18.3 GB
+r29,2026-12-26,58bc296,detailed route,-31.2,-1055.5,-31.7,,0,80656,12375.6,markers 21912 2166 1215 27 5 5 0 in 39.6 min at 12 threads; 32.9 GB; trunk wires unchanged
+r29,2026-12-27,58bc296,eco round 1,11.4,0.0,6.1,0,0,81546,12444.9,extraction before repair +17.5 ps at SS and hold -4.7 ps at FF with 126 slew misses; 502 scan and 305 functional hold cells 22 slew buffers 61 wire cells; route markers 22128 2016 1159 26 8 8 0 in 47.6 min 34.0 GB; 2 slew misses left (list writer scan flop outputs 322.6 and 322.4 ps)
+r29,2026-12-27,2eb5895,swap stage,11.4,0.0,6.1,,,81546,12444.9,two SDFHx1 drivers to their SLVT flavour with no wire change; 0 slew misses; run by make signoff of 2eb5895 over r29's folder after the ECO outputs were renamed by hand to 9_eco
