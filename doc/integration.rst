@@ -11,9 +11,9 @@ flat hard macro (``tegu_bin``) on ASAP7. It takes primitives from triangle
 setup on the west edge, writes bin lists to L2 through an AXI4 write master
 on the north edge and sends direct-mode records to the rasterizer on the
 east edge. Its registers sit behind AXI4-Lite on the south edge. The
-figures below are from run r18, the release build of ea6a4db (its final
-database and hand-off views), unless a table names another run. The block
-is not signed off (section 9).
+figures below are from run r29, the release 1.2 build (its final database
+and hand-off views), unless a table names another run. Sign-off of that
+database ends SIGNOFF PASS.
 
 1 Outline and pins
 ==================
@@ -129,10 +129,14 @@ r10        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 r12        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 r16        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 r18        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
+r29        86.7 mW    0.91%        0.67% (VDD worst at a repair buffer
+                                   at 153.6, 135.3 um, VSS at bank 2's
+                                   256x64 SRAM)
 ========== ========== ============ =====================================
 
 Run r07 had the earlier grid. The grid described above gives the figures
-of runs r10, r12, r16 and r18, within the limit.
+of runs r10, r12, r16, r18 and r29, within the limit. Why the VDD figure
+rose in r29 was not examined.
 
 6 Reserved tracks and keep-outs
 ===============================
@@ -207,7 +211,8 @@ as sign-off extracts them: the database is read, the cut resistances of
 the kit's ``setRC.tcl`` are set on the via layers, and the platform's
 ``rcx_patterns.rules`` is used with model index 0. The kit has one rule
 set, so the three SPEF files differ only in their date line. The SS file of
-run r18's final database is the same as sign-off's, apart from that line.
+run r18's final database was the same as sign-off's, apart from that line.
+That comparison was not made in run r29.
 
 The project's SDC sets the port budgets against the mean clock arrival at
 the registers, through a reference register that the sign-off helper
@@ -217,10 +222,10 @@ reference pin written out and no file sourced. It reads the same set of
 constraints as the project's SDC and declares its units (ps, fF).
 
 The resolved SDC gives the same worst setup and hold slack at every
-endpoint as the project's SDC, at each mode and corner. On run r18's final
-database the functional figures are those of sign-off (+11.79 ps setup at
-SS, +20.66 ps hold at SS and +10.14 ps at FF), and so are the shift-mode
-hold figures (+20.66 ps at SS, +10.14 ps at FF). On run r07's database the shift-mode
+endpoint as the project's SDC, at each mode and corner. On run r29's final
+database the functional figures are those of sign-off (+11.43 ps setup at
+SS, +14.91 ps hold at SS and +6.06 ps at FF), and so are the shift-mode
+figures (+763.39 ps setup and +14.91 ps hold at SS, +6.06 ps hold at FF). On run r07's database the shift-mode
 hold at SS differed (+13.4 ps here, -1.5 ps in sign-off), a difference
 whose cause was not confirmed and which did not recur in r12.
 
@@ -289,9 +294,9 @@ scan chains   DEF SCANCHAINS parser,           order of every chain against a fr
               netlist trace                    the netlist, ports, lengths, clocks and table
 ============= ================================ ================================================= ===========================
 
-The views of run r18 were made from its final database by ``make
-signoff``, about 16 minutes after final.odb, with the GDS and the pictures
-first. Every read-back passed, and every damaged copy was caught under
+The views of run r29 were made from its final database by ``make
+signoff`` of 2eb5895, within about 20 minutes of final.odb, with the GDS
+and the pictures first. Every read-back passed, and every damaged copy was caught under
 the check named in the table.
 
 The netlist, SPEF and SDC are read in OpenROAD with the kit's LEFs first,
@@ -329,17 +334,17 @@ same script as on the project's database::
     make check-rules-handoff
     CHECK_DEF=path/to/tegu_bin.def openroad -exit -no_init scripts/check_rules.tcl
 
-On run r18's delivered DEF the check gives the figures that it gives on
+On run r29's delivered DEF the check gives the figures that it gives on
 the final database, as the following table shows. Release 1.0 (r12)
 failed trunk-layers with 818 wire shapes below M5 away from pins.
 
 ==================== =========================================================
-Check                r18, delivered DEF
+Check                r29, delivered DEF
 ==================== =========================================================
-trunk-layers         pass, 384 trunk nets, 9,472.7 um on M5 and M6, 11,624
+trunk-layers         pass, 315 trunk nets, 9,866.2 um on M5 and M6, 9,042
                      pin-access shapes within 0.5 um of a pin of their net
-padding              pass, 40 pin-dense cells
-reserved-wires       pass, 837 reserved tracks, 4,976 M7 wire shapes
+padding              pass, 22 pin-dense cells
+reserved-wires       pass, 837 reserved tracks, 3,790 M7 wire shapes
 reserved-supply      pass, 5,494 M7 supply shapes
 ==================== =========================================================
 
@@ -355,11 +360,13 @@ so every timing figure through an SRAM pin, the SRAM share of the power and
 the drop at the SRAMs are estimates. The kit has no SRAM layout, so DRC and
 LVS of the block leave the SRAMs out.
 
-The views described here are release 1.1's (run r18). That block is not
-signed off: the throughput goal of the specification stays open in it
-(1,904 of 1,990 tile updates per 1,000 cycles). In run r18 sign-off found
-no routing marker, short or open, and its drc group passed. The RTL of
-release 1.2 (commit 47cce72) meets the goal on the testbench (2,016) with
-the same outline and ports, and at most 40 writes outstanding on the
-AXI4 port in place of 48. Its views have not been built yet. The misses that stand open are listed with their figures
-in ``signoff/pending`` and in the README.
+The views described here are release 1.2's (run r29), which sign-off
+passes in full: the throughput goal is met (2,016 of at least 1,990 tile
+updates per 1,000 cycles), and sign-off found no routing marker, short or
+open. Against release 1.1 the ports and outline are the same, at most 40
+writes are outstanding on the AXI4 port in place of 48, and the AXI4
+write valids and AXI4-Lite response valids fall at the first edge of
+their reset (Tegu-BIN interface, sections 7.3 and 7.4). Hold at FF is
++6.1 ps, on a path inside the block, and flat timing of a chip can read
+a block's internal hold a few ps worse than the block alone. The one open miss, the locked testbench's
+mesh run, is listed in ``signoff/pending`` and in the README.

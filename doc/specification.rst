@@ -87,7 +87,8 @@ whole design                                                  about     about   
 The synthesis columns give the first synthesis, before the throughput
 change of section 13.5. The flow synthesis of the design with that change
 gives 65,390 cells, 15,821 flops, 252 clock gates and 9,721.7 um2 (run
-r28), against 68,318 cells and 9,870.6 um2 before it (run r18).
+r28), against 68,318 cells and 9,870.6 um2 before it (run r18). The RTL
+of release 1.2 gives 65,809 cells and 9,747.9 um2 (run r29).
 
 The whole design had 68,528 generic cells, 15,867 flops and 279 clock
 gates at the first synthesis. The first flow synthesis gives 67,974 cells, 15,873 flops and
@@ -1009,15 +1010,19 @@ The trees are built as follows (run r05 gives the trials behind them).
 
 The measured figures are entered in the following table when they exist.
 
-========================================= ============ ==========================
+========================================= ============ ====================================
 Figure                                    Budget       Measured
-========================================= ============ ==========================
-bank loop at the slow corner              660 ps       about 800 ps (synthesis)
-insertion delay, ``clk``                  350 ps       323.1 ps, extracted (r07)
-insertion delay, ``reg_clk``              350 ps       302.1 ps, extracted (r07)
-mean insertion difference                 20 ps        +19.1 ps (r07)
-skew of ``clk``'s port registers          sign-off     57.5 ps (r07)
-========================================= ============ ==========================
+========================================= ============ ====================================
+bank loop at the slow corner              660 ps       about 800 ps (synthesis); routed
+                                                       +11.4 ps of slack from bank 2's count
+                                                       SRAM (r29)
+insertion delay, ``clk``                  350 ps       324.9 ps with the 5% derate,
+                                                       extracted (r29)
+insertion delay, ``reg_clk``              350 ps       295.8 ps with the 5% derate,
+                                                       extracted (r29)
+mean insertion difference                 20 ps        +0.6 ps (r29)
+skew of ``clk``'s port registers          62.5 ps      26.1 ps, sign-off (r29)
+========================================= ============ ====================================
 
 13 Throughput
 =============
@@ -1188,7 +1193,8 @@ hold FIFOs of 2 x 32 records in place of 2 x 48          -633           -1,124
 
 With the change and the three steps, the floorplan's starting
 utilization is 51.70% (run r28, 10,878.5 um2 of cells), against 52.11%
-before the change (run r18, 11,031.6 um2).
+before the change (run r18, 11,031.6 um2). The RTL of release 1.2, with
+the reset edges of the AXI valids, gives 51.77% (run r29, 10,904.6 um2).
 
 14 Verification
 ===============
@@ -1354,8 +1360,16 @@ The following points are known and not yet resolved.
   is run on its own and listed as a miss (section 13.4).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
-* ``clk``'s port registers spread by 47.3 ps at the slow corner on the
-  hand-off SPEF (run r18), within sign-off's port-register limit.
+* ``clk``'s port registers spread by 48.7 ps at the slow corner on the
+  hand-off SPEF with the 5% derate (run r29), within sign-off's
+  port-register limit.
+* Hold at FF is +6.1 ps after the ECO stage (run r29), under its 12 ps
+  margin, and setup at SS +11.4 ps, under its 15 ps margin. The stage
+  makes one round, and a swap stage after it gives the driver of a net
+  left over the slew limit its SLVT flavour (two flops in r29).
+* The static drop at VDD is 0.91% in run r29, against 0.64% in release
+  1.1, with its worst point at a repair buffer. The cause was not
+  examined.
 * The routed clock trunks of release 1.0 hold 818 wire shapes below M5
   away from pins (run r12), because the detailed router joins close pins
   of one trunk net on M2 to M4. The trunk route stage (section 11) left
