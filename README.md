@@ -18,8 +18,8 @@ clone of 26f28e6 ends **SIGNOFF PASS**: 29 groups pass, in both modes at
 every corner, and five have nothing to judge (frozen, antenna, rebuilt,
 levels, faults). The testbench's sustained workload gives 2,016 tile
 updates per 1,000 cycles against the goal of 1,990, so **the block is
-signed off**. In that clone `make
--n final` finds every stage's content stamp unchanged.
+signed off**. In that clone `make -n final` finds every stage's content
+stamp unchanged.
 
 r29 is `make signoff` in a fresh clone of 58bc296 beside the locked
 limits, at 12 threads, from synthesis through the ECO stage (about 2 h 50).
@@ -32,9 +32,8 @@ signoff` of 2eb5895 ran over the same folder: the swap stage, the GDS,
 pictures, hand-off views, every own check and sign-off. That run's
 sign-off failed only its record of figures, which still held release
 1.1's. `signoff run --record` wrote runs/signoff.csv (26f28e6). So the
-release was not made by one `make signoff` of one commit from scratch,
-and the README says where it was not: the hand renaming stands in for a
-second run of the ECO stage, which gives the same files byte for byte
+release was not made by one `make signoff` of one commit from scratch.
+The hand renaming stands in for a second run of the ECO stage, which gives the same files byte for byte
 from one routed database (run r23), and a build of 26f28e6 from scratch
 has not run.
 
