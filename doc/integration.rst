@@ -13,7 +13,8 @@ on the north edge and sends direct-mode records to the rasterizer on the
 east edge. Its registers sit behind AXI4-Lite on the south edge. The
 figures below are from run r29, the release 1.2 build (its final database
 and hand-off views), unless a table names another run. Sign-off of that
-database ends SIGNOFF PASS.
+database ends SIGNOFF PASS, but the database was not made by one
+``make signoff`` from a clean checkout, so the block is not signed off.
 
 1 Outline and pins
 ==================

@@ -17,9 +17,11 @@ Release 1.2 is commit 26f28e6, and its build is run r29
 clone of 26f28e6 ends **SIGNOFF PASS**: 29 groups pass, in both modes at
 every corner, and five have nothing to judge (frozen, antenna, rebuilt,
 levels, faults). The testbench's sustained workload gives 2,016 tile
-updates per 1,000 cycles against the goal of 1,990, so **the block is
-signed off**. In that clone `make -n final` finds every stage's content
-stamp unchanged.
+updates per 1,000 cycles against the goal of 1,990. **The block is not
+signed off**: that database was not made by one `make signoff` from a
+clean checkout, which is what the requirements sign off, and the miss
+stands in signoff/pending under the project's own key release_build. In
+that clone `make -n final` finds every stage's content stamp unchanged.
 
 r29 is `make signoff` in a fresh clone of 58bc296 beside the locked
 limits, at 12 threads, from synthesis through the ECO stage (about 2 h 50).
@@ -156,8 +158,9 @@ Open:
   chained issue, 1,500 tile updates per 1,000 cycles, and fails at 2,000,
   the direct stream's bound. It runs alone in CI (`scripts/bench_mesh.sh`)
   and is listed in signoff/pending under the project's own key.
-- Release 1.2 was not built by one `make signoff` from scratch (see
-  above).
+- Release 1.2 was not built by one `make signoff` from a clean checkout
+  (see above), so the block is not signed off (signoff/pending,
+  release_build).
 - Hold at FF is +6.1 ps, under the ECO stage's 12 ps margin; the ECO
   stage makes one round. Setup at SS is +11.4 ps, under its 15 ps margin.
 - The static drop at VDD rose from 0.64% (r18) to 0.91%, worst at a
