@@ -214,6 +214,18 @@ Other targets:
 A stage reruns when the content of its inputs changes. build/ may be a link
 to a folder outside the checkout.
 
+## Scripts kept from earlier runs
+
+These scripts made or judged earlier layouts. The current flow does not
+need them, and neither the build nor CI runs them. Each runs at the
+commit given, on that run's databases.
+
+| Scripts | Run | Commit |
+|---|---|---|
+| runs/r13_trunk_fence/ (fenced trunk route, wire dump, clip, transplant) | r13, on run r11's final.odb and 8_drt.odb (runs/r13_trunk_fence.rst) | 7968d6d |
+| runs/r15_trunk_reroute/reroute_strays_same_session.tcl | r15, on run r14's 7_grt.odb (runs/r15_trunk_reroute.rst) | b404dee |
+| runs/r20_route_check/ (final.tcl, views.tcl, flow.patch) | r20, on run r16's final.odb (runs/r18_release.rst, section 9) | ea6a4db, with flow.patch applied |
+
 ## Tools
 
 The project needs yosys with read_slang, OpenROAD, Verilator, KLayout, GNU make,
