@@ -11,10 +11,10 @@ flat hard macro (``tegu_bin``) on ASAP7. It takes primitives from triangle
 setup on the west edge, writes bin lists to L2 through an AXI4 write master
 on the north edge and sends direct-mode records to the rasterizer on the
 east edge. Its registers sit behind AXI4-Lite on the south edge. The
-figures below are from run r29, the release 1.2 build (its final database
-and hand-off views), unless a table names another run. Sign-off of that
-database ends SIGNOFF PASS, but the database was not made by one
-``make signoff`` from a clean checkout, so the block is not signed off.
+figures below are from run r30, the release 1.2 build (its final database
+and hand-off views), unless a table names another run. That build is one
+``make signoff`` from a clean checkout, and its sign-off ends SIGNOFF
+PASS.
 
 1 Outline and pins
 ==================
@@ -49,7 +49,7 @@ same source, each rising edge on a rising edge of ``clk``) enter on the
 south edge. Every path between them is timed as synchronous. Neighbours
 linked without synchronizers must match the insertion delay given in the
 following table, which was measured by ``make clock-report`` on the
-hand-off SPEF of run r29. The figures are late arrivals of the rising edge
+hand-off SPEF of run r30. The figures are late arrivals of the rising edge
 with the SDC's 5% OCV derates, the conditions under which the limit is
 stated. TT was not measured by that script.
 
@@ -63,11 +63,11 @@ reg_clk    FF       181.5         186.5         10.0
 ========== ======== ============= ============= =================================
 
 The limit on insertion delay is 350 ps at SS at every sink. The two trees
-are built to the same mean within 20 ps at SS. In run r29 reg_clk's mean
+are built to the same mean within 20 ps at SS. In run r30 reg_clk's mean
 is 0.6 ps after clk's at SS and 10.6 ps after it at FF. Sign-off
-measured 26.2 ps of port-register skew for ``clk`` at SS (the largest
+measured 26.1 ps of port-register skew for ``clk`` at SS (the largest
 distance of a port register from the mean) against its limit of 62.5 ps,
-and 41.3 ps of clock slew at TT. Each SRAM clock pin hangs from a buffer
+and 44.8 ps of clock slew at TT. Each SRAM clock pin hangs from a buffer
 that a tap feeds from a net of the ``clk`` register tree, chosen so that
 the SRAM is clocked no later than the mean of ``clk``'s registers. The trunk nets of both trees
 run on M5 and M6, with wire below M5 only at pin access (section 8).
@@ -133,11 +133,12 @@ r18        87.2 mW    0.64%        0.67% (worst at bank 2's 256x64 SRAM)
 r29        86.7 mW    0.91%        0.67% (VDD worst at a repair buffer
                                    at 153.6, 135.3 um, VSS at bank 2's
                                    256x64 SRAM)
+r30        86.7 mW    0.91%        0.67% (as r29)
 ========== ========== ============ =====================================
 
 Run r07 had the earlier grid. The grid described above gives the figures
-of runs r10, r12, r16, r18 and r29, within the limit. Why the VDD figure
-rose in r29 was not examined.
+of runs r10, r12, r16, r18, r29 and r30, within the limit. Why the VDD
+figure rose in r29 was not examined.
 
 6 Reserved tracks and keep-outs
 ===============================
@@ -213,7 +214,7 @@ the kit's ``setRC.tcl`` are set on the via layers, and the platform's
 ``rcx_patterns.rules`` is used with model index 0. The kit has one rule
 set, so the three SPEF files differ only in their date line. The SS file of
 run r18's final database was the same as sign-off's, apart from that line.
-That comparison was not made in run r29.
+That comparison was not made in runs r29 and r30.
 
 The project's SDC sets the port budgets against the mean clock arrival at
 the registers, through a reference register that the sign-off helper
@@ -223,7 +224,7 @@ reference pin written out and no file sourced. It reads the same set of
 constraints as the project's SDC and declares its units (ps, fF).
 
 The resolved SDC gives the same worst setup and hold slack at every
-endpoint as the project's SDC, at each mode and corner. On run r29's final
+endpoint as the project's SDC, at each mode and corner. On run r30's final
 database the functional figures are those of sign-off (+11.43 ps setup at
 SS, +14.91 ps hold at SS and +6.06 ps at FF), and so are the shift-mode
 figures (+763.39 ps setup and +14.91 ps hold at SS, +6.06 ps hold at FF). On run r07's database the shift-mode
@@ -295,9 +296,9 @@ scan chains   DEF SCANCHAINS parser,           order of every chain against a fr
               netlist trace                    the netlist, ports, lengths, clocks and table
 ============= ================================ ================================================= ===========================
 
-The views of run r29 were made from its final database by ``make
-signoff`` of 2eb5895, within about 20 minutes of final.odb, with the GDS
-and the pictures first. Every read-back passed, and every damaged copy was caught under
+The views of run r30 were made from its final database by its ``make
+signoff``, within about 10 minutes of final.odb, with the GDS and the
+pictures first. Every read-back passed, and every damaged copy was caught under
 the check named in the table.
 
 The netlist, SPEF and SDC are read in OpenROAD with the kit's LEFs first,
@@ -335,12 +336,12 @@ same script as on the project's database::
     make check-rules-handoff
     CHECK_DEF=path/to/tegu_bin.def openroad -exit -no_init scripts/check_rules.tcl
 
-On run r29's delivered DEF the check gives the figures that it gives on
+On run r30's delivered DEF the check gives the figures that it gives on
 the final database, as the following table shows. Release 1.0 (r12)
 failed trunk-layers with 818 wire shapes below M5 away from pins.
 
 ==================== =========================================================
-Check                r29, delivered DEF
+Check                r30, delivered DEF
 ==================== =========================================================
 trunk-layers         pass, 315 trunk nets, 9,866.2 um on M5 and M6, 9,042
                      pin-access shapes within 0.5 um of a pin of their net
@@ -361,7 +362,7 @@ so every timing figure through an SRAM pin, the SRAM share of the power and
 the drop at the SRAMs are estimates. The kit has no SRAM layout, so DRC and
 LVS of the block leave the SRAMs out.
 
-The views described here are release 1.2's (run r29), which sign-off
+The views described here are release 1.2's (run r30), which sign-off
 passes in full: the throughput goal is met (2,016 of at least 1,990 tile
 updates per 1,000 cycles), and sign-off found no routing marker, short or
 open. Against release 1.1 the ports and outline are the same, at most 40

@@ -88,7 +88,7 @@ The synthesis columns give the first synthesis, before the throughput
 change of section 13.5. The flow synthesis of the design with that change
 gives 65,390 cells, 15,821 flops, 252 clock gates and 9,721.7 um2 (run
 r28), against 68,318 cells and 9,870.6 um2 before it (run r18). The RTL
-of release 1.2 gives 65,809 cells and 9,747.9 um2 (run r29).
+of release 1.2 gives 65,809 cells and 9,747.9 um2 (run r30).
 
 The whole design had 68,528 generic cells, 15,867 flops and 279 clock
 gates at the first synthesis. The first flow synthesis gives 67,974 cells, 15,873 flops and
@@ -1015,13 +1015,13 @@ Figure                                    Budget       Measured
 ========================================= ============ ====================================
 bank loop at the slow corner              660 ps       about 800 ps (synthesis); routed
                                                        +11.4 ps of slack from bank 2's count
-                                                       SRAM (r29)
+                                                       SRAM (r30)
 insertion delay, ``clk``                  350 ps       324.9 ps with the 5% derate,
-                                                       extracted (r29)
+                                                       extracted (r30)
 insertion delay, ``reg_clk``              350 ps       295.8 ps with the 5% derate,
-                                                       extracted (r29)
-mean insertion difference                 20 ps        +0.6 ps (r29)
-skew of ``clk``'s port registers          62.5 ps      26.1 ps, sign-off (r29)
+                                                       extracted (r30)
+mean insertion difference                 20 ps        +0.6 ps (r30)
+skew of ``clk``'s port registers          62.5 ps      26.1 ps, sign-off (r30)
 ========================================= ============ ====================================
 
 13 Throughput
@@ -1194,7 +1194,7 @@ hold FIFOs of 2 x 32 records in place of 2 x 48          -633           -1,124
 With the change and the three steps, the floorplan's starting
 utilization is 51.70% (run r28, 10,878.5 um2 of cells), against 52.11%
 before the change (run r18, 11,031.6 um2). The RTL of release 1.2, with
-the reset edges of the AXI valids, gives 51.77% (run r29, 10,904.6 um2).
+the reset edges of the AXI valids, gives 51.77% (run r30, 10,904.6 um2).
 
 14 Verification
 ===============
@@ -1361,13 +1361,13 @@ The following points are known and not yet resolved.
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
 * ``clk``'s port registers spread by 48.7 ps at the slow corner on the
-  hand-off SPEF with the 5% derate (run r29), within sign-off's
+  hand-off SPEF with the 5% derate (run r30), within sign-off's
   port-register limit.
-* Hold at FF is +6.1 ps after the ECO stage (run r29), under its 12 ps
+* Hold at FF is +6.1 ps after the ECO stage (run r30), under its 12 ps
   margin, and setup at SS +11.4 ps, under its 15 ps margin. The stage
   makes one round, and a swap stage after it gives the driver of a net
-  left over the slew limit its SLVT flavour (two flops in r29).
-* The static drop at VDD is 0.91% in run r29, against 0.64% in release
+  left over the slew limit its SLVT flavour (two flops in r30).
+* The static drop at VDD is 0.91% in run r30, against 0.64% in release
   1.1, with its worst point at a repair buffer. The cause was not
   examined.
 * The routed clock trunks of release 1.0 hold 818 wire shapes below M5
@@ -1398,7 +1398,9 @@ The following points are known and not yet resolved.
   r16 and r18 repeated the earlier runs' files exactly through the
   detailed route and the trunk stage. r16 and r18 started their ECO
   stages from databases two trunk wires apart and ended 5.5 ps apart in
-  setup at SS (+17.3 and +11.8 ps).
+  setup at SS (+17.3 and +11.8 ps). The clean build r30 gave run r29's
+  files byte for byte from synthesis through the clock stage, the same
+  trunk and detailed-route wires, and the same final DEF and netlist.
 * Each cloned clock gate shares its original's scan enable net. Without a
   fanout limit on the scan enable tree one such net reached 119 SE pins,
   and about 130 of them exceeded the 0.32 ns slew limit on extracted wires
@@ -1406,7 +1408,7 @@ The following points are known and not yet resolved.
   sign-off found no SE pin over the limit in runs r11 and r12.
 * The scan enable tree, built by repair_design at 24 loads a net, runs
   through a chain of 47 buffers from the port to the farthest SE pins,
-  5.1 ns at the slow corner on the clock stage's estimate (run r29). The
+  5.1 ns at the slow corner on the clock stage's estimate (run r30). The
   shift mode allows 6,000 ps less the uncertainty, which left 0.80 ns at
   that stage. The flow now times that setup, so hold repair cannot use it
   up, but the tree itself was not rebuilt.

@@ -412,7 +412,7 @@ The runs of ``signoff run -j 2 --only design,bench,coverage,mutants`` at
 commit 14cdbd2 gave the results in the following table, with the seconds
 of each run as Verilator reports them. All twelve runs pass, and they
 take 6.8 s of simulation together. The large run and the directed
-runs (thirteen then, sixteen in run r29) pass in the coverage and mutant checks, and the mesh run
+runs (thirteen then, sixteen in runs r29 and r30) pass in the coverage and mutant checks, and the mesh run
 fails its locked check as section 4.2 describes.
 
 ============== ==== ======== ======= ===================================
@@ -533,7 +533,7 @@ unit's now at line 454::
 Coverage was 99.5% of lines and 98.3% of branches, and the draw caught 28
 of 30 and 19 of 20 by the design's own bench alone. The CI run at
 d010c40, with the RTL of 47cce72, gave the same figures. Sign-off of the
-release 1.2 build (run r29, RTL of 683c465, sixteen directed runs) gave
+release 1.2 build (run r30, RTL of 683c465, sixteen directed runs) gave
 99.7% of lines and 98.5% of branches with every bench, 99.5% and 98.3% by
 the design's own bench, and the same 28 of 30 and 19 of 20 with the same
 three survivors.
@@ -627,10 +627,10 @@ gatesim             synthesis and        24 of 24 items pass (``signoff run -D
 scan-flush          placed (CI, 89c6c25) pass
 four-state          placed (CI, 89c6c25) pass, and its damaged copy fails
 gatesim             synthesis and        24 of 24 items pass in sign-off; equiv
-                    final (r29)          6 of 6 pass
-scan-flush          final (r29)          pass, 20 chains, 1,670 shifts, 197 s
-four-state          final (r29)          pass, ``prim_ready`` high 261 cycles
-                                         after the resets, 21 s
+                    final (r30)          6 of 6 pass
+scan-flush          final (r30)          pass, 20 chains, 1,670 shifts, 213 s
+four-state          final (r30)          pass, ``prim_ready`` high 261 cycles
+                                         after the resets, 26 s
 =================== ==================== ===========================================
 
 Shift timing is not covered by these runs, since the cells have no delay;

@@ -170,8 +170,8 @@ build folder. It found every stage's content stamp unchanged up to the
 ECO stage and ran the swap stage, the GDS, the pictures, the hand-off
 views, every own check and sign-off. The hand renaming stands in for an
 ECO stage run again from the same routed database, which r23 showed to
-give the same files byte for byte. A ``make signoff`` of 2eb5895 from
-scratch has not run.
+give the same files byte for byte. A ``make signoff`` from scratch of
+the same flow is run r30 (runs/r30_release.rst).
 
 5 Sign-off
 ==========
@@ -297,7 +297,8 @@ took 25 minutes (01:59 to 02:25), beside a CI run from a clean clone of
 ================================
 
 * The build was not one ``make signoff`` of one commit from scratch
-  (section 4). A build of 26f28e6 from scratch has not run.
+  (section 4). Run r30 is that build, of 4641033, whose changes from
+  26f28e6 are documents and run records only.
 * clock-report-fault failed once, on the first form of its new damage
   script, and passed after the script was changed (section 6).
 * Other work shared the machine: the clock stage trials of section 2 in

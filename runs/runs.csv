@@ -79,3 +79,11 @@ r29,2026-12-26,58bc296,trunk route,,,,,0,,,315 trunk nets in 2 passes (10.8 and 
 r29,2026-12-26,58bc296,detailed route,-31.2,-1055.5,-31.7,,0,80656,12375.6,markers 21912 2166 1215 27 5 5 0 in 39.6 min at 12 threads; 32.9 GB; trunk wires unchanged
 r29,2026-12-27,58bc296,eco round 1,11.4,0.0,6.1,0,0,81546,12444.9,extraction before repair +17.5 ps at SS and hold -4.7 ps at FF with 126 slew misses; 502 scan and 305 functional hold cells 22 slew buffers 61 wire cells; route markers 22128 2016 1159 26 8 8 0 in 47.6 min 34.0 GB; 2 slew misses left (list writer scan flop outputs 322.6 and 322.4 ps)
 r29,2026-12-27,2eb5895,swap stage,11.4,0.0,6.1,,,81546,12444.9,two SDFHx1 drivers to their SLVT flavour with no wire change; 0 slew misses; run by make signoff of 2eb5895 over r29's folder after the ECO outputs were renamed by hand to 9_eco
+r30,2026-12-27,4641033,placement,18.9,0.0,30.9,,,74285,11494.1,release 1.2 build from a clean checkout: one make signoff of a fresh clone at 12 threads beside the locked limits with empty build and HOME; synthesis through the clock stage byte for byte as r29
+r30,2026-12-27,4641033,clock trees,9.3,0.0,9.3,,,80446,12355.2,6_cts.odb byte for byte as r29's
+r30,2026-12-27,4641033,global route,20.6,0.0,9.8,0,,80656,12375.6,every report as r29's; 7_grt.odb differs from r29's in 679 bytes
+r30,2026-12-27,4641033,trunk route,,,,,0,,,2 passes; 0 shapes outside the pin-access windows; trunk wires as r29's; 17.5 GB
+r30,2026-12-27,4641033,detailed route,-31.2,-1055.5,-31.7,,0,80656,12375.6,markers 21912 2166 1215 27 5 5 0 in 52.3 min at 12 threads (slower machine); 32.9 GB; wires as r29's
+r30,2026-12-27,4641033,eco round 1,11.4,0.0,6.1,0,0,81546,12444.9,as r29: 502 scan and 305 functional hold cells 22 slew buffers 61 wire cells; route 58.1 min 33.9 GB; 2 slew misses; 9_eco.def and 9_eco.v byte for byte as r29's
+r30,2026-12-27,4641033,swap stage,11.4,0.0,6.1,,,81546,12444.9,2 drivers to SLVT; 0 slew misses; final.def and final.v byte for byte as r29's
+r30,2026-12-27,4641033,sign-off,11.4,0.0,6.1,,,60915,,signoff run inside make signoff: SIGNOFF PASS (29 passed; record compared); every item as r29's sign-off; every own check passed

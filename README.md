@@ -10,34 +10,19 @@ stream. Four bin banks, each with a 256x64 and a 256x128 SRAM macro, take two
 tile updates per cycle between them. It is one flat block on ASAP7 with an
 800 MHz core clock and a 400 MHz register clock (AXI4-Lite).
 
-![Layout of run r29's final database: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r29.png)
+![Layout of run r30's final database: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r30.png)
 
-Release 1.2 is commit 26f28e6, and its build is run r29
-(runs/r29_release.rst). Sign-off of r29's final database from a fresh
-clone of 26f28e6 ends **SIGNOFF PASS**: 29 groups pass, in both modes at
-every corner, and five have nothing to judge (frozen, antenna, rebuilt,
-levels, faults). The testbench's sustained workload gives 2,016 tile
-updates per 1,000 cycles against the goal of 1,990. **The block is not
-signed off**: that database was not made by one `make signoff` from a
-clean checkout, which is what the requirements sign off, and the miss
-stands in signoff/pending under the project's own key release_build. In
-that clone `make -n final` finds every stage's content stamp unchanged.
-
-r29 is `make signoff` in a fresh clone of 58bc296 beside the locked
-limits, at 12 threads, from synthesis through the ECO stage (about 2 h 50).
-The ECO stage left two nets 2.4 and 2.6 ps over the slew limit. A swap
-stage was then added (2eb5895), which gives each such net's driver its
-SLVT flavour without a wire change. r29's `make signoff` was stopped by
-hand in its own checks, the ECO stage's outputs were renamed by hand to
-the names that 2eb5895 gives them (9_eco.odb, .def and .v), and `make
-signoff` of 2eb5895 ran over the same folder: the swap stage, the GDS,
-pictures, hand-off views, every own check and sign-off. That run's
-sign-off failed only its record of figures, which still held release
-1.1's. `signoff run --record` wrote runs/signoff.csv (26f28e6). So the
-release was not made by one `make signoff` of one commit from scratch.
-The hand renaming stands in for a second run of the ECO stage, which gives the same files byte for byte
-from one routed database (run r23), and a build of 26f28e6 from scratch
-has not run.
+Release 1.2 is commit 26f28e6. Its build is run r30 (runs/r30_release.rst):
+`make signoff` of 4641033, whose changes from 26f28e6 are documents and
+run records only, in a fresh clone beside the locked limits, with an
+empty build folder and an empty HOME, at 12 threads. It rebuilt every
+stage from synthesis to the GDS, the ECO and swap stages included, ran
+every own check, which all passed (the locked mesh run among them passes
+on its listed failure; see Open), and ran sign-off, which ended
+**SIGNOFF PASS**: 29 groups pass, in both modes at every corner, and five
+have nothing to judge (frozen, antenna, rebuilt, levels, faults). The
+testbench's sustained workload gives 2,016 tile updates per 1,000 cycles
+against the goal of 1,990. So **the block is signed off**.
 
 Release 1.2 carries the throughput change (specification, section 13.5).
 Chained issue lets a bank take one tile update a cycle through a run of
@@ -63,39 +48,36 @@ trunk-image`, flow/lib/trunk_image.py, from each release's final DEF). In
 r12 the router ran trunk wire on M3 and M4 between close pins; in r18
 the trunks run on M5 and M6, and their wire below M5 is the via stack at
 each pin, drawn under the M5 wire. Release 1.2 keeps the trunk stage of
-release 1.1; no window picture was drawn for r29.
+release 1.1; no window picture was drawn for release 1.2.
 
 ## Targets and results
 
-The figures below come from run r29 (58bc296 through the ECO stage,
-2eb5895 from the swap stage on; release 1.2 = 26f28e6): sign-off from
-`signoff run signoff/tegu_bin.toml` on its final database from a fresh
-clone of 26f28e6, which gave the same figures as the sign-off runs of
-2eb5895 and ad8c35d before it (runs/r29_release.rst, sections 5 and 8),
-and the other figures from the own checks of `make signoff` of 2eb5895.
+The figures below come from run r30, `make signoff` of 4641033 from a
+fresh clone: sign-off from its `signoff run signoff/tegu_bin.toml`, and
+the other figures from its own checks (runs/r30_release.rst).
 runs/runs.csv lists every run with its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +11.4 ps at SS (func); shift +763.4 ps at SS | r29 sign-off |
-| Hold | no negative slack at SS and FF, 8 ps uncertainty | +14.9 ps at SS, +11.1 ps at TT, +6.1 ps at FF in both modes | r29 sign-off |
-| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 2,016 on seed 1 (sign-off's goals item), 2,008 to 2,031 on seeds 1 to 10 | r29 sign-off; seeds at 47cce72 |
-| Size | about 50,000 placed cells and 8 macros | 60,915 cells in sign-off's count (buffers and ties aside), 81,546 at the final stage with hold and clock buffers, 8 macros | r29 |
-| Starting utilization | 52% | 51.77% at the floorplan (own design-figures check) | r29 |
-| Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r29 sign-off |
-| Scan chains | at most 1,000 flops | 20 chains, 264 to 819 flops | own checks of r29 |
-| SLVT share | at most 25% of instances | 1.24% | own checks of r29 |
-| Clock insertion delay | at most 350 ps at every sink, at SS with 5% OCV | 324.9 ps (clk), 295.8 ps (reg_clk): late arrival at SS with the SDC's derates, on the hand-off SPEF | own checks of r29 |
-| reg_clk mean insertion | within 20 ps of clk | 0.6 ps after clk at SS, 10.6 ps after it at FF | own checks of r29 |
-| Clock slew | at most 60 ps at TT | 44.8 ps | r29 sign-off |
-| Port-register skew | 62.5 ps for clk | 26.1 ps at SS (largest distance of a port register from the mean) | r29 sign-off |
-| Slew | 0.32 ns on extracted wires | no pin over; worst 0.312 ns at SS | r29 sign-off |
-| Power | sustained workload at SS | 86.7 mW | r29 sign-off |
-| Static IR drop | at most 2% per rail | 0.91% VDD (worst at a buffer), 0.67% VSS (at bank 2's 256x64 SRAM) | r29 sign-off |
-| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | clean: 0 trunk shapes below M5 outside pin access, padding and reserved tracks clean | own rule check of r29, also on the delivered DEF |
-| Routing, DRC, LVS | no marker | routing: 0 violations, 0 shorts, 0 opens; lvs: 0 shorts, 0 opens; drc (258 rules) passes | r29 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r29 sign-off |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.5% of branches with the directed runs; 99.5% and 98.3% by the design's own bench | r29 sign-off |
+| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +11.4 ps at SS (func); shift +763.4 ps at SS | r30 sign-off |
+| Hold | no negative slack at SS and FF, 8 ps uncertainty | +14.9 ps at SS, +11.1 ps at TT, +6.1 ps at FF in both modes | r30 sign-off |
+| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 2,016 on seed 1 (sign-off's goals item), 2,008 to 2,031 on seeds 1 to 10 | r30 sign-off; seeds at 47cce72 |
+| Size | about 50,000 placed cells and 8 macros | 60,915 cells in sign-off's count (buffers and ties aside), 81,546 at the final stage with hold and clock buffers, 8 macros | r30 |
+| Starting utilization | 52% | 51.77% at the floorplan (own design-figures check) | r30 |
+| Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r30 sign-off |
+| Scan chains | at most 1,000 flops | 20 chains, 264 to 819 flops | own checks of r30 |
+| SLVT share | at most 25% of instances | 1.24% | own checks of r30 |
+| Clock insertion delay | at most 350 ps at every sink, at SS with 5% OCV | 324.9 ps (clk), 295.8 ps (reg_clk): late arrival at SS with the SDC's derates, on the hand-off SPEF | own checks of r30 |
+| reg_clk mean insertion | within 20 ps of clk | 0.6 ps after clk at SS, 10.6 ps after it at FF | own checks of r30 |
+| Clock slew | at most 60 ps at TT | 44.8 ps | r30 sign-off |
+| Port-register skew | 62.5 ps for clk | 26.1 ps at SS (largest distance of a port register from the mean) | r30 sign-off |
+| Slew | 0.32 ns on extracted wires | no pin over; worst 0.312 ns at SS | r30 sign-off |
+| Power | sustained workload at SS | 86.7 mW | r30 sign-off |
+| Static IR drop | at most 2% per rail | 0.91% VDD (worst at a buffer), 0.67% VSS (at bank 2's 256x64 SRAM) | r30 sign-off |
+| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | clean: 0 trunk shapes below M5 outside pin access, padding and reserved tracks clean | own rule check of r30, also on the delivered DEF |
+| Routing, DRC, LVS | no marker | routing: 0 violations, 0 shorts, 0 opens; lvs: 0 shorts, 0 opens; drc (258 rules) passes | r30 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r30 sign-off |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.5% of branches with the directed runs; 99.5% and 98.3% by the design's own bench | r30 sign-off |
 
 ## What is closed and what is open
 
@@ -116,7 +98,7 @@ Closed:
   and the reset edges of the AXI valids; mutants and coverage pass, both
   in CI (tb/, doc/verification.rst). A unit run of core_status checks
   that an event wins over a clear in the same cycle. Gate-level runs from
-  random starts pass on r29's synthesis and final netlists.
+  random starts pass on r30's synthesis and final netlists.
 - The AXI4 write valids fall after the first `clk` edge that samples
   `m_axi_aresetn` low, and the AXI4-Lite response valids after the first
   `reg_clk` edge that samples `reg_rst_n` low. Three directed runs check
@@ -126,7 +108,7 @@ Closed:
   run on the gate netlist, each seen to fail on damaged netlists, in CI on
   the placed netlist and run on the routed one. `scan_en` is timed in
   the flow with the shift mode's setup budget of 6,000 ps, in place of a
-  setup false path whose reason no longer held (r29 sign-off: +763.4 ps
+  setup false path whose reason no longer held (r30 sign-off: +763.4 ps
   in shift at SS).
 - Clock trees of the project's own structure (cloned clock gates, SRAM
   clocks from taps higher up the tree, reg_clk padded to clk's mean),
@@ -138,15 +120,21 @@ Closed:
   with the kit's layer map (flow/tegu_bin/). Sign-off's routing check
   found no marker.
 - Full `signoff run` in both modes at every corner on a routed block
-  (runs r07, r09 to r12, r16, r18, r29), SIGNOFF PASS on r29.
+  (runs r07, r09 to r12, r16, r18, r29, r30), SIGNOFF PASS on r29 and
+  r30.
 - Own checks with damage scripts: routed rule check, clock insertion and
   port-register skew, SLVT share, scan chains and starting utilization
   (scripts/, tests/), each run on the routed block.
 - Hand-off views (`make handoff`): GDS, DEF, LEF abstract with the reserved
   M7 tracks open, Liberty and SPEF at SS, TT and FF, resolved SDC for each
   mode and corner, scan chains; each read back by its consumer and each
-  damaged copy caught, on r29's final database. doc/integration.rst is the
+  damaged copy caught, on r30's final database. doc/integration.rst is the
   datasheet for chip integration.
+- Release build from a clean checkout: one `make signoff` of 4641033 in a
+  fresh clone with an empty build folder (run r30) rebuilt every stage,
+  the ECO and swap stages included, passed every own check and ended
+  SIGNOFF PASS. It gave run r29's files byte for byte through the clock
+  stage and the same wires, final DEF and netlist after it.
 - Repeatability of the ECO stage (run r23), content stamps for every
   stage, GDS, DEF, picture and view, the power grid, reserved tracks,
   route headroom and the trunk route stage, as in release 1.1
@@ -158,9 +146,6 @@ Open:
   chained issue, 1,500 tile updates per 1,000 cycles, and fails at 2,000,
   the direct stream's bound. It runs alone in CI (`scripts/bench_mesh.sh`)
   and is listed in signoff/pending under the project's own key.
-- Release 1.2 was not built by one `make signoff` from a clean checkout
-  (see above), so the block is not signed off (signoff/pending,
-  release_build).
 - Hold at FF is +6.1 ps, under the ECO stage's 12 ps margin; the ECO
   stage makes one round. Setup at SS is +11.4 ps, under its 15 ps margin.
 - The static drop at VDD rose from 0.64% (r18) to 0.91%, worst at a
@@ -168,9 +153,11 @@ Open:
 - On the global-route estimate of the final database, the clock report
   puts 254 sinks over 350 ps with the derates (359.0 ps at worst), where
   the extracted figure is 324.9 ps.
-- What a rebuild repeats beyond one routed database (runs/r18_release.rst,
-  section 8), and why the router left r16's corner spacing uncounted
-  (runs/r18_release.rst, section 9), as in release 1.1.
+- Why two clean builds in run r14 ended 4.2 ps apart after the ECO stage,
+  where r30 repeated r29's final DEF and netlist byte for byte
+  (runs/r18_release.rst, section 8; runs/r30_release.rst), and why the
+  router left r16's corner spacing uncounted (runs/r18_release.rst,
+  section 9).
 - The size is about 60,900 cells in sign-off's count, and 81,500 with hold
   and clock buffers, against the planned 50,000.
 - `scripts/check_floorplan.tcl` reads wires through a call that this
@@ -202,7 +189,7 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make trunk`, `make route`, `make final` | flow stages in build/tegu_bin (`THREADS=8` by default); `final` runs the ECO stage (9_eco.odb), the swap stage and writes final.odb, final.def, final.v, final.gds and the pictures |
-| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, then every own check beside `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI; about 2 h 50 to the ECO stage's end and 1 h more for the rest in release 1.2, 5 h 17 in all for release 1.1) |
+| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, then every own check beside `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI; 4 h 37 in all for release 1.2 (run r30: 3 h 34 to the ECO stage's end), 5 h 17 for release 1.1) |
 | `make check-rules`, `clock-report`, `design-figures`, `scan-flush`, `four-state` | own checks of the final views; each has a `-fault` target that must see it fail on damaged copies |
 | `make core-status`, `make core-status-fault` | unit run of core_status in Icarus, and the same run on a copy where the clear wins, which must fail |
 | `make bench-mesh` | the locked testbench's mesh run alone, which passes only on its listed failure (scripts/bench_mesh.sh) |
