@@ -179,10 +179,10 @@ supplies, and scripts/check_floorplan.tcl), `signoff run --early` on the
 placed database, the floorplan check against each damaged database in
 tests/faults, and the scan flush, the four-state run and its damaged copy
 on the placed netlist. It ends with a line `ci: N passed, N failed`. On this
-machine it passed at 26f28e6, the release commit (12 steps, `.ci/run`,
-which calls `make ci THREADS=8`, from a clean clone with an empty HOME, in
-about 19 minutes, beside a sign-off run). The later commits change only
-the documents and run records.
+machine it passed at d23fd5a (12 steps, `.ci/run`, which calls `make ci
+THREADS=8`, from a clean clone with an empty HOME, in about 16 minutes),
+and at 1edb4ed beside the release build's own checks. The later commits
+change only the README.
 
 Other targets:
 
