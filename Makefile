@@ -145,6 +145,17 @@ $(BUILD_DIR)/8_drt.gds: $(BUILD_DIR)/8_drt.def $(call stamp,drt_gds,flow/lib/str
 	  || { tail -20 $(LOGS)/stream_8_drt.log; exit 1; }
 	@tail -1 $(LOGS)/stream_8_drt.log
 
+# The power grid alone, before placement, for the via enclosure check in CI (make check-via-enclosure)
+$(BUILD_DIR)/3_pdn.def: $(BUILD_DIR)/3_pdn.odb $(call stamp,pdn_def,flow/lib/write_def.tcl)
+	IMAGE_DB=$< IMAGE_DEF=$@ $(OPENROAD) flow/lib/write_def.tcl > $(LOGS)/3_pdn_def.log 2>&1 || { tail -20 $(LOGS)/3_pdn_def.log; exit 1; }
+
+$(BUILD_DIR)/3_pdn.gds: $(BUILD_DIR)/3_pdn.def $(call stamp,pdn_gds,flow/lib/stream_gds.py)
+	klayout -zz -r flow/lib/stream_gds.py -rd def_file=$< \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
+	  -rd top=$(DESIGN) -rd black_boxes="fakeram_256x64 fakeram_256x128" -rd out=$@ > $(LOGS)/stream_3_pdn.log 2>&1 \
+	  || { tail -20 $(LOGS)/stream_3_pdn.log; exit 1; }
+	@tail -1 $(LOGS)/stream_3_pdn.log
+
 # The SRAMs have no layout in the kit and stay black boxes.
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(call stamp,final_gds,flow/lib/stream_gds.py)
 	klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(BUILD_DIR)/final.def \
@@ -276,7 +287,8 @@ bench:
 SIGNOFF_THREADS := 12
 OWN_CHECKS := check-rules check-rules-fault clock-report clock-report-fault design-figures design-figures-fault \
   scan-flush scan-flush-fault four-state four-state-fault core-status core-status-fault check-handoff \
-  check-handoff-fault check-rules-handoff check-rules-handoff-fault bench-mesh
+  check-handoff-fault check-rules-handoff check-rules-handoff-fault check-via-enclosure check-via-enclosure-cases \
+  check-via-enclosure-fault bench-mesh
 signoff:
 	$(MAKE) --no-print-directory final THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory -j2 handoff

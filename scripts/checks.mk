@@ -86,3 +86,32 @@ clock-report-fault:
 
 design-figures-fault:
 	$(call run_faults,scripts/design_figures.tcl,tests/figures,design_figures)
+
+# ---------------------------------------------------------------------------
+# Via enclosure on two opposite sides, over the whole GDS
+# ---------------------------------------------------------------------------
+
+# The kit's rules "enclosure of Vn by Mk on at least two opposite sides", measured on every cut of VIA_GDS
+# (scripts/check_via_enclosure.py). Sign-off's deck reads some windows of the die and does not see a zero
+# enclosure at a short edge, so this check stands in for those rules.
+VIA_GDS ?= build/tegu_bin/final.gds
+VIA_DIR := $(CHECKS_DIR)/via_enclosure
+
+.PHONY: check-via-enclosure check-via-enclosure-cases check-via-enclosure-fault
+
+check-via-enclosure:
+	@mkdir -p $(VIA_DIR)
+	@klayout -zz -r scripts/check_via_enclosure.py -rd gds=$(VIA_GDS) -rd top=$(DESIGN) \
+	  -rd report=$(VIA_DIR)/faults.txt > $(VIA_DIR)/check.log 2>&1; status=$$?; \
+	  grep -E $(CHECK_LINES) $(VIA_DIR)/check.log; \
+	  grep -qE "^via_enclosure: all [0-9]+ checks passed" $(VIA_DIR)/check.log && exit $$status; \
+	  grep -qE "^via_enclosure: [0-9]+ of [0-9]+ checks failed" $(VIA_DIR)/check.log \
+	    || { echo "check-via-enclosure: the check did not run on $(VIA_GDS)"; tail -5 $(VIA_DIR)/check.log; }; exit 1
+
+# The check fails on its test layout with exactly the expected faults.
+check-via-enclosure-cases:
+	@bash scripts/via_enclosure_fault.sh cases $(VIA_GDS) $(DESIGN) $(VIA_DIR)/cases
+
+# The check fails on each damaged copy of VIA_GDS (tests/vias).
+check-via-enclosure-fault:
+	@bash scripts/via_enclosure_fault.sh damage $(VIA_GDS) $(DESIGN) $(VIA_DIR)/faults

@@ -50,6 +50,12 @@ step signoff_early signoff run signoff/tegu_bin.toml --early "$build/4_gpl.odb"
 # The floorplan check fails on each damaged copy
 step floorplan_faults make --no-print-directory check-floorplan-fault CHECK_DB="$build/4_gpl.odb" THREADS="$threads"
 
+# Via enclosure on the power grid's GDS, the check's test layout, and a damaged copy of the grid
+step pdn_gds make --no-print-directory "$build/3_pdn.gds" THREADS="$threads"
+step via_enclosure make --no-print-directory check-via-enclosure VIA_GDS="$build/3_pdn.gds"
+step via_enclosure_cases make --no-print-directory check-via-enclosure-cases
+step via_enclosure_fault make --no-print-directory check-via-enclosure-fault VIA_GDS="$build/3_pdn.gds"
+
 # Scan flush and four-state reset on the placed netlist, and the four-state run on its damaged copy
 step placed_netlist env NETLIST_DB="$build/4_gpl.odb" NETLIST="$build/4_gpl.v" openroad -exit -no_init flow/lib/write_netlist.tcl
 step scan_flush make --no-print-directory scan-flush NETLIST="$build/4_gpl.v"
