@@ -739,9 +739,21 @@ M4 to M5    2 cuts                           SRAM bars under SRAM M5 straps
 M5 to M6    2 cuts
 M6 to M7    3 cuts, 80 nm apart              cut pitch set, since the deck
                                              wants 45 nm between V6 cuts
-M7 to M8    21 cuts
+M7 to M8    20 cuts, 80 nm apart             cut pitch set, so that each end
+                                             cut lies 24 nm inside the M8
+                                             strap (see below)
 M8 to M9    14 x 14 cuts, 114 nm apart       cut pitch set for the deck
 =========== ================================ =================================
+
+The M7 straps end at the outer edges of the first and last M8 straps of
+their net, so the end cuts of those arrays are also the end of the M7
+strap. The kit wants V7 enclosed by 11 nm of M7 on two opposite sides
+(V7.M7.EN.1), and a one-track strap encloses its cuts by nothing at the
+sides, so the strap must run 11 nm past the cut at both ends. The kit's
+pitch of 78 nm puts 21 cuts in the 1.6 um strap and the end cut 4 nm from
+the strap's end; at 80 nm the array has 20 cuts and 24 nm at each end.
+The own check ``make check-via-enclosure`` measures this rule, and the
+other rules of its form, on every cut of the GDS (section 11).
 
 The share of the core area that the grid takes on each layer is given in
 the following table, for the grid of run r07 and the present one (run r08).
@@ -911,6 +923,27 @@ stops on any trunk wire that overlaps another net's port pin or comes
 closer to it than the layer's minimum spacing: without them the clk root
 net was routed through the M5 pin of the neighbouring port
 ``s_axil_awaddr[4]`` (run r16).
+
+The kit's rules of the form "minimum enclosure of a via by a metal on at
+least two opposite sides" hold for every cut: its left and right sides, or
+its top and bottom sides, must both be enclosed by at least the rule's
+figure. Sign-off's DRC runs the kit flow's deck on some windows of the
+die only, about a fifth of them, and its measure of these rules does not
+see a side whose enclosure is zero, such as that of a cut in a strap of
+its own width. A check of the project's own, ``make
+check-via-enclosure`` (``scripts/check_via_enclosure.py``), therefore
+reads every cut of the whole GDS for the nine rules of that form that the
+block can break: V2.M2.EN.1 and V3.M3.EN.1 (5 nm), V3.M4.EN.2,
+V4.M4.EN.1, V5.M5.EN.1, V6.M6.EN.1 and V7.M7.EN.1 (11 nm), and V8.M8.EN.1
+and V8.M9.EN.2 (20 nm). A cut passes if the merged metal covers the cut
+grown by the figure in x, or grown by it in y; each failing cut is
+measured side by side. V1.M1.EN.1 is not read: it gives two figures, 5
+and 2 nm, and does not say how they combine. V9.PAD.EN.2 is not read,
+since the block has no pad layer. The check
+fails with exactly the expected 45 faults on a test layout of eight cuts
+for each rule (``make check-via-enclosure-cases``), and under V7.M7.EN.1
+on a copy of the GDS with one M7 strap cut off 4 nm past its last cut
+(``make check-via-enclosure-fault``).
 
 12 Timing budget
 ================

@@ -60,7 +60,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
+# The M7 straps end at the outer edges of the first and last M8 straps, and a one-track strap encloses its
+# cuts by nothing at the sides, so the end cut needs 11 nm of strap beyond it (V7.M7.EN.1). At the kit's
+# 78 nm pitch a 1.6 um strap takes 21 cuts with 4 nm at each end; at 80 nm it takes 20 with 24 nm.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------
