@@ -122,9 +122,9 @@ $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_drt.odb $(call stamp,eco,flow/tegu_bin/ec
 	@grep -E "^(eco|final)" $(LOGS)/9_eco.log
 	for view in def v odb; do mv $(BUILD_DIR)/final.$$view $(BUILD_DIR)/9_eco.$$view; done
 
-# Flavour swaps for the slew misses that the ECO's route leaves, without a wire change
+# Listed nets routed again, and flavour swaps for the slew misses that the routes leave (flow/tegu_bin/fix.tcl)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_eco.odb $(call stamp,fix,flow/tegu_bin/fix.tcl flow/lib/extract.tcl \
-    $(SETTINGS) $(FUNC_SDC))
+    flow/lib/trunk.tcl $(SETTINGS) $(FUNC_SDC))
 	$(OPENROAD) flow/tegu_bin/fix.tcl > $(LOGS)/10_fix.log 2>&1 || { tail -30 $(LOGS)/10_fix.log; \
 	  rm -f $@ $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/fix.odb $(BUILD_DIR)/fix.def; exit 1; }
 	@grep -E "^(fix|final)" $(LOGS)/10_fix.log

@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
-# fix.tcl    Flavour swaps for slew misses on the routed block
+# fix.tcl    Listed nets routed again, and flavour swaps for slew misses, on the routed block
 # ---------------------------------------------------------------------------
 
 source flow/tegu_bin/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/trunk.tcl
 set_thread_count $thread_count
 
 foreach view {final.odb final.def final.v} {
@@ -16,6 +17,84 @@ read_repair_libraries
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Nets routed again
+# ---------------------------------------------------------------------------
+
+# Each net listed here is routed again alone, from its guides, with every other wire kept. The router ends
+# the ECO stage's route at 0 violations by its own count, where sign-off's routing check, which runs the
+# router's checker afresh, finds a corner spacing on M4 between a min-area patch of this gated clock net
+# and the pad of a V4 via on the fixed trunk wire of clknet_leaf_132_clk (33 nm against 40 nm). Routed
+# again, the net takes another path. The list holds nets of the layout that this flow builds, and the
+# stage stops if one is missing.
+set route_again {
+  {u_list_writer.u_port.g_address\[11\].entry_clock_clone4}
+}
+
+# Markers of the router's checker that name NET, in a box 5 um larger than the net's pins all round.
+# The checker also reports markers of other nets at the box's edges; those are not counted.
+proc net_markers {net file} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set bbox [[$iterm getInst] getBBox]
+    lappend xs [$bbox xMin] [$bbox xMax]
+    lappend ys [$bbox yMin] [$bbox yMax]
+  }
+  set margin [expr {5 * [[ord::get_db_block] getDefUnits]}]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  drt::check_drc -box [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+    [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]] -output_file $file
+  set channel [open $file]
+  set report [read $channel]
+  close $channel
+  set name [string map {\\ {}} [$net getName]]
+  set count 0
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $report] {
+    if {[lsearch -exact [string map {\\ {}} $sources] net:$name] >= 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set trunk [trunk_nets]
+trunk_write_wires $trunk $build_dir/fix.before.wires
+set again {}
+foreach name $route_again {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+    error "fix: net $name to route again is not in 9_eco.odb, or has no wire or no guides"
+  }
+  puts "fix: $name, [net_markers $net $build_dir/fix.markers_before.rpt] markers of its own before the route"
+  lappend again $net
+}
+if {[llength $again]} {
+  foreach net $again {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $build_dir/fix.drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+  set channel [open $build_dir/fix.drc.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  if {$markers || ![design_is_routed]} {
+    error "fix: $markers violations, or unrouted nets, after the route"
+  }
+  trunk_write_wires $trunk $build_dir/fix.after.wires
+  if {[llength [set differ [trunk_wire_differences $build_dir/fix.before.wires $build_dir/fix.after.wires]]]} {
+    error "fix: the route changed the fixed wires of [llength $differ] trunk nets: [lrange $differ 0 9]"
+  }
+  foreach net $again {
+    if {[set left [net_markers $net $build_dir/fix.markers_after.rpt]]} {
+      error "fix: [$net getName] has $left markers of its own after the route ($build_dir/fix.markers_after.rpt)"
+    }
+    puts "fix: [$net getName] routed again, 0 markers of its own"
+  }
+  puts "fix: [llength $again] nets routed again, 0 violations, wires of [llength $trunk] trunk nets unchanged"
+}
+write_db $build_dir/fix_route.odb
+
+# ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
 
@@ -25,7 +104,7 @@ foreach corner $corner_names {
   set code [dict get $corner_code $corner]
   set spef $build_dir/fix.$code.spef
   set log  $build_dir/fix.extract.$code.log
-  set ::env(EXTRACT_DB)    $build_dir/9_eco.odb
+  set ::env(EXTRACT_DB)    $build_dir/fix_route.odb
   set ::env(EXTRACT_RULES) $platform_dir/rcx_patterns.rules
   set ::env(EXTRACT_SPEF)  $spef
   set ::env(EXTRACT_MODEL) 0
@@ -69,8 +148,8 @@ proc corner_slacks {} {
 # Swaps
 # ---------------------------------------------------------------------------
 
-# A net that the ECO's route leaves a few ps over the slew limit is driven harder by the SLVT flavour of
-# its driver. The flavours share footprint and pins, so no wire changes and the extraction stays valid.
+# A net that the routes leave a few ps over the slew limit is driven harder by the SLVT flavour of its
+# driver. The flavours share footprint and pins, so no wire changes and the extraction stays valid.
 # Run r29 left two such nets, each a single-drive scan flop's output with a 95 um run to an inverter.
 set before_slacks [corner_slacks]
 set pins [slew_pins]
