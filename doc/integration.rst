@@ -11,9 +11,10 @@ flat hard macro (``tegu_bin``) on ASAP7. It takes primitives from triangle
 setup on the west edge, writes bin lists to L2 through an AXI4 write master
 on the north edge and sends direct-mode records to the rasterizer on the
 east edge. Its registers sit behind AXI4-Lite on the south edge. The
-figures below are from run r30, the release 1.2 build (its final database
-and hand-off views), unless a table names another run. That build is one
-``make signoff`` from a clean checkout, and its sign-off ends SIGNOFF
+figures below are from run r32, the release 1.2.1 build (its final
+database and hand-off views), unless a table names another run. That
+build is ``make signoff`` of the release flow over the folder of run r31,
+a ``make signoff`` from a clean checkout, and its sign-off ends SIGNOFF
 PASS.
 
 1 Outline and pins
@@ -49,25 +50,25 @@ same source, each rising edge on a rising edge of ``clk``) enter on the
 south edge. Every path between them is timed as synchronous. Neighbours
 linked without synchronizers must match the insertion delay given in the
 following table, which was measured by ``make clock-report`` on the
-hand-off SPEF of run r30. The figures are late arrivals of the rising edge
+hand-off SPEF of run r32. The figures are late arrivals of the rising edge
 with the SDC's 5% OCV derates, the conditions under which the limit is
 stated. TT was not measured by that script.
 
 ========== ======== ============= ============= =================================
 Clock      Corner   Mean (ps)     Max (ps)      Port-register skew (ps)
 ========== ======== ============= ============= =================================
-clk        SS       289.5         324.9         48.7 over 603 port registers
-clk        FF       170.8         204.8         41.3
-reg_clk    SS       290.1         295.8         11.8 over 217 port registers
-reg_clk    FF       181.5         186.5         10.0
+clk        SS       289.7         325.4         49.1 over 603 port registers
+clk        FF       171.0         205.2         41.1
+reg_clk    SS       289.5         295.3         11.6 over 217 port registers
+reg_clk    FF       181.0         186.1         9.8
 ========== ======== ============= ============= =================================
 
 The limit on insertion delay is 350 ps at SS at every sink. The two trees
-are built to the same mean within 20 ps at SS. In run r30 reg_clk's mean
-is 0.6 ps after clk's at SS and 10.6 ps after it at FF. Sign-off
-measured 26.1 ps of port-register skew for ``clk`` at SS (the largest
+are built to the same mean within 20 ps at SS. In run r32 reg_clk's mean
+is 0.2 ps before clk's at SS and 10.1 ps after it at FF. Sign-off
+measured 26.3 ps of port-register skew for ``clk`` at SS (the largest
 distance of a port register from the mean) against its limit of 62.5 ps,
-and 44.8 ps of clock slew at TT. Each SRAM clock pin hangs from a buffer
+and 45.3 ps of clock slew at TT. Each SRAM clock pin hangs from a buffer
 that a tap feeds from a net of the ``clk`` register tree, chosen so that
 the SRAM is clocked no later than the mean of ``clk``'s registers. The trunk nets of both trees
 run on M5 and M6, with wire below M5 only at pin access (section 8).
@@ -134,11 +135,13 @@ r29        86.7 mW    0.91%        0.67% (VDD worst at a repair buffer
                                    at 153.6, 135.3 um, VSS at bank 2's
                                    256x64 SRAM)
 r30        86.7 mW    0.91%        0.67% (as r29)
+r32        86.7 mW    0.91%        0.67% (as r29)
 ========== ========== ============ =====================================
 
 Run r07 had the earlier grid. The grid described above gives the figures
-of runs r10, r12, r16, r18, r29 and r30, within the limit. Why the VDD
-figure rose in r29 was not examined.
+of runs r10, r12, r16, r18 and r29 to r32, within the limit; from r31 on,
+its M7-to-M8 arrays have 20 cuts in place of 21. Why the VDD figure rose
+in r29 was not examined.
 
 6 Reserved tracks and keep-outs
 ===============================
@@ -187,6 +190,17 @@ boxes) at their eight placements. Chip integration must merge their layout
 before DRC and LVS of the chip, and the block's own DRC and LVS figures
 leave them out.
 
+The block's DRC figures come from two checks. Sign-off's DRC runs the
+kit flow's rule deck (258 rules) on 84 of the die's 418 windows of
+10 um, and found no marker in them (run r32). Its usual draw of windows
+lies between y = 18.5 and 172.5 um, so the rows near the north and south
+edges, where the M7 power straps end, are not read by it. The kit's via
+enclosure rules of the form "on at least two opposite sides" (V2 by M2
+to V8 by M9, nine rules) are measured on every cut of the whole GDS by
+``make check-via-enclosure`` (Tegu-BIN specification, section 11): in
+run r32 all 1,001,609 cuts of V2 to V8 pass, 54,120 of them V7. The
+other rules of the deck have been judged on the windows only.
+
 7.2 Abstract
 ------------
 
@@ -214,7 +228,7 @@ the kit's ``setRC.tcl`` are set on the via layers, and the platform's
 ``rcx_patterns.rules`` is used with model index 0. The kit has one rule
 set, so the three SPEF files differ only in their date line. The SS file of
 run r18's final database was the same as sign-off's, apart from that line.
-That comparison was not made in runs r29 and r30.
+That comparison was not made in runs r29 to r32.
 
 The project's SDC sets the port budgets against the mean clock arrival at
 the registers, through a reference register that the sign-off helper
@@ -224,10 +238,10 @@ reference pin written out and no file sourced. It reads the same set of
 constraints as the project's SDC and declares its units (ps, fF).
 
 The resolved SDC gives the same worst setup and hold slack at every
-endpoint as the project's SDC, at each mode and corner. On run r30's final
-database the functional figures are those of sign-off (+11.43 ps setup at
-SS, +14.91 ps hold at SS and +6.06 ps at FF), and so are the shift-mode
-figures (+763.39 ps setup and +14.91 ps hold at SS, +6.06 ps hold at FF). On run r07's database the shift-mode
+endpoint as the project's SDC, at each mode and corner. On run r32's final
+database the functional figures are those of sign-off (+15.65 ps setup at
+SS, +14.67 ps hold at SS and +5.78 ps at FF), and so are the shift-mode
+figures (+764.14 ps setup and +14.67 ps hold at SS, +5.78 ps hold at FF). On run r07's database the shift-mode
 hold at SS differed (+13.4 ps here, -1.5 ps in sign-off), a difference
 whose cause was not confirmed and which did not recur in r12.
 
@@ -296,7 +310,7 @@ scan chains   DEF SCANCHAINS parser,           order of every chain against a fr
               netlist trace                    the netlist, ports, lengths, clocks and table
 ============= ================================ ================================================= ===========================
 
-The views of run r30 were made from its final database by its ``make
+The views of run r32 were made from its final database by its ``make
 signoff``, within about 10 minutes of final.odb, with the GDS and the
 pictures first. Every read-back passed, and every damaged copy was caught under
 the check named in the table.
@@ -336,23 +350,28 @@ same script as on the project's database::
     make check-rules-handoff
     CHECK_DEF=path/to/tegu_bin.def openroad -exit -no_init scripts/check_rules.tcl
 
-On run r30's delivered DEF the check gives the figures that it gives on
+On run r32's delivered DEF the check gives the figures that it gives on
 the final database, as the following table shows. Release 1.0 (r12)
 failed trunk-layers with 818 wire shapes below M5 away from pins.
 
 ==================== =========================================================
-Check                r30, delivered DEF
+Check                r32, delivered DEF
 ==================== =========================================================
 trunk-layers         pass, 315 trunk nets, 9,866.2 um on M5 and M6, 9,042
                      pin-access shapes within 0.5 um of a pin of their net
 padding              pass, 22 pin-dense cells
-reserved-wires       pass, 837 reserved tracks, 3,790 M7 wire shapes
+reserved-wires       pass, 837 reserved tracks, 3,778 M7 wire shapes
 reserved-supply      pass, 5,494 M7 supply shapes
 ==================== =========================================================
 
 ``make check-rules-handoff-fault`` adds an M7 signal wire on a reserved
 track to a copy of the final database, writes it as DEF and runs the same
 check on that DEF, which must fail under ``reserved-wires``.
+
+The via enclosure check (``scripts/check_via_enclosure.py``) runs in
+KLayout on any GDS of the block, the delivered one included::
+
+    make check-via-enclosure VIA_GDS=path/to/tegu_bin.gds
 
 9 Estimates and open misses
 ===========================
@@ -362,13 +381,19 @@ so every timing figure through an SRAM pin, the SRAM share of the power and
 the drop at the SRAMs are estimates. The kit has no SRAM layout, so DRC and
 LVS of the block leave the SRAMs out.
 
-The views described here are release 1.2's (run r30), which sign-off
+The views described here are release 1.2.1's (run r32), which sign-off
 passes in full: the throughput goal is met (2,016 of at least 1,990 tile
 updates per 1,000 cycles), and sign-off found no routing marker, short or
 open. Against release 1.1 the ports and outline are the same, at most 40
 writes are outstanding on the AXI4 port in place of 48, and the AXI4
 write valids and AXI4-Lite response valids fall at the first edge of
-their reset (Tegu-BIN interface, sections 7.3 and 7.4). Hold at FF is
-+6.1 ps, on a path inside the block, and flat timing of a chip can read
-a block's internal hold a few ps worse than the block alone. The one open miss, the locked testbench's
-mesh run, is listed in ``signoff/pending`` and in the README.
+their reset (Tegu-BIN interface, sections 7.3 and 7.4). Against release
+1.2 the layout differs in the power grid's M7-to-M8 via arrays, whose end
+cuts in release 1.2 lie 4 nm from the ends of the M7 straps against the
+11 nm of V7.M7.EN.1, and in the routing that followed from them; release
+1.2's GDS should not be used. Hold at FF is +5.8 ps, on a path inside the
+block, and flat timing of a chip can read a block's internal hold a few
+ps worse than the block alone. Two items stand in ``signoff/pending`` and
+in the README: the locked testbench's mesh run, an open miss, and the
+DRC windows of sign-off, for which the own via enclosure check stands in
+(section 7.1).

@@ -1048,13 +1048,14 @@ Figure                                    Budget       Measured
 ========================================= ============ ====================================
 bank loop at the slow corner              660 ps       about 800 ps (synthesis); routed
                                                        +11.4 ps of slack from bank 2's count
-                                                       SRAM (r30)
-insertion delay, ``clk``                  350 ps       324.9 ps with the 5% derate,
-                                                       extracted (r30)
-insertion delay, ``reg_clk``              350 ps       295.8 ps with the 5% derate,
-                                                       extracted (r30)
-mean insertion difference                 20 ps        +0.6 ps (r30)
-skew of ``clk``'s port registers          62.5 ps      26.1 ps, sign-off (r30)
+                                                       SRAM (r30); at least +15.7 ps in
+                                                       r32, whose worst path lies elsewhere
+insertion delay, ``clk``                  350 ps       325.4 ps with the 5% derate,
+                                                       extracted (r32)
+insertion delay, ``reg_clk``              350 ps       295.3 ps with the 5% derate,
+                                                       extracted (r32)
+mean insertion difference                 20 ps        -0.2 ps (r32)
+skew of ``clk``'s port registers          62.5 ps      26.3 ps, sign-off (r32)
 ========================================= ============ ====================================
 
 13 Throughput
@@ -1393,16 +1394,23 @@ The following points are known and not yet resolved.
   is run on its own and listed as a miss (section 13.4).
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
-* ``clk``'s port registers spread by 48.7 ps at the slow corner on the
-  hand-off SPEF with the 5% derate (run r30), within sign-off's
+* ``clk``'s port registers spread by 49.1 ps at the slow corner on the
+  hand-off SPEF with the 5% derate (run r32), within sign-off's
   port-register limit.
-* Hold at FF is +6.1 ps after the ECO stage (run r30), under its 12 ps
-  margin, and setup at SS +11.4 ps, under its 15 ps margin. The stage
-  makes one round, and a swap stage after it gives the driver of a net
-  left over the slew limit its SLVT flavour (two flops in r30).
-* The static drop at VDD is 0.91% in run r30, against 0.64% in release
-  1.1, with its worst point at a repair buffer. The cause was not
+* Hold at FF is +5.8 ps after the ECO stage (run r32), under its 12 ps
+  margin. The stage makes one round, and a swap stage after it gives the
+  driver of a net left over the slew limit its SLVT flavour (one flop in
+  r32).
+* The static drop at VDD is 0.91% in runs r29 to r32, against 0.64% in
+  release 1.1, with its worst point at a repair buffer. The cause was not
   examined.
+* Sign-off's DRC reads 84 of the die's 418 windows, and its usual draw
+  lies between y = 18.5 and 172.5 um, away from the rows where the M7
+  power straps end. Release 1.2's grid had 164 V7 cuts there with 4 nm of
+  M7 beyond them, against the 11 nm of V7.M7.EN.1, and its DRC passed.
+  The own via enclosure check (section 11) reads every cut of the GDS for
+  the rules of that form; every other rule of the deck is judged on the
+  windows only.
 * The routed clock trunks of release 1.0 hold 818 wire shapes below M5
   away from pins (run r12), because the detailed router joins close pins
   of one trunk net on M2 to M4. The trunk route stage (section 11) left
@@ -1416,10 +1424,15 @@ The following points are known and not yet resolved.
   removed (section 11), and one M4 corner spacing that the ECO stage's
   route left without counting it. The stage now keeps the port pins and
   stops on such a wire, and the release build r18 has neither marker. Why
-  the router did not count the corner spacing is not known, so a later
-  build may meet another such marker; a route check stage that would run
-  the router once more over the ECO's database was written and tried in
-  part, and is not in the flow (run r18's record, section 9).
+  the router does not count such a corner spacing is not known. Run r31
+  met another: the min-area patch of a gated clock net 33 nm from the V4
+  pad of a fixed trunk wire, under M4's 40 nm. The swap stage now routes
+  the nets that its list names again, alone, and stops unless the
+  router's checker finds no marker naming them; the list holds that one
+  net, and a later layout may need other entries, which only sign-off's
+  routing check shows. A route check stage that would run the router
+  once more over the whole ECO database was written and tried in part,
+  and is not in the flow (run r18's record, section 9).
 * A second detailed_route in one openroad session kept the first route's
   fence and wires (run r15), so the trunk stage runs each further pass in
   a session of its own. The ECO stage still routes again in its own

@@ -6,6 +6,12 @@
 r30: release 1.2 build from a clean checkout
 ==============================================
 
+Release 1.2 is superseded by release 1.2.1 (runs/r32_release.rst): its
+power grid, rebuilt from its scripts, has 164 V7 cuts with 4 nm of M7
+beyond them at the ends of the M7 straps, against the 11 nm of
+V7.M7.EN.1. They lie outside the drc windows of sign-off's usual draw
+(those of runs r31 and r32); this run's windows were not kept.
+
 Run r30 is one ``make signoff`` of 4641033 in a fresh clone beside the
 locked limits, at 12 threads (``SIGNOFF_THREADS``), with build/ on an
 empty folder and an empty HOME. 4641033 differs from the release commit

@@ -87,3 +87,14 @@ r30,2026-12-27,4641033,detailed route,-31.2,-1055.5,-31.7,,0,80656,12375.6,marke
 r30,2026-12-27,4641033,eco round 1,11.4,0.0,6.1,0,0,81546,12444.9,as r29: 502 scan and 305 functional hold cells 22 slew buffers 61 wire cells; route 58.1 min 33.9 GB; 2 slew misses; 9_eco.def and 9_eco.v byte for byte as r29's
 r30,2026-12-27,4641033,swap stage,11.4,0.0,6.1,,,81546,12444.9,2 drivers to SLVT; 0 slew misses; final.def and final.v byte for byte as r29's
 r30,2026-12-27,4641033,sign-off,11.4,0.0,6.1,,,60915,,signoff run inside make signoff: SIGNOFF PASS (29 passed; record compared); every item as r29's sign-off; every own check passed
+r31,2026-12-27,720fe8a,power grid,,,,,,,,M7-to-M8 arrays at an 80 nm cut pitch: 20 cuts each; 54120 V7 cuts and 0 via enclosure faults on the grid's GDS (164 V7.M7.EN.1 faults on the grid of 19ae220)
+r31,2026-12-27,720fe8a,placement,18.9,0.0,9.2,,,74285,11494.1,make signoff from a clean clone; DEF as that of the earlier grid apart from the V7 via definition
+r31,2026-12-27,720fe8a,clock stage,9.3,0.0,9.3,,,80446,12355.2,as r30
+r31,2026-12-27,720fe8a,global route,20.6,0.0,9.8,0,,80656,12375.6,as r30
+r31,2026-12-27,720fe8a,detailed route,-31.2,-1055.5,-31.7,,0,80656,12375.6,markers 21923 2156 1222 30 6 6 0 in 27.7 min at 12 threads; peak 32.7 GB; trunk wires unchanged
+r31,2026-12-27,720fe8a,eco round 1,15.7,0.0,5.8,0,0,81549,12445.2,506 scan and 304 functional hold cells 21 slew buffers 62 wire cells 4 resized; route 29.6 min 34.1 GB; 1 slew miss
+r31,2026-12-27,720fe8a,swap stage,15.7,0.0,5.8,,,81549,12445.2,1 driver to SLVT; 0 slew misses
+r31,2026-12-27,720fe8a,sign-off,15.7,0.0,5.8,,1,60915,,SIGNOFF FAIL on routing only: 1 M4 corner spacing between entry_clock_clone4 of address 11 and the trunk net clknet_leaf_132_clk; 28 groups passed; every own check passed
+r32,2026-12-27,abb6725,swap stage,15.7,0.0,5.8,,0,81549,12445.2,over r31's folder: entry_clock_clone4 of address 11 routed again in 6.2 min (1 marker of its own before and 0 after; 0 violations; trunk wires unchanged); 1 driver to SLVT
+r32,2026-12-27,abb6725,sign-off,15.7,0.0,5.8,,0,60915,,SIGNOFF PASS (29 passed; record compared); every own check passed; via enclosure 0 faults on 1001609 cuts of the final GDS
+r33,2026-12-27,abb6725,detailed route,,,,,,,,make signoff from a clean clone at the lowest CPU priority with its OOM score raised; stopped by the kernel (out of memory) halfway through the first pass while CI and a sign-off run ran beside it; no result
