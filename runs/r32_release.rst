@@ -245,6 +245,13 @@ cell area 12,271.7 um2 and wire 630,648 um, in place of release 1.2's
 0.011426 ns, 0.006062 ns, 86.7242 mW, 12,271.4 um2 and 630,554 um; the
 other recorded figures are unchanged.
 
+``signoff run signoff/tegu_bin.toml`` from a fresh clone of 2765286
+(the release commit, with r32's figures in runs/signoff.csv) beside the
+locked limits, over r32's build folder, ran from 20:53 to 21:08 and
+ended SIGNOFF PASS with the record compared (``record 18 of 18 items
+passed``; 29 groups passed). In that clone ``make -n final`` found no
+flow stage to run.
+
 8 Unchecked and noticed
 =======================
 

@@ -98,3 +98,4 @@ r31,2026-12-27,720fe8a,sign-off,15.7,0.0,5.8,,1,60915,,SIGNOFF FAIL on routing o
 r32,2026-12-27,abb6725,swap stage,15.7,0.0,5.8,,0,81549,12445.2,over r31's folder: entry_clock_clone4 of address 11 routed again in 6.2 min (1 marker of its own before and 0 after; 0 violations; trunk wires unchanged); 1 driver to SLVT
 r32,2026-12-27,abb6725,sign-off,15.7,0.0,5.8,,0,60915,,SIGNOFF PASS (29 passed; record compared); every own check passed; via enclosure 0 faults on 1001609 cuts of the final GDS
 r33,2026-12-27,abb6725,detailed route,,,,,,,,make signoff from a clean clone at the lowest CPU priority with its OOM score raised; stopped by the kernel (out of memory) halfway through the first pass while CI and a sign-off run ran beside it; no result
+r32,2026-12-27,2765286,sign-off,15.7,0.0,5.8,,0,60915,,signoff run from a fresh clone of the release commit over r32's folder: SIGNOFF PASS (29 passed; record of r32 compared)

@@ -12,8 +12,8 @@ tile updates per cycle between them. It is one flat block on ASAP7 with an
 
 ![Layout of run r32's final database: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r32.png)
 
-Release 1.2.1 is release 1.2 with two layout fixes; its RTL, outline and
-pins are release 1.2's. The power grid's M7-to-M8 via arrays have an 80
+Release 1.2.1 is commit 2765286: release 1.2 with two layout fixes; its
+RTL, outline and pins are release 1.2's. The power grid's M7-to-M8 via arrays have an 80
 nm cut pitch, so that the end cut of each array lies 24 nm inside the
 end of its one-track M7 strap, where the kit's rule V7.M7.EN.1 wants 11
 nm (specification, section 10.1). The swap stage routes one gated clock
@@ -32,8 +32,10 @@ locked mesh run among them passes on its listed failure; see Open), and
 sign-off, which ended **SIGNOFF PASS**: 29 groups pass, in both modes at
 every corner, and five have nothing to judge (frozen, antenna, rebuilt,
 levels, faults). The testbench's sustained workload gives 2,016 tile
-updates per 1,000 cycles against the goal of 1,990. So **the block is
-signed off**. Sign-off's DRC reads about a fifth of the die; the own
+updates per 1,000 cycles against the goal of 1,990. Sign-off from a
+fresh clone of 2765286 over r32's build folder, with the record of
+runs/signoff.csv compared, also ended SIGNOFF PASS (29 groups). So **the
+block is signed off**. Sign-off's DRC reads about a fifth of the die; the own
 check stands in for the via enclosure rules over the whole GDS (see
 Open).
 
