@@ -14,8 +14,10 @@ east edge. Its registers sit behind AXI4-Lite on the south edge. The
 figures below are from run r32, the release 1.2.1 build (its final
 database and hand-off views), unless a table names another run. That
 build is ``make signoff`` of the release flow over the folder of run r31,
-a ``make signoff`` from a clean checkout, and its sign-off ends SIGNOFF
-PASS.
+a ``make signoff`` from a clean checkout whose sign-off failed on one
+routing marker. r32's sign-off ends SIGNOFF PASS, but no single clean
+build has produced this database, so the block is not yet signed off
+(README, Open).
 
 1 Outline and pins
 ==================
@@ -381,8 +383,9 @@ so every timing figure through an SRAM pin, the SRAM share of the power and
 the drop at the SRAMs are estimates. The kit has no SRAM layout, so DRC and
 LVS of the block leave the SRAMs out.
 
-The views described here are release 1.2.1's (run r32), which sign-off
-passes in full: the throughput goal is met (2,016 of at least 1,990 tile
+The views described here are release 1.2.1's (run r32), whose sign-off
+passes in full (the block is not signed off until a clean build repeats
+it): the throughput goal is met (2,016 of at least 1,990 tile
 updates per 1,000 cycles), and sign-off found no routing marker, short or
 open. Against release 1.1 the ports and outline are the same, at most 40
 writes are outstanding on the AXI4 port in place of 48, and the AXI4

@@ -34,10 +34,14 @@ every corner, and five have nothing to judge (frozen, antenna, rebuilt,
 levels, faults). The testbench's sustained workload gives 2,016 tile
 updates per 1,000 cycles against the goal of 1,990. Sign-off from a
 fresh clone of 2765286 over r32's build folder, with the record of
-runs/signoff.csv compared, also ended SIGNOFF PASS (29 groups). So **the
-block is signed off**. Sign-off's DRC reads about a fifth of the die; the own
-check stands in for the via enclosure rules over the whole GDS (see
-Open).
+runs/signoff.csv compared, also ended SIGNOFF PASS (29 groups). But
+**the block is not signed off**: the signed-off state needs one `make
+signoff` from a clean checkout to end SIGNOFF PASS with every own check
+passing, and r32 is not such a run. Its stages before the swap stage come
+from r31, whose sign-off failed, and no clean build of abb6725 or a later
+commit has run to its end (see Open; signoff/pending, release_build).
+Sign-off's DRC reads about a fifth of the die; the own check stands in
+for the via enclosure rules over the whole GDS (see Open).
 
 Release 1.2 (commit 26f28e6, build r30, runs/r30_release.rst) is
 superseded: its power grid, rebuilt from its scripts, has 164 V7 cuts
@@ -192,8 +196,10 @@ Open:
   chained issue, 1,500 tile updates per 1,000 cycles, and fails at 2,000,
   the direct stream's bound. It runs alone in CI (`scripts/bench_mesh.sh`)
   and is listed in signoff/pending under the project's own key.
-- No `make signoff` of abb6725 from an empty build folder has run to its
-  end. Run r33 started one beside r32 at the lowest priority, with its OOM
+- The block is not signed off. No `make signoff` of abb6725, or of a
+  later commit, from an empty build folder has run to its end, so no
+  single clean build has produced the release database; the miss stands
+  in signoff/pending under the project's own key release_build. Run r33 started one beside r32 at the lowest priority, with its OOM
   score raised, and the kernel stopped it out of memory in its detailed
   route while CI and a sign-off run ran beside it. r32's stages before the
   swap stage come from r31, a clean build of 720fe8a, whose flow files
