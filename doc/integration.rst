@@ -11,13 +11,10 @@ flat hard macro (``tegu_bin``) on ASAP7. It takes primitives from triangle
 setup on the west edge, writes bin lists to L2 through an AXI4 write master
 on the north edge and sends direct-mode records to the rasterizer on the
 east edge. Its registers sit behind AXI4-Lite on the south edge. The
-figures below are from run r32, the release 1.2.1 build (its final
+figures below are from run r34, the release 1.2.1 build (its final
 database and hand-off views), unless a table names another run. That
-build is ``make signoff`` of the release flow over the folder of run r31,
-a ``make signoff`` from a clean checkout whose sign-off failed on one
-routing marker. r32's sign-off ends SIGNOFF PASS, but no single clean
-build has produced this database, so the block is not yet signed off
-(README, Open).
+build is one ``make signoff`` from a clean checkout, and its sign-off
+ends SIGNOFF PASS.
 
 1 Outline and pins
 ==================
@@ -52,7 +49,7 @@ same source, each rising edge on a rising edge of ``clk``) enter on the
 south edge. Every path between them is timed as synchronous. Neighbours
 linked without synchronizers must match the insertion delay given in the
 following table, which was measured by ``make clock-report`` on the
-hand-off SPEF of run r32. The figures are late arrivals of the rising edge
+hand-off SPEF of run r34. The figures are late arrivals of the rising edge
 with the SDC's 5% OCV derates, the conditions under which the limit is
 stated. TT was not measured by that script.
 
@@ -66,7 +63,7 @@ reg_clk    FF       181.0         186.1         9.8
 ========== ======== ============= ============= =================================
 
 The limit on insertion delay is 350 ps at SS at every sink. The two trees
-are built to the same mean within 20 ps at SS. In run r32 reg_clk's mean
+are built to the same mean within 20 ps at SS. In run r34 reg_clk's mean
 is 0.2 ps before clk's at SS and 10.1 ps after it at FF. Sign-off
 measured 26.3 ps of port-register skew for ``clk`` at SS (the largest
 distance of a port register from the mean) against its limit of 62.5 ps,
@@ -138,10 +135,11 @@ r29        86.7 mW    0.91%        0.67% (VDD worst at a repair buffer
                                    256x64 SRAM)
 r30        86.7 mW    0.91%        0.67% (as r29)
 r32        86.7 mW    0.91%        0.67% (as r29)
+r34        86.7 mW    0.91%        0.67% (as r29)
 ========== ========== ============ =====================================
 
 Run r07 had the earlier grid. The grid described above gives the figures
-of runs r10, r12, r16, r18 and r29 to r32, within the limit; from r31 on,
+of runs r10, r12, r16, r18, r29 to r32 and r34, within the limit; from r31 on,
 its M7-to-M8 arrays have 20 cuts in place of 21. Why the VDD figure rose
 in r29 was not examined.
 
@@ -194,13 +192,13 @@ leave them out.
 
 The block's DRC figures come from two checks. Sign-off's DRC runs the
 kit flow's rule deck (258 rules) on 84 of the die's 418 windows of
-10 um, and found no marker in them (run r32). Its usual draw of windows
+10 um, and found no marker in them (run r34). Its usual draw of windows
 lies between y = 18.5 and 172.5 um, so the rows near the north and south
 edges, where the M7 power straps end, are not read by it. The kit's via
 enclosure rules of the form "on at least two opposite sides" (V2 by M2
 to V8 by M9, nine rules) are measured on every cut of the whole GDS by
 ``make check-via-enclosure`` (Tegu-BIN specification, section 11): in
-run r32 all 1,001,609 cuts of V2 to V8 pass, 54,120 of them V7. The
+run r34 all 1,001,609 cuts of V2 to V8 pass, 54,120 of them V7. The
 other rules of the deck have been judged on the windows only.
 
 7.2 Abstract
@@ -230,7 +228,7 @@ the kit's ``setRC.tcl`` are set on the via layers, and the platform's
 ``rcx_patterns.rules`` is used with model index 0. The kit has one rule
 set, so the three SPEF files differ only in their date line. The SS file of
 run r18's final database was the same as sign-off's, apart from that line.
-That comparison was not made in runs r29 to r32.
+That comparison was not made in runs r29 to r34.
 
 The project's SDC sets the port budgets against the mean clock arrival at
 the registers, through a reference register that the sign-off helper
@@ -240,7 +238,7 @@ reference pin written out and no file sourced. It reads the same set of
 constraints as the project's SDC and declares its units (ps, fF).
 
 The resolved SDC gives the same worst setup and hold slack at every
-endpoint as the project's SDC, at each mode and corner. On run r32's final
+endpoint as the project's SDC, at each mode and corner. On run r34's final
 database the functional figures are those of sign-off (+15.65 ps setup at
 SS, +14.67 ps hold at SS and +5.78 ps at FF), and so are the shift-mode
 figures (+764.14 ps setup and +14.67 ps hold at SS, +5.78 ps hold at FF). On run r07's database the shift-mode
@@ -312,7 +310,7 @@ scan chains   DEF SCANCHAINS parser,           order of every chain against a fr
               netlist trace                    the netlist, ports, lengths, clocks and table
 ============= ================================ ================================================= ===========================
 
-The views of run r32 were made from its final database by its ``make
+The views of run r34 were made from its final database by its ``make
 signoff``, within about 10 minutes of final.odb, with the GDS and the
 pictures first. Every read-back passed, and every damaged copy was caught under
 the check named in the table.
@@ -352,12 +350,12 @@ same script as on the project's database::
     make check-rules-handoff
     CHECK_DEF=path/to/tegu_bin.def openroad -exit -no_init scripts/check_rules.tcl
 
-On run r32's delivered DEF the check gives the figures that it gives on
+On run r34's delivered DEF the check gives the figures that it gives on
 the final database, as the following table shows. Release 1.0 (r12)
 failed trunk-layers with 818 wire shapes below M5 away from pins.
 
 ==================== =========================================================
-Check                r32, delivered DEF
+Check                r34, delivered DEF
 ==================== =========================================================
 trunk-layers         pass, 315 trunk nets, 9,866.2 um on M5 and M6, 9,042
                      pin-access shapes within 0.5 um of a pin of their net
@@ -383,9 +381,8 @@ so every timing figure through an SRAM pin, the SRAM share of the power and
 the drop at the SRAMs are estimates. The kit has no SRAM layout, so DRC and
 LVS of the block leave the SRAMs out.
 
-The views described here are release 1.2.1's (run r32), whose sign-off
-passes in full (the block is not signed off until a clean build repeats
-it): the throughput goal is met (2,016 of at least 1,990 tile
+The views described here are release 1.2.1's (run r34), which sign-off
+passes in full: the throughput goal is met (2,016 of at least 1,990 tile
 updates per 1,000 cycles), and sign-off found no routing marker, short or
 open. Against release 1.1 the ports and outline are the same, at most 40
 writes are outstanding on the AXI4 port in place of 48, and the AXI4

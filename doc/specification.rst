@@ -1049,13 +1049,13 @@ Figure                                    Budget       Measured
 bank loop at the slow corner              660 ps       about 800 ps (synthesis); routed
                                                        +11.4 ps of slack from bank 2's count
                                                        SRAM (r30); at least +15.7 ps in
-                                                       r32, whose worst path lies elsewhere
+                                                       r34, whose worst path lies elsewhere
 insertion delay, ``clk``                  350 ps       325.4 ps with the 5% derate,
-                                                       extracted (r32)
+                                                       extracted (r34)
 insertion delay, ``reg_clk``              350 ps       295.3 ps with the 5% derate,
-                                                       extracted (r32)
-mean insertion difference                 20 ps        -0.2 ps (r32)
-skew of ``clk``'s port registers          62.5 ps      26.3 ps, sign-off (r32)
+                                                       extracted (r34)
+mean insertion difference                 20 ps        -0.2 ps (r34)
+skew of ``clk``'s port registers          62.5 ps      26.3 ps, sign-off (r34)
 ========================================= ============ ====================================
 
 13 Throughput
@@ -1395,13 +1395,13 @@ The following points are known and not yet resolved.
 * ``edge_setup.sv`` does not elaborate in Icarus 13 (indexes of packed
   arrays by loop variables), so the four-state run uses the gate netlist.
 * ``clk``'s port registers spread by 49.1 ps at the slow corner on the
-  hand-off SPEF with the 5% derate (run r32), within sign-off's
+  hand-off SPEF with the 5% derate (run r34), within sign-off's
   port-register limit.
-* Hold at FF is +5.8 ps after the ECO stage (run r32), under its 12 ps
+* Hold at FF is +5.8 ps after the ECO stage (run r34), under its 12 ps
   margin. The stage makes one round, and a swap stage after it gives the
   driver of a net left over the slew limit its SLVT flavour (one flop in
-  r32).
-* The static drop at VDD is 0.91% in runs r29 to r32, against 0.64% in
+  r34).
+* The static drop at VDD is 0.91% in runs r29 to r34, against 0.64% in
   release 1.1, with its worst point at a repair buffer. The cause was not
   examined.
 * Sign-off's DRC reads 84 of the die's 418 windows, and its usual draw

@@ -412,7 +412,7 @@ The runs of ``signoff run -j 2 --only design,bench,coverage,mutants`` at
 commit 14cdbd2 gave the results in the following table, with the seconds
 of each run as Verilator reports them. All twelve runs pass, and they
 take 6.8 s of simulation together. The large run and the directed
-runs (thirteen then, sixteen in runs r29 to r32) pass in the coverage and mutant checks, and the mesh run
+runs (thirteen then, sixteen in runs r29 to r32 and r34) pass in the coverage and mutant checks, and the mesh run
 fails its locked check as section 4.2 describes.
 
 ============== ==== ======== ======= ===================================
@@ -536,7 +536,7 @@ d010c40, with the RTL of 47cce72, gave the same figures. Sign-off of the
 release 1.2 build (run r30, RTL of 683c465, sixteen directed runs) gave
 99.7% of lines and 98.5% of branches with every bench, 99.5% and 98.3% by
 the design's own bench, and the same 28 of 30 and 19 of 20 with the same
-three survivors. Sign-off of the release 1.2.1 build (run r32, the same
+three survivors. Sign-off of the release 1.2.1 build (run r34, the same
 RTL) gave the same figures.
 
 The walker mutant waits on the bank queue of the window that it has
@@ -633,10 +633,10 @@ scan-flush          final (r30)          pass, 20 chains, 1,670 shifts, 213 s
 four-state          final (r30)          pass, ``prim_ready`` high 261 cycles
                                          after the resets, 26 s
 gatesim             synthesis and        24 of 24 items pass in sign-off; equiv
-                    final (r32)          6 of 6 pass
-scan-flush          final (r32)          pass, 20 chains, 1,670 shifts, 113 s
-four-state          final (r32)          pass, ``prim_ready`` high 261 cycles
-                                         after the resets, 15 s
+                    final (r34)          6 of 6 pass
+scan-flush          final (r34)          pass, 20 chains, 1,670 shifts, 201 s
+four-state          final (r34)          pass, ``prim_ready`` high 261 cycles
+                                         after the resets, 23 s
 =================== ==================== ===========================================
 
 Shift timing is not covered by these runs, since the cells have no delay;

@@ -12,6 +12,11 @@ other stage are release 1.2's. This record gives the fault, the own check
 that measures it, the clean build of the new grid (run r31), the one
 marker that build left, and the build that sign-off passes (run r32).
 
+The release database was later rebuilt by one ``make signoff`` of
+bb0fd47 from a clean checkout, run r34 (runs/r34_release.rst), with the
+same final DEF and netlist as r32 and SIGNOFF PASS. That run is the
+release build.
+
 1 The fault
 ===========
 

@@ -99,3 +99,10 @@ r32,2026-12-27,abb6725,swap stage,15.7,0.0,5.8,,0,81549,12445.2,over r31's folde
 r32,2026-12-27,abb6725,sign-off,15.7,0.0,5.8,,0,60915,,SIGNOFF PASS (29 passed; record compared); every own check passed; via enclosure 0 faults on 1001609 cuts of the final GDS
 r33,2026-12-27,abb6725,detailed route,,,,,,,,make signoff from a clean clone at the lowest CPU priority with its OOM score raised; stopped by the kernel (out of memory) halfway through the first pass while CI and a sign-off run ran beside it; no result
 r32,2026-12-27,2765286,sign-off,15.7,0.0,5.8,,0,60915,,signoff run from a fresh clone of the release commit over r32's folder: SIGNOFF PASS (29 passed; record of r32 compared)
+r34,2026-12-28,bb0fd47,placement,18.9,0.0,9.2,,,74285,11494.1,make signoff from a clean clone with an empty build folder and HOME at 12 threads (22:57 to 03:06); 1_synth.v to 4_gpl.odb as r31 byte for byte
+r34,2026-12-28,bb0fd47,clock stage,9.3,0.0,9.3,,,80446,12355.2,6_cts.odb as r31 byte for byte
+r34,2026-12-28,bb0fd47,global route,20.6,0.0,9.8,0,,80656,12375.6,as r31; trunk wires as r31 byte for byte
+r34,2026-12-28,bb0fd47,detailed route,-31.2,-1055.5,-31.7,,0,80656,12375.6,markers 21923 2156 1222 30 6 6 0 in 43.3 min at 12 threads; peak 32.9 GB; wires as r31 byte for byte
+r34,2026-12-28,bb0fd47,eco round 1,15.7,0.0,5.8,0,0,81549,12445.2,as r31: 9_eco.def and 9_eco.v byte for byte; route 40.2 min 33.8 GB
+r34,2026-12-28,bb0fd47,swap stage,15.7,0.0,5.8,,0,81549,12445.2,entry_clock_clone4 of address 11 routed again (1 marker of its own before and 0 after; 0 violations); 1 driver to SLVT; final.def and final.v as r32 byte for byte
+r34,2026-12-28,bb0fd47,sign-off,15.7,0.0,5.8,,0,60915,,SIGNOFF PASS (29 passed; record of r32 compared); every own check passed; every report item as r32's

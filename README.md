@@ -10,7 +10,7 @@ stream. Four bin banks, each with a 256x64 and a 256x128 SRAM macro, take two
 tile updates per cycle between them. It is one flat block on ASAP7 with an
 800 MHz core clock and a 400 MHz register clock (AXI4-Lite).
 
-![Layout of run r32's final database: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r32.png)
+![Layout of the release database, run r34, whose picture is byte for byte run r32's: cell density, SRAM macros, M8/M9 power straps, clock trunks and pins (flow/lib/overview_image.py)](runs/layout_r32.png)
 
 Release 1.2.1 is commit 2765286: release 1.2 with two layout fixes; its
 RTL, outline and pins are release 1.2's. The power grid's M7-to-M8 via arrays have an 80
@@ -22,26 +22,21 @@ against a fixed clock trunk wire (flow/tegu_bin/fix.tcl). An own check
 measures the kit's via enclosure rules on every cut of the GDS (`make
 check-via-enclosure`; specification, section 11).
 
-Its build is run r32 (runs/r32_release.rst): `make signoff` of abb6725
-over the build folder of run r31, which was `make signoff` of 720fe8a in
-a fresh clone beside the locked limits, with an empty build folder and
-an empty HOME, at 12 threads. abb6725 differs from 720fe8a only in the
-swap stage, so r32 ran that stage and everything after it: the GDS,
-pictures and hand-off views, every own check, which all passed (the
-locked mesh run among them passes on its listed failure; see Open), and
-sign-off, which ended **SIGNOFF PASS**: 29 groups pass, in both modes at
-every corner, and five have nothing to judge (frozen, antenna, rebuilt,
-levels, faults). The testbench's sustained workload gives 2,016 tile
-updates per 1,000 cycles against the goal of 1,990. Sign-off from a
-fresh clone of 2765286 over r32's build folder, with the record of
-runs/signoff.csv compared, also ended SIGNOFF PASS (29 groups). But
-**the block is not signed off**: the signed-off state needs one `make
-signoff` from a clean checkout to end SIGNOFF PASS with every own check
-passing, and r32 is not such a run. Its stages before the swap stage come
-from r31, whose sign-off failed, and no clean build of abb6725 or a later
-commit has run to its end (see Open; signoff/pending, release_build).
-Sign-off's DRC reads about a fifth of the die; the own check stands in
-for the via enclosure rules over the whole GDS (see Open).
+Its build is run r34 (runs/r34_release.rst): one `make signoff` of
+bb0fd47, which differs from 2765286 only in this README and run records,
+in a fresh clone beside the locked limits, with an empty build folder
+and an empty HOME, at 12 threads, which ran to its end and was not
+stopped or helped by hand. It rebuilt every stage from synthesis to the
+GDS, the swap stage among them, made the pictures and hand-off views, and ran every own
+check, which all passed (the locked mesh run among them passes on its
+listed failure; see Open), and sign-off, which ended **SIGNOFF PASS**: 29
+groups pass, in both modes at every corner, the record of
+runs/signoff.csv compared, and five have nothing to judge (frozen,
+antenna, rebuilt, levels, faults). The testbench's sustained workload
+gives 2,016 tile updates per 1,000 cycles against the goal of 1,990. So
+**the block is signed off**. Sign-off's DRC reads about a fifth of the
+die; the own check stands in for the via enclosure rules over the whole
+GDS (see Open).
 
 Release 1.2 (commit 26f28e6, build r30, runs/r30_release.rst) is
 superseded: its power grid, rebuilt from its scripts, has 164 V7 cuts
@@ -76,34 +71,35 @@ release 1.1; no window picture was drawn for release 1.2.
 
 ## Targets and results
 
-The figures below come from run r32, `make signoff` of abb6725 over run
-r31's build folder: sign-off from its `signoff run
-signoff/tegu_bin.toml`, and the other figures from its own checks
-(runs/r32_release.rst).
+The figures below come from run r34, `make signoff` of bb0fd47 from a
+clean checkout: sign-off from its `signoff run signoff/tegu_bin.toml`,
+and the other figures from its own checks (runs/r34_release.rst). Every
+item of its sign-off report and its final DEF and netlist are those of
+the earlier run r32 (runs/r32_release.rst).
 runs/runs.csv lists every run with its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +15.7 ps at SS (func); shift +764.1 ps at SS | r32 sign-off |
-| Hold | no negative slack at SS and FF, 8 ps uncertainty | +14.7 ps at SS, +10.8 ps at TT, +5.8 ps at FF in both modes | r32 sign-off |
-| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 2,016 on seed 1 (sign-off's goals item), 2,008 to 2,031 on seeds 1 to 10 | r32 sign-off; seeds at 47cce72 |
-| Size | about 50,000 placed cells and 8 macros | 60,915 cells in sign-off's count (buffers and ties aside), 81,549 at the final stage with hold and clock buffers, 8 macros | r32 |
-| Starting utilization | 52% | 51.77% at the floorplan (own design-figures check) | r32 |
-| Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r32 sign-off |
-| Scan chains | at most 1,000 flops | 20 chains, 264 to 819 flops | own checks of r32 |
-| SLVT share | at most 25% of instances | 1.24% | own checks of r32 |
-| Clock insertion delay | at most 350 ps at every sink, at SS with 5% OCV | 325.4 ps (clk), 295.3 ps (reg_clk): late arrival at SS with the SDC's derates, on the hand-off SPEF | own checks of r32 |
-| reg_clk mean insertion | within 20 ps of clk | 0.2 ps before clk at SS, 10.1 ps after it at FF | own checks of r32 |
-| Clock slew | at most 60 ps at TT | 45.3 ps | r32 sign-off |
-| Port-register skew | 62.5 ps for clk | 26.3 ps at SS (largest distance of a port register from the mean) | r32 sign-off |
-| Slew | 0.32 ns on extracted wires | no pin over; worst 0.316 ns at SS | r32 sign-off |
-| Power | sustained workload at SS | 86.7 mW | r32 sign-off |
-| Static IR drop | at most 2% per rail | 0.91% VDD (worst at a buffer), 0.67% VSS (at bank 2's 256x64 SRAM) | r32 sign-off |
-| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | clean: 0 trunk shapes below M5 outside pin access, padding and reserved tracks clean | own rule check of r32, also on the delivered DEF |
-| Via enclosure | the kit's rules "on at least two opposite sides": 5 nm (V2 by M2, V3 by M3), 11 nm (V3 by M4, V4 by M4 to V7 by M7), 20 nm (V8 by M8 and M9) | every cut of the whole GDS passes: 1,001,609 cuts of V2 to V8, 54,120 of them V7 | own check of r32 |
-| Routing, DRC, LVS | no marker | routing: 0 violations, 0 shorts, 0 opens; lvs: 0 shorts, 0 opens; drc (258 rules, on 84 of the die's 418 windows) passes | r32 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r32 sign-off |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.5% of branches with the directed runs; 99.5% and 98.3% by the design's own bench | r32 sign-off |
+| Core clock | 1250 ps at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | worst setup +15.7 ps at SS (func); shift +764.1 ps at SS | r34 sign-off |
+| Hold | no negative slack at SS and FF, 8 ps uncertainty | +14.7 ps at SS, +10.8 ps at TT, +5.8 ps at FF in both modes | r34 sign-off |
+| Throughput | 1,990 tile updates per 1,000 cycles on the sustained workload | 2,016 on seed 1 (sign-off's goals item), 2,008 to 2,031 on seeds 1 to 10 | r34 sign-off; seeds at 47cce72 |
+| Size | about 50,000 placed cells and 8 macros | 60,915 cells in sign-off's count (buffers and ties aside), 81,549 at the final stage with hold and clock buffers, 8 macros | r34 |
+| Starting utilization | 52% | 51.77% at the floorplan (own design-figures check) | r34 |
+| Outline | about 1.2:1, frozen at RTL freeze (die at most 38,878 um2) | die 214.272 x 181.440 um (38,878 um2) | r34 sign-off |
+| Scan chains | at most 1,000 flops | 20 chains, 264 to 819 flops | own checks of r34 |
+| SLVT share | at most 25% of instances | 1.24% | own checks of r34 |
+| Clock insertion delay | at most 350 ps at every sink, at SS with 5% OCV | 325.4 ps (clk), 295.3 ps (reg_clk): late arrival at SS with the SDC's derates, on the hand-off SPEF | own checks of r34 |
+| reg_clk mean insertion | within 20 ps of clk | 0.2 ps before clk at SS, 10.1 ps after it at FF | own checks of r34 |
+| Clock slew | at most 60 ps at TT | 45.3 ps | r34 sign-off |
+| Port-register skew | 62.5 ps for clk | 26.3 ps at SS (largest distance of a port register from the mean) | r34 sign-off |
+| Slew | 0.32 ns on extracted wires | no pin over; worst 0.316 ns at SS | r34 sign-off |
+| Power | sustained workload at SS | 86.7 mW | r34 sign-off |
+| Static IR drop | at most 2% per rail | 0.91% VDD (worst at a buffer), 0.67% VSS (at bank 2's 256x64 SRAM) | r34 sign-off |
+| Manufacturability rules | no trunk below M5, no padding overlap, no wire on a reserved M7 track | clean: 0 trunk shapes below M5 outside pin access, padding and reserved tracks clean | own rule check of r34, also on the delivered DEF |
+| Via enclosure | the kit's rules "on at least two opposite sides": 5 nm (V2 by M2, V3 by M3), 11 nm (V3 by M4, V4 by M4 to V7 by M7), 20 nm (V8 by M8 and M9) | every cut of the whole GDS passes: 1,001,609 cuts of V2 to V8, 54,120 of them V7 | own check of r34 |
+| Routing, DRC, LVS | no marker | routing: 0 violations, 0 shorts, 0 opens; lvs: 0 shorts, 0 opens; drc (258 rules, on 84 of the die's 418 windows) passes | r34 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (three survivors listed in doc/verification.rst) | r34 sign-off |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.5% of branches with the directed runs; 99.5% and 98.3% by the design's own bench | r34 sign-off |
 
 ## What is closed and what is open
 
@@ -124,7 +120,7 @@ Closed:
   and the reset edges of the AXI valids; mutants and coverage pass, both
   in CI (tb/, doc/verification.rst). A unit run of core_status checks
   that an event wins over a clear in the same cycle. Gate-level runs from
-  random starts pass on r32's synthesis and final netlists.
+  random starts pass on r34's synthesis and final netlists.
 - The AXI4 write valids fall after the first `clk` edge that samples
   `m_axi_aresetn` low, and the AXI4-Lite response valids after the first
   `reg_clk` edge that samples `reg_rst_n` low. Three directed runs check
@@ -134,7 +130,7 @@ Closed:
   run on the gate netlist, each seen to fail on damaged netlists, in CI on
   the placed netlist and run on the routed one. `scan_en` is timed in
   the flow with the shift mode's setup budget of 6,000 ps, in place of a
-  setup false path whose reason no longer held (r32 sign-off: +764.1 ps
+  setup false path whose reason no longer held (r34 sign-off: +764.1 ps
   in shift at SS).
 - Clock trees of the project's own structure (cloned clock gates, SRAM
   clocks from taps higher up the tree, reg_clk padded to clk's mean),
@@ -144,13 +140,13 @@ Closed:
 - Global route without overflow, trunk route, detailed route and ECO route
   with no violation that the router reports, fill, and the GDS streamed
   with the kit's layer map (flow/tegu_bin/). The swap stage routes the
-  nets that it lists again, alone, before its swaps: in r32 one gated
+  nets that it lists again, alone, before its swaps: one gated
   clock net, whose ECO wire left a min-area patch 33 nm from the V4 pad
   of a fixed trunk wire, under M4's 40 nm corner spacing, which the
   router's own count did not include and sign-off's routing check found
   in run r31. The stage stops unless the router's checker then finds no
   marker naming a listed net. Sign-off's routing check found no marker
-  in r32.
+  in r34.
 - The power grid's M7-to-M8 via arrays have an 80 nm cut pitch, so that
   their end cuts lie 24 nm inside the ends of the one-track M7 straps
   (specification, section 10.1). An own check, `make
@@ -158,15 +154,15 @@ Closed:
   kit's nine via enclosure rules of the form "on at least two opposite
   sides" on every cut of the whole GDS, side by side for a failing cut.
   On release 1.2's grid, rebuilt from its scripts, it finds the 164 V7
-  cuts with 4 nm of M7 beyond them; on r32's GDS it passes on all
+  cuts with 4 nm of M7 beyond them; on r34's GDS it passes on all
   1,001,609 cuts of V2 to V8. It fails with exactly the 45 expected
   faults on a generated test layout (`make check-via-enclosure-cases`)
   and on a copy of the GDS with one strap cut off 4 nm past its last cut
   (`make check-via-enclosure-fault`). CI runs all three on the power
   grid's GDS; `make signoff` runs them on the final GDS.
 - Full `signoff run` in both modes at every corner on a routed block
-  (runs r07, r09 to r12, r16, r18, r29 to r32), SIGNOFF PASS on r29, r30
-  and r32.
+  (runs r07, r09 to r12, r16, r18, r29 to r32, r34), SIGNOFF PASS on
+  r29, r30, r32 and r34.
 - Own checks with damage scripts: routed rule check, clock insertion and
   port-register skew, SLVT share, scan chains and starting utilization
   (scripts/, tests/), each run on the routed block, and the via enclosure
@@ -174,17 +170,17 @@ Closed:
 - Hand-off views (`make handoff`): GDS, DEF, LEF abstract with the reserved
   M7 tracks open, Liberty and SPEF at SS, TT and FF, resolved SDC for each
   mode and corner, scan chains; each read back by its consumer and each
-  damaged copy caught, on r32's final database. doc/integration.rst is the
+  damaged copy caught, on r34's final database. doc/integration.rst is the
   datasheet for chip integration.
-- Release builds from a clean checkout: one `make signoff` of 720fe8a in
-  a fresh clone with an empty build folder (run r31) rebuilt every stage
-  and passed every own check; its sign-off failed only on the corner
-  spacing that the swap stage now removes. `make signoff` of abb6725 over
-  that folder (run r32) reran the swap stage and all after it, passed
-  every own check and ended SIGNOFF PASS. For release 1.2, one `make
-  signoff` of 4641033 from an empty build folder (run r30) gave run
-  r29's files byte for byte through the clock stage and the same wires,
-  final DEF and netlist after it.
+- Release build from a clean checkout: one `make signoff` of bb0fd47
+  from an empty build folder (run r34) rebuilt every stage, passed every
+  own check and ended SIGNOFF PASS. Its synthesis to clock-stage files,
+  trunk and detailed-route wires and ECO-stage DEF and netlist are those
+  of run r31 (720fe8a) byte for byte, and its final DEF and netlist
+  those of run r32 byte for byte. For release 1.2, one `make signoff` of
+  4641033 from an empty build folder (run r30) gave run r29's files byte
+  for byte through the clock stage and the same wires, final DEF and
+  netlist after it.
 - Repeatability of the ECO stage (run r23), content stamps for every
   stage, GDS, DEF, picture and view, the power grid, reserved tracks,
   route headroom and the trunk route stage, as in release 1.1
@@ -196,32 +192,26 @@ Open:
   chained issue, 1,500 tile updates per 1,000 cycles, and fails at 2,000,
   the direct stream's bound. It runs alone in CI (`scripts/bench_mesh.sh`)
   and is listed in signoff/pending under the project's own key.
-- The block is not signed off. No `make signoff` of abb6725, or of a
-  later commit, from an empty build folder has run to its end, so no
-  single clean build has produced the release database; the miss stands
-  in signoff/pending under the project's own key release_build. Run r33 started one beside r32 at the lowest priority, with its OOM
-  score raised, and the kernel stopped it out of memory in its detailed
-  route while CI and a sign-off run ran beside it. r32's stages before the
-  swap stage come from r31, a clean build of 720fe8a, whose flow files
-  for those stages are abb6725's.
 - Sign-off's DRC runs the kit flow's deck on 84 of the die's 418 windows,
   and the windows of its usual draw lie between y = 18.5 and 172.5 um,
   away from the rows where the M7 power straps end: the 164 V7.M7.EN.1
   faults of release 1.2's grid lay outside them, and its DRC passed. The via
   enclosure rules of the deck's "two opposite sides" form are measured on
   the whole GDS by the own check, which stands in for them; every other
-  rule of the deck is judged on the windows only. This stands in
-  signoff/pending as a 'tool:' row under the project's own key
-  via_enclosure.
+  rule of the deck is judged on the windows only. Tried again with
+  signoff 1.6d on r32's GDS (runs/r34_release.rst, section 4), it drew
+  the same 84 windows. This stands in signoff/pending as a 'tool:' row
+  under the project's own key via_enclosure.
 - Hold at FF is +5.8 ps, under the ECO stage's 12 ps margin; the ECO
   stage makes one round.
-- The static drop at VDD rose from 0.64% (r18) to 0.91% (r29 to r32),
+- The static drop at VDD rose from 0.64% (r18) to 0.91% (r29 to r34),
   worst at a repair buffer; the cause was not examined.
 - On the global-route estimate of the final database, the clock report
   puts 254 sinks over 350 ps with the derates (359.0 ps at worst), where
   the extracted figure is 325.4 ps.
 - Why two clean builds in run r14 ended 4.2 ps apart after the ECO stage,
-  where r30 repeated r29's final DEF and netlist byte for byte
+  where r30 repeated r29's final DEF and netlist byte for byte, and r34
+  r31's and r32's
   (runs/r18_release.rst, section 8; runs/r30_release.rst), and why the
   router leaves a corner spacing against a fixed trunk wire uncounted, as
   in r16 and r31 (runs/r18_release.rst, section 9; runs/r32_release.rst).
@@ -261,7 +251,7 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make trunk`, `make route`, `make final` | flow stages in build/tegu_bin (`THREADS=8` by default); `final` runs the ECO stage (9_eco.odb), the swap stage and writes final.odb, final.def, final.v, final.gds and the pictures |
-| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, then every own check beside `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI; 2 h 37 in all for run r31 (1 h 57 to the ECO stage's end), 4 h 37 for release 1.2's run r30 on a slower machine, 5 h 17 for release 1.1) |
+| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, then every own check beside `signoff run signoff/tegu_bin.toml`, at 12 threads (outside CI; 4 h 09 in all for run r34 (2 h 48 to the ECO stage's end), 2 h 37 for run r31 on a faster machine, 4 h 37 for release 1.2's run r30, 5 h 17 for release 1.1) |
 | `make check-rules`, `clock-report`, `design-figures`, `scan-flush`, `four-state` | own checks of the final views; each has a `-fault` target that must see it fail on damaged copies |
 | `make check-via-enclosure`, `check-via-enclosure-cases`, `check-via-enclosure-fault` | the kit's via enclosure rules on two opposite sides, on every cut of `VIA_GDS` (the final GDS by default); the check on its generated test layout, which must give exactly tests/cases/via_enclosure_expected.txt; and on each damaged copy from tests/vias, which it must fail |
 | `make core-status`, `make core-status-fault` | unit run of core_status in Icarus, and the same run on a copy where the clear wins, which must fail |
