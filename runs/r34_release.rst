@@ -164,11 +164,11 @@ ran from 23:24 to 23:41 at the lowest CPU priority and passed its 16
 steps.
 
 After the run's records were committed, a CI run from a clean clone of
-f09519c with an empty HOME passed its 16 steps (03:11 to 03:28), and
+f09519c with an empty HOME passed its 16 steps (03:11 to 03:27), and
 ``signoff run signoff/tegu_bin.toml -j 6`` from a fresh clone of f09519c
 beside the locked limits, over r34's build folder, ended SIGNOFF PASS
 with the record compared (``record 18 of 18 items passed``; 29 groups
-passed), from 03:11 to 03:47. In that clone ``make -n final`` found
+passed), from 03:11 to 03:42. In that clone ``make -n final`` found
 nothing to do.
 
 5 Unchecked and noticed
